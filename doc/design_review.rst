@@ -1,0 +1,89 @@
+Rovereto-ACR design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. The fixes are part of the Rovereto-ACR plan and interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The sample was the stamp less the scaled timestamp and the base, with no term that depends on the frequency word. A sender 20 ppm off gave a ramping error whatever the NCO did, so the integrator ran away and wrapped in about 2 minutes.
+     - high
+     - The sample is the flow's NCO phase at capture (``P - freq x dt``) less ``ts x M`` and the base, so a fast NCO raises the samples.
+     - bench run ``dr1`` (two flows at +1000 and -1500 ppm, playout period and integrator checked), and the reference model
+   * - DR-2
+     - The integrator had no fraction bits. With one frequency step of 0.031 Hz and damped gains, ``e >>> ki`` was 0 or -1 for every error, so the integrator could only step down, and a 50 ppm offset needed an error beyond 16 bits.
+     - high
+     - The integrator is a signed offset from a per-class nominal word with 16 fraction bits. Gains are signed shifts, and both the integrator and the frequency word saturate.
+     - bench run ``dr2`` (zero and -1500 ppm reach tracking, +2600 and -2600 ppm hold the integrator at its rails), and the reference model
+   * - DR-3
+     - A first arrival needed a base write, but every loop SRAM edge was taken, so either the write or another flow's base read was lost. A wrap test on bit 31 of the timestamp also counted a packet reordered across the wrap twice.
+     - high
+     - Phase arithmetic modulo 2^16 line cycles, with 16 fraction bits in M, makes wraps and reordering harmless. Only first arrivals and the ring write the base. A first arrival's base takes the loop SRAM's p3 edge ahead of the ring, and a same-flow read gets the pending base forwarded.
+     - bench run ``dr3`` (32 first arrivals back to back with ring reads answered meanwhile, then a timestamp wrap with a packet held back across it)
+   * - DR-4
+     - With both Gray pointers at 5, an arrival soft reset cleared the write pointer alone, and the core saw 11 entries in an 8-entry FIFO and replayed old descriptors. A core soft reset let the port keep filling a FIFO whose reader was held.
+     - high
+     - One FIFO reset, requested by the pad reset or either soft reset, holds both sides and releases them after a handshake. The arrival port drops beats while the core datapath is in reset.
+     - bench runs ``resets`` (each reset alone and together in mid-traffic at its minimum length, then an access at once) and ``reset_sweep`` (resets swept across a FIFO transfer and a ring command's crossing), with the counters checked
+   * - DR-5
+     - A reset that ended between beats 1 and 2 with ``arr_valid`` high made the next beat a flow number, and the port stayed one beat off for the rest of the burst. Flow numbers up to 255 reached the 64-word SRAMs, so flow 40's base word hit flow 8's loop word.
+     - high
+     - After any reset framing restarts only once ``arr_valid`` has been low. Flow numbers of 32 and above are dropped and counted at capture.
+     - bench run ``framing`` (each reset released in mid-burst, flow numbers 32 and above, partial descriptors, FIFO overflow)
+   * - DR-6
+     - In a chain host, A, B, C with B in reset, a frame for B passed B unchanged and C executed it, so every frame for a later device landed one place off.
+     - high
+     - Soft resets leave the ring port running. A frame addressed to logic in reset is passed on marked not executed. The pad reset holds ``ring_out`` at 0 and the host waits for every device.
+     - bench run ``ring`` (two devices in the chain, the first one's core in soft reset)
+   * - DR-7
+     - The 10 pF board load is above the output pads' Liberty capacitance limit (2.63 pF, 30 mA pad, slow), so every output failed the electrical check. The pad output delay in the budget was 3.5 ns instead of 4.1 ns.
+     - medium
+     - 30 mA pads on every output, their outside pins exempted with the reason and held to the delay tables' range, and the output budget corrected to about 9.4 ns of 12 ns.
+     - sign-off ``electrical`` and ``slack`` checks on the routed chip
+   * - DR-8
+     - The SRAM Liberty has no latency attribute, so an SRAM clock 0.9 ns early read as 0.9 ns of skew by pin arrival, over the 0.6 ns limit.
+     - medium
+     - An offset of about 0.4 ns, with skew reported both by pin arrival and with the Liberty-derived internal latency, each at 0.6 ns or less. The remaining write hold is repaired on the write-bus trunks.
+     - clock report of the routed chip at every corner, and the sign-off ``clocks`` check
+   * - DR-9
+     - An NCO is about 5,900 um2 before clock buffers, scan and hold cells, against 8,000 um2 in a 100 um band behind an 80 um pad, so the band started at least 74% full.
+     - medium
+     - NCO bands 150 um deep.
+     - start utilization in ``scripts/check_floorplan.tcl``, and the density of the NCO bands on the placed chip
+   * - DR-10
+     - A ring write to loop word 5 at p3 was overwritten at the next p0 by the write-back of an update computed from the old word.
+     - low
+     - A ring write to the loop words of an enabled flow is refused and flagged.
+     - bench run ``dr10`` (writes to an enabled flow's loop and base words during traffic)
+   * - DR-11
+     - At the fast corner the ``ring_out`` path gives about 1.5 ns clock to out, below the next device's 2 ns hold.
+     - low
+     - ``ring_out`` keeps its minimum output delay in the constraints, so hold repair adds delay.
+     - sign-off hold at the fast corner
+   * - R2-1
+     - The integral term had the wrong sign. ``i + (e << ki)`` drives a fast clock faster: with e = +16, kp = 0 and ki = 8 the word rises one step every 16 updates, so after 1,600 updates the clock runs 84 steps fast and the integrator climbs on until it saturates.
+     - high
+     - ``i' = sat(i - (e << ki))``, so both loop terms oppose the error.
+     - bench run ``dr1``, whose long closed-loop part checks the integrator and playout period against the sender's frequency
+   * - R2-2
+     - A flow that stopped never got its holdover frequency, because the NCO word was loaded only by updates, which come from arrivals.
+     - high
+     - Entering holdover queues a job on the loop SRAM's p3 edge, ahead of the ring, that sends ``nominal + (i >>> 16)`` to the NCO.
+     - bench run ``holdover`` (stops a flow, checks the holdover word and measures the playout period)
+   * - R2-3
+     - A newly enabled flow was measured against an NCO whose frequency word was still 0 from reset, which gave false minima of thousands of line cycles.
+     - high
+     - Enabling a flow loads ``nominal[class]`` into its NCO and clears its integrator before the first arrival is accepted.
+     - bench run ``enable`` (playout at the nominal word right after enable, first samples, disable and re-enable)
+   * - R2-4
+     - Scan capture clocks every domain from ``core_clk``, but no timing mode checked hold between the domains' trees.
+     - medium
+     - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, ``core_clk`` at 40 ns, no crossing exceptions) in which hold is repaired and signed off.
+     - sign-off ``slack`` in the capture mode at the fast corner

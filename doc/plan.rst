@@ -1,0 +1,451 @@
+Rovereto-ACR plan
+=================
+
+Rovereto-ACR recovers 32 TDM line clocks from packet arrivals. Each arrival descriptor is stamped with local time when it is captured. The flow's recovered clock phase at that instant, less the sender's timestamp and a per-flow base, gives a 16-bit delay sample, which replaces the oldest of the flow's 64 samples. The lowest K samples of the window are averaged, and a second-order loop steers the flow's numerically controlled oscillator (NCO), whose accumulator MSB drives a playout clock pad. Because the sample is taken against the NCO's own phase, the loop is closed: a recovered clock that runs fast makes the samples rise, and the loop slows it down.
+
+The chip is one flat level, ``acr_chip``, in IHP SG13G2 with a pad ring around ``acr_core``. The core clock runs at 133.33 MHz (7.5 ns). K is a parameter of ``acr_chip``, ``acr_core`` and the selection units, from 2 to 8 with 4 planned. What you see at the pads and registers is specified in the Rovereto-ACR interface specification, which this plan does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``arr_capture``
+     - arr
+     - Frames the three beats of a descriptor, drops partial descriptors and flow numbers of 32 and above, and stamps the descriptor with the low 24 bits of core time, received as Gray code.
+   * - ``arr_fifo``
+     - arr, core
+     - Eight entries of ``{flow[4:0], ts[31:0], stamp[23:0]}`` in flops, written in ``arr_clk``, with Gray pointers. Drops and counts a descriptor when full.
+   * - ``time_base``
+     - core
+     - 48-bit core time ``now`` and its registered Gray copy of the low 24 bits. ``now[1:0]`` is the slot phase.
+   * - ``delay_calc``
+     - core
+     - Takes one descriptor per slot, reads the flow's NCO and base word and computes the delay sample. Sets the base on a flow's first arrival.
+   * - ``window_ctrl``
+     - core
+     - Per-flow write pointer and fill count. Writes the sample and reads the flow's two rows.
+   * - ``select_tree``
+     - core
+     - Reduces a 32-sample row to its K lowest, one row per cycle.
+   * - ``select_merge``
+     - core
+     - Merges the two rows' lists and returns the floor of the average of the K lowest.
+   * - ``loop_engine``
+     - core
+     - Loop SRAM schedule, loop update, lock state, holdover and initialisation jobs, NCO loads.
+   * - ``nco_bank``
+     - core
+     - 32 NCOs with clock-gated frequency registers and a pipelined read port.
+   * - ``ring_port``
+     - ring
+     - Frame decoding, the 16-cycle bit delay, ack and exec.
+   * - ``reg_file``
+     - ring, core
+     - Registers, counters, interrupt, soft reset bits and indirect SRAM access. Commands cross into the core as a held bundle behind a synchronized toggle.
+   * - ``clock_reset``
+     - all
+     - Test clock muxes, reset synchronizers and the FIFO reset handshake.
+
+Every SRAM, clock gate, clock mux and synchronizer is instantiated through a wrapper (``sram_64x64``, ``clock_gate``, ``clock_mux``, ``scan_mux``, ``sync_bit``, ``reset_sync``).
+
+Slot schedule
+-------------
+
+The core datapath serves one descriptor per 4-cycle slot, in phases p0 to p3 (``now[1:0]``). Every SRAM edge of the slot has one owner, so the ring never stalls the datapath and one flow's state turns round in 4 cycles on both the window and the loop SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Window SRAMs (ws0 to ws7)
+     - Loop SRAM (ls)
+   * - p0
+     - ring access, one SRAM, 64-bit word
+     - write-back of the previous update ``{i, freq}``
+   * - p1
+     - write of the new sample, one SRAM, one 16-bit lane by bit mask
+     - read ``{i, freq}`` of flow f
+   * - p2
+     - read row 0 of the flow, all eight SRAMs
+     - read word 32 + f (base, setpoint) for ``delay_calc``
+   * - p3
+     - read row 1 of the flow, all eight SRAMs
+     - arbitrated, see below
+
+An edge pX is the rising edge that ends the cycle of phase X. Every SRAM input comes straight from a flop, so the request for an edge is decided in the cycle before it. The read data of every SRAM is registered at the next edge by a register at the SRAM pins that loads in every cycle. The loop SRAM's p3 edge carries exactly one of the following, in this order of priority:
+
+#. the pending base write of the previous slot's first arrival (word 32 + f, bits 63:32)
+#. the write-back of a holdover job that has been read and computed (word f, bits 31:0)
+#. an initialisation job, lowest flow number first (word f, all bits)
+#. the read of a holdover job, lowest flow number first, when no job is running (word f)
+#. the ring (read, or write of all bits)
+
+Arrival pipeline
+----------------
+
+The cycle in which a descriptor leaves the FIFO is c = -1, always a p3. The table gives the main steps, and c mod 4 is the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - c
+     - Unit
+     - Step
+   * - -1
+     - ``delay_calc``
+     - Pop the head descriptor. A flow that is disabled or waits for its initialisation is dropped here.
+   * - 0 to 3
+     - ``delay_calc``
+     - Read the NCO (``now_read`` is the core time of c = 0), form ``dt`` and ``ts x M`` one byte per cycle.
+   * - 4, 5
+     - ``delay_calc``
+     - Subtract ``freq x dt`` in two 8-bit steps and S.
+   * - 6
+     - loop SRAM
+     - Read word 32 + f on the p2 edge.
+   * - 8 to 10
+     - ``delay_calc``
+     - Take the base (forwarded when the previous slot was this flow's first arrival), set a new base on a first arrival, then scale and clamp the sample.
+   * - 11
+     - loop SRAM, ``window_ctrl``
+     - Write the new base on the p3 edge. Update the write pointer and fill count.
+   * - 13 to 15
+     - window SRAMs
+     - Write the sample on the p1 edge, read rows 0 and 1 on the p2 and p3 edges.
+   * - 16 to 27
+     - ``select_tree``, ``select_merge``
+     - Find the K lowest of each row, merge and average. The average waits in a holding register for c = 27, so the steps below do not depend on K.
+   * - 27, 28
+     - ``loop_engine``
+     - Form e and compare it with the thresholds, then decide the mode and choose the gains.
+   * - 29 to 31
+     - ``loop_engine``, loop SRAM
+     - Read word f on the p1 edge and update it (see `Loop update`_).
+   * - 32
+     - loop SRAM, ``nco_bank``
+     - Write word f back on the p0 edge and broadcast ``freq'``.
+   * - 36
+     - ``nco_bank``
+     - The NCO accumulates with ``freq'``.
+
+Nothing stalls: one descriptor is popped in every slot in which the FIFO is not empty. For one flow the second of two back-to-back arrivals writes its sample after the first's row reads, reads its loop word after the first's write-back and takes its lock decision after the first's.
+
+Memory maps
+-----------
+
+The eight window SRAMs are read side by side as one 512-bit row. Flow f owns rows 2f and 2f + 1. Sample i (0 to 63) of flow f lies in SRAM ``i[4:2]``, word ``{f, i[5]}``, lane ``i[1:0]``, where lane l is bits 16l + 15 to 16l.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Word
+     - Lane 3 (63:48)
+     - Lane 2 (47:32)
+     - Lane 1 (31:16)
+     - Lane 0 (15:0)
+   * - ws k (0 to 7)
+     - 2f + h (h = 0, 1)
+     - sample 32h + 4k + 3
+     - sample 32h + 4k + 2
+     - sample 32h + 4k + 1
+     - sample 32h + 4k
+
+The loop SRAM holds two words per flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:32
+     - Bits 31:16
+     - Bits 15:0
+   * - f (0 to 31)
+     - integrator ``i``, signed, 16 fraction bits
+     - ``freq[31:16]``
+     - ``freq[15:0]``
+   * - 32 + f
+     - ``base``, 16.16 line cycles
+     - ``setpoint``
+     - spare
+
+Delay sample
+------------
+
+The NCO phase is ``P = {count[15:0], acc[31:0]}``, 48 bits in line cycles with 32 fraction bits. ``delay_calc`` reads P and ``freq`` of the flow through the NCO read port as they stood at ``now_read``, the core time of the cycle that requests the read. The phase at capture is then
+
+``Pc = P - freq x dt (mod 2^48)``, with ``dt = now_read - stamp``
+
+where ``dt`` is taken from the low 24 bits of core time, modulo 2^24, and saturated at 0xFFFF core cycles. The stamp is 24 bits of core time, so it is unique for 126 ms, far longer than any descriptor waits in the 8-entry FIFO. The sender's phase and the raw delay, in 16.16 line cycles, are
+
+``S = ts x M[class] (mod 2^32)``
+
+``D = Pc[47:16] - S - base (mod 2^32)``
+
+and the sample is ``clamp(0x8000 + (signed32(D) >>> shift[class]), 0, 0xFFFF)``. Both products are formed by iterative 32 x 8 multipliers, one byte per cycle, in the 4 cycles of the slot.
+
+The whole calculation is modulo 2^16 line cycles. M is a whole number in units of 2^-16, so a wrap of the 32-bit RTP timestamp changes ``ts x M`` by a multiple of 2^32 and leaves S unchanged. A reordered packet gives its own correct sample from its own timestamp and stamp. Neither needs a base update.
+
+The base is set once, by the first arrival of an enabled flow after its initialisation:
+
+``base = Pc[47:16] - S - (sext(setpoint - 0x8000) << shift) (mod 2^32)``
+
+so that this arrival's sample equals the setpoint. The base is written on the next p3 edge of the loop SRAM. A same-flow base read before that write gets the pending value forwarded.
+
+Window and selection
+--------------------
+
+``window_ctrl`` keeps a 6-bit write pointer and a 7-bit fill count (saturating at 64) for each flow in flops. The new sample is written at the write pointer, replacing the oldest, and then both rows are read. Slots at or above the fill count read as 0xFFFF. ``select_tree`` reduces each row to its K lowest, and ``select_merge`` merges the two lists and divides their sum by K exactly, by a reciprocal multiply where K is not a power of two. A flow whose fill count is below K gives no result, so neither the loop nor the lock state changes.
+
+Loop update
+-----------
+
+The loop takes the error ``e = avg - setpoint`` (17 bits, signed). The gains kp and ki are 5-bit signed shift amounts, one pair for acquisition and one for tracking. ``x << s`` means ``x x 2^s``, rounded down for negative s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Saturation
+   * - ``e``
+     - 17
+     - signed integer, sample units
+     - none needed
+   * - ``i``
+     - 32
+     - signed, 16 fraction bits, offset from ``nominal[class]`` in ``freq`` steps
+     - signed 32-bit
+   * - ``freq``
+     - 32
+     - unsigned, 2^-32 line cycles per core cycle
+     - unsigned 32-bit
+   * - kp, ki
+     - 5
+     - signed shift, -16 to 15
+     - none
+
+The update is
+
+``i' = sat_s32(i - (e << ki))``
+
+``freq' = sat_u32(nominal[class] + (i' >>> 16) - (e << kp))``
+
+Both terms subtract because a fast NCO raises the samples, which makes e positive. With the integral term added instead, e = +16, kp = 0 and ki = 8 would raise ``freq`` by one step every 16 updates, and the loop would run away.
+
+The update is spread over the slot so that its last cycle stays short. The error and its threshold tests come first (c = 27), then the lock decision (c = 28), then ``e << ki``, ``e << kp`` and the nominal word (c = 29). In c = 30 the engine forms ``N = nominal[class] - (e << kp)`` and both saturated ends, ``sat_u32(N + 0x7FFF)`` and ``sat_u32(N - 0x8000)``. The last cycle (c = 31) computes ``i'`` and, in parallel,
+
+``freq' = sat_u32((N x 2^16 + i - (e << ki)) >>> 16)``
+
+with the three terms in one carry-save level and one adder. Where ``i'`` saturates, ``freq'`` is the matching precomputed end, which equals the formula above with the saturated ``i'``. ``{i', freq'}`` is written back at the next p0, and ``freq'`` goes to the NCO.
+
+The gains follow the mode before the decision: tracking uses ``GAIN_TRACK``, and acquisition and holdover use ``GAIN_ACQ``. The update that locks a flow therefore uses the acquisition gains, and the update that unlocks it the tracking gains.
+
+Lock, holdover and initialisation
+---------------------------------
+
+Each flow has a 2-bit mode (0 acquisition, 1 tracking, 2 holdover, 3 disabled), an 8-bit lock counter and a 4-bit age in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Event
+     - Result
+   * - acquisition
+     - update with ``|e| < LOCK_THR``
+     - lock counter + 1 (saturating at 255), and at ``LOCK_N`` (not 0) tracking, counter 0, ``IRQ_STATUS[3]``
+   * - acquisition
+     - update with ``|e| >= LOCK_THR``
+     - lock counter 0
+   * - tracking
+     - update with ``|e| >= UNLOCK_THR``
+     - acquisition, lock counter 0
+   * - acquisition, tracking
+     - age at or above ``HOLD_AGE`` (not 0)
+     - holdover, counter 0, ``IRQ_STATUS[2]``, holdover job queued
+   * - holdover
+     - update (an arrival with an average)
+     - acquisition, counter 0
+   * - any
+     - ``FLOW_EN`` bit 1 to 0
+     - disabled, counter and age 0, pending jobs dropped, NCO keeps its word
+   * - any
+     - ``FLOW_EN`` bit 0 to 1
+     - initialisation job queued
+
+An arrival without an average (fill below K) changes neither mode nor counter. A slow tick every ``TICK_DIV`` + 1 core cycles (none when ``TICK_DIV`` is 0) advances the age of every flow whose ``FLOW_EN`` bit is set, saturating at 15. Every arrival that enters the window clears its flow's age, with or without an average.
+
+The NCO word is otherwise loaded only by updates, which come from arrivals. A flow that stops would never get its holdover frequency, and a newly enabled flow would be measured against an NCO with no frequency word. Two jobs on the loop SRAM's p3 edge cover these cases.
+
+* Holdover job: read word f at a p3 edge, compute ``freq_h = sat_u32(nominal[class] + (i >>> 16))``, send it to the NCO in the next p2 and write it back (bits 31:0) at the next free p3. The integrator is never changed by a job. An update of the same flow drops a queued job and cancels a running one, because the update is newer, and a cancelled job never writes back.
+* Initialisation job: write word f = ``{i = 0, freq = nominal[class]}`` on a p3 edge and load ``nominal[class]`` into the flow's NCO in the same slot. The ``FLOW_EN`` write itself clears the fill count, write pointer and base-valid flag, and the job sets the mode to acquisition with counter and age 0. Arrivals of the flow are dropped until the job has run.
+
+Playout NCOs
+------------
+
+Each NCO is the phase accumulator of "Design a Signal Generator Using FPGA", section 4.5.2 and appendix D, where a counter advanced by a step word on every clock addresses a waveform table. Here the table is the accumulator's top bit alone. Every core cycle ``acc[31:0] += freq``, the carry out of ``acc`` advances a 16-bit line-cycle count, and ``play_clk[n]`` is ``acc[31]`` registered. The frequency register of each NCO sits behind its own clock gate, enabled by a load of that NCO. Loads come from a broadcast ``{flow, freq, valid}`` that the sources share by phase: arrival updates in p0, holdover jobs in p2 and initialisation jobs in p3. The frequency register holds a broadcast word four cycles after the cycle of the broadcast. The read port returns ``{count, acc, freq}`` of one NCO as it stood in the cycle of the request, 3 cycles later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - 7.5 ns
+     - everything but the two below, including the nine SRAMs
+   * - ``arr_clk``
+     - 10 ns, forwarded
+     - beat capture, stamp synchronizer, FIFO write side
+   * - ``ring_clk``
+     - 40 ns
+     - ring shifter, ring side of ``reg_file``
+
+``arr_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. Every crossing is a 2-flop synchronizer, a Gray-coded pointer or counter, or a held bundle behind a synchronized toggle. Each crossing is bounded by a 7.5 ns maximum delay with the clock latencies ignored. There are no clock groups and no blanket false paths.
+
+Each domain has its own ``reset_sync`` (asynchronous assert, release after two edges). The ring domain follows the pad reset only. The core datapath follows the pad reset or ``core_soft_reset``, and the arrival domain the pad reset or ``arr_soft_reset``. The FIFO's two sides are held by any of the three and released by a handshake: each side leaves reset through its own synchronizer and runs once a ``sync_bit`` shows that the other side has left too. ``arr_capture`` accepts beats only while its own domain, the FIFO write side and the core datapath (synchronized into ``arr_clk``) are all out of reset.
+
+In test mode a clock mux at the root of the arrival and ring domains selects ``core_clk``, and every ``reset_sync`` passes the pad reset straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+     - Purpose
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - all three at their periods
+     - operation
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``core_clk`` at 40 ns only
+     - scan shift at 25 MHz
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``core_clk`` at 40 ns only
+     - scan capture, with no crossing exceptions
+
+In capture every domain runs from ``core_clk`` through its own tree, so the synchronizers and Gray pointers become ordinary paths between trees of different insertion delay. Hold on them is repaired in the capture mode and signed off there.
+
+Scan
+----
+
+There are 17 chains, scanned in on ``arr_data[15:0]`` and ``arr_valid`` (chain 16) and out on ``play_clk[16:0]`` through the ``scan_mux`` cells at the pads. Each chain stays in one domain, so no lockup latch is needed, and the arrival and ring domains have at least one chain each. With 9,863 flops a chain holds about 580. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree, and it holds every SRAM enable off during shift.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - Window column
+     - ws0 to ws7 as four facing pairs in one column, centred between the west edge and the east NCO band and between the south edge and the north NCO band. With a core of 1,770 um the column spans x from about 420 to 1,200 um and y from about 160 to 1,375 um. In each pair the lower SRAM is mirrored (MX, pins up) and the upper one is R0 (pins down), so both pin edges face a channel of 160 um. The channel holds the pair's 128 read flops and the first levels of the selection tree. The backs of neighbouring pairs touch at their halos.
+   * - East of the column
+     - ``select_merge``, centred on the column at the east mouths of the channels.
+   * - North of the column
+     - The loop SRAM (MX, pins up), halo to halo with the column at y of about 1,395 um, and ``loop_engine`` in a band between it and the north NCOs.
+   * - West strip, about 420 um
+     - ``arr_capture`` and its ``arr_clk`` tree within 100 um of the arrival pads, ``arr_fifo``, ``time_base``, ``delay_calc`` and ``window_ctrl``. The write bus (sample, lane mask, address) runs up the west mouths of the channels, registered once.
+   * - East and north edges
+     - NCO bands 150 um deep, each NCO behind its own pad.
+   * - South edge
+     - ``ring_port``, ``reg_file``, ``clock_reset`` and the test logic near their pads.
+
+The SRAMs block Metal1 to Metal4 and have their pins on one long edge, which is why each pin edge faces the logic that it serves. The channels were first planned at 100 um, but the read data runs along them to the tree, and 100 um channels overflowed global routing.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south side's westmost signal pad, at the south-west corner, nearly a core diagonal away from the north-east NCOs. A trunk on Metal4 and Metal5, at double width and spacing, runs from the pad to taps at the centres of the window column, the west strip and the two NCO bands. The leaves under the taps are built by the tree builder. Insertion must stay at 3.5 ns or less at the slow corner, and skew at 0.6 ns or less over flops and SRAM clock pins.
+
+The SRAM clock pins are driven from a branch that leaves the trunk early, so that each pin arrives about 0.4 ns before the flops at the slow corner. An early SRAM clock gains read setup and write hold at once. The SRAM Liberty has no latency attribute, but the macro's internal clock lags its pin. The clock report therefore gives skew twice: by pin arrival, and with an internal latency added at each SRAM that is read from its Liberty as the midpoint of the ``A_DIN`` setup and hold window (about 0.9 ns slow, 0.35 ns fast). The 0.4 ns offset keeps both figures within 0.6 ns. Write hold that remains is repaired with delay cells on the write-bus trunks before they fan out to the SRAM pins, not at each pin.
+
+The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less. Hold at the arrival and ring input pads is repaired with delay cells on those inputs. Hold buffers of every kind must stay under 8% of the standard-cell area.
+
+Power
+-----
+
+The core ring and mesh are on TopMetal1 (vertical) and TopMetal2 (horizontal), fed from the four VDD and four VSS pads. Standard-cell rails are on Metal1, with Metal5 straps where the mesh does not reach. Every SRAM gets Metal5 straps across its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Two TopMetal2 lines, power straps and rings included, keep 5 um apart where one is wider than 5 um and they run side by side for over 50 um (the kit's rule TM2.bR). The static drop must be 3% or less on each rail, fed from the pads alone. The chip is flat, so the whole 3% belongs to this level.
+
+Size and outline
+----------------
+
+The outline is derived from the first synthesis at K = 4, with the plan's first estimate beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First estimate
+     - First synthesis
+   * - Flops
+     - about 6,800
+     - 9,863
+   * - Standard cells
+     - about 31,000
+     - 52,838
+   * - Standard-cell area, flops counted as scan flops
+     - 0.76 mm2
+     - 1.02 mm2
+   * - SRAMs with 10 um halos
+     - 0.61 mm2
+     - 0.61 mm2
+   * - Core side at 52%
+     - about 1,620 um
+     - about 1,770 um
+   * - Die side
+     - about 2,070 um
+     - about 2,410 um
+
+The synthesized cells take 0.874 mm2. Their flops (``sg13g2_dfrbpq_1``, 49.0 um2) become scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) right after the floorplan, so the outline counts them at the scan flop's area, which adds 9,863 x 14.5 um2 = 0.143 mm2. Each SRAM with its halos takes 804.5 x 84.4 um, and the nine take 0.61 mm2. At 52% starting utilization the core is (1.017 + 0.611) / 0.52 = 3.13 mm2, a square of about 1,770 um. The standard cells then fill 40% of the area outside the halos.
+
+Around the core each side has 40 um for the core ring, the 180 um deep pad cells, and 70 um each for the bond pads and the seal ring offset, 320 um in all. The die is therefore 1,770 + 2 x 320 = 2,410 um square. Its pad rows are 1,770 um long, so the 20 sites of a side have a pitch of 88.5 um. Twenty 80 um pads with a 1 um filler beside each would need a die of only 2,261 um, so the core sets the die.
+
+Of the flops, 3,176 are in the NCO bank, about 99 for each NCO. With its scan flops and adders an NCO takes about 7,500 um2, against roughly 100 x 150 um = 15,000 um2 of band behind its pad, so the bands start about half full.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty, hold at the fast corner with 50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Budget
+   * - SRAM read to read register
+     - 7.5 - 0.2 (uncertainty) - 5.2 (clock to ``A_DOUT``, slow) + 0.4 (early SRAM clock) = 2.5 ns for OCV, the wire across the channel and setup.
+   * - Loop update
+     - One cycle, 7.3 ns, from the loop SRAM's read register: the 34-bit integrator subtract with its saturation test, in parallel with the three-operand frequency sum through one carry-save level and one adder, then the select between that sum and the precomputed ends.
+   * - Selection tree
+     - Two or three 16-bit compare-exchange levels between pipeline registers.
+   * - Clock insertion
+     - Pad 0.4 ns and trunk to the farthest tap about 1.5 ns leave about 1.6 ns for the leaves, within 3.5 ns.
+   * - ``play_clk``, ``irq`` out
+     - Pad in 0.4 + insertion 3.5 + flop 0.5 + test mux 0.3 + pad out 4.1 (30 mA pad into 10 pF, slow) = 8.8 ns, about 9.4 ns with OCV, against 12 ns.
+   * - ``arr_data``, ``arr_valid`` in
+     - Valid from 4.5 ns before to 1.0 ns after ``arr_clk`` at the pads. The capture flops sit within 100 um of the pads, and hold is repaired on the inputs.
+   * - ``ring_out``, ``ring_in``
+     - Out between 2 and 12 ns after ``ring_clk`` at the pads. At the fast corner the output path gives about 1.5 ns unaided, so hold repair adds delay on ``ring_out`` against its minimum output delay. ``ring_in`` is held 2 ns after the edge.
+   * - Shift
+     - Scan inputs change 0 to 10 ns after the 40 ns edge, and scan outputs must be valid 10 ns before the next edge.
+
+The 10 pF board load is above the output pads' Liberty capacitance limit (2.6 pF for the 30 mA pad, slow) but inside their delay tables (2 to 30 pF). Each output pad's outside pin is therefore exempted from the capacitance check with that reason and held to the tables' range.
