@@ -1,0 +1,270 @@
+# Pad list
+
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set supply_nets {
+  sg13g2_IOPadVdd {VDD "core supply"}
+  sg13g2_IOPadVss {VSS "core ground"}
+  sg13g2_IOPadIOVdd {IOVDD "pad supply"}
+  sg13g2_IOPadIOVss {IOVSS "pad ground"}
+}
+
+# Ports with their side, pad cell and function
+set ports {}
+lappend ports arr_clk {W sg13g2_IOPadIn "arrival clock, 100 MHz, forwarded with the data"}
+lappend ports arr_valid {W sg13g2_IOPadIn "beat valid, scan in of chain 16 in test mode"}
+for { set bit 0 } { $bit < 16 } { incr bit } {
+  lappend ports "arr_data\[$bit\]" [list W sg13g2_IOPadIn "descriptor beat bit $bit, scan in of chain $bit in test mode"]
+}
+for { set bit 0 } { $bit < 32 } { incr bit } {
+  set function "playout clock of flow $bit"
+  if { $bit <= 16 } {
+    append function ", scan out of chain $bit in test mode"
+  }
+  lappend ports "play_clk\[$bit\]" [list [expr { $bit < 16 ? "E" : "N" }] sg13g2_IOPadOut30mA $function]
+}
+lappend ports core_clk {S sg13g2_IOPadIn "core clock, 133.33 MHz, and scan clock"}
+lappend ports core_rst_n {S sg13g2_IOPadIn "reset, asynchronous, active low"}
+lappend ports ring_clk {S sg13g2_IOPadIn "register ring clock, 25 MHz"}
+lappend ports ring_in {S sg13g2_IOPadIn "register ring data in"}
+lappend ports ring_out {S sg13g2_IOPadOut30mA "register ring data out"}
+lappend ports test_mode {S sg13g2_IOPadIn "test mode, 0 in operation"}
+lappend ports scan_en {S sg13g2_IOPadIn "scan shift enable, 0 in operation"}
+lappend ports irq {S sg13g2_IOPadOut30mA "interrupt, active high level"}
+
+set failures 0
+proc check { passed message } {
+  if { $passed } {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+  lappend ::checks [list [expr { $passed ? "pass" : "FAIL" }] $message]
+}
+
+proc require_env { name } {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+# Read the layout
+set output [file normalize [require_env PAD_LIST]]
+if { [info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) != "" } {
+  set layout_file [file normalize $::env(LAYOUT_DB)]
+} else {
+  set layout_file [file normalize [require_env LAYOUT_DEF]]
+}
+if { ![file exists $layout_file] } {
+  puts "FAIL: no file $layout_file"
+  exit 1
+}
+puts "Pad list: reading $layout_file"
+if { [file extension $layout_file] == ".odb" } {
+  read_db $layout_file
+} else {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $sram_master.lef] {
+    read_lef $platform/lef/$lef
+  }
+  read_def $layout_file
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc side_of { inst } {
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  set distances [list W [expr { $x - [$::die xMin] }] E [expr { [$::die xMax] - $x }] \
+    S [expr { $y - [$::die yMin] }] N [expr { [$::die yMax] - $y }]]
+  set best ""
+  foreach { side distance } $distances {
+    if { $best == "" || $distance < $best_distance } {
+      set best $side
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Find the port of each signal pad
+puts "Pad list: finding the pads"
+set checks {}
+set pad_port [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+      dict lappend pad_port [[$iterm getInst] getName] [$bterm getName]
+    }
+  }
+}
+
+# List every pad cell
+set rows {}
+set signal_pads {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match sg13g2_IOPad* $master] } {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set side [side_of $inst]
+  if { [dict exists $supply_nets $master] } {
+    lassign [dict get $supply_nets $master] net function
+  } elseif { [dict exists $pad_port $name] } {
+    set net [join [dict get $pad_port $name] ", "]
+    if { [llength [dict get $pad_port $name]] == 1 && [dict exists $ports $net] } {
+      set function [lindex [dict get $ports $net] 2]
+    } else {
+      set function "not in the pad plan"
+    }
+    lappend signal_pads [list $inst $side $x]
+  } else {
+    set net "none"
+    set function "not connected to a port"
+  }
+  set along [expr { $side in {W E} ? $y : $x }]
+  lappend rows [list $side $along $name [format "%.2f" $x] [format "%.2f" $y] [$inst getOrient] $master $net $function]
+}
+puts "Pad list: [llength $rows] pad cells"
+
+# Check every port against the plan
+puts "Pad list: checking the ports"
+set found [dict create]
+foreach { port plan } $ports {
+  lassign $plan side cell function
+  dict set found $port 1
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" } {
+    check 0 "port $port exists"
+    continue
+  }
+  set pads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+      lappend pads [$iterm getInst]
+    }
+  }
+  if { [llength $pads] != 1 } {
+    check 0 "port $port has one pad ([llength $pads] found)"
+    continue
+  }
+  set pad [lindex $pads 0]
+  set actual [side_of $pad]
+  set master [[$pad getMaster] getName]
+  check [expr { $actual == $side && $master == $cell }] \
+    "port $port: [$pad getName], $master on side $actual (plan: $cell on side $side)"
+}
+foreach bterm [$block getBTerms] {
+  if { ![dict exists $found [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND} } {
+    check 0 "port [$bterm getName] is in the pad plan"
+  }
+}
+
+# Check that the core clock is the south side's westmost signal pad
+set south {}
+foreach pad $signal_pads {
+  if { [lindex $pad 1] == "S" } {
+    lappend south $pad
+  }
+}
+if { [llength $south] == 0 } {
+  check 0 "the south side has signal pads"
+} else {
+  set westmost [lindex [lsort -real -index 2 $south] 0 0]
+  set westmost_port [join [dict get $pad_port [$westmost getName]] ", "]
+  check [expr { $westmost_port == "core_clk" }] "westmost south signal pad is $westmost_port (plan: core_clk)"
+}
+
+# Write the list, clockwise from the south-west corner
+set order {W 0 N 1 E 2 S 3}
+set sorted {}
+foreach row $rows {
+  lassign $row side along
+  set key [expr { $side in {W N} ? $along : -$along }]
+  lappend sorted [list [dict get $order $side] $key $row]
+}
+set sorted [lsort -real -index 1 $sorted]
+set sorted [lsort -integer -index 0 $sorted]
+set table {}
+foreach item $sorted {
+  set row [lindex $item 2]
+  lappend table [list [lindex $row 0] {*}[lrange $row 2 end]]
+}
+
+proc rst_table { channel header rows } {
+  set widths {}
+  foreach cell $header {
+    lappend widths [string length $cell]
+  }
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr { max([lindex $widths $index], [string length $cell]) }]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths { string repeat "=" $width }] "  "]
+  set line_format [join [lmap width $widths { format "%%-%ds" $width }] "  "]
+  puts $channel $rule
+  puts $channel [string trimright [format $line_format {*}$header]]
+  puts $channel $rule
+  foreach row $rows {
+    puts $channel [string trimright [format $line_format {*}$row]]
+  }
+  puts $channel $rule
+}
+
+file mkdir [file dirname $output]
+set channel [open $output w]
+puts $channel "Pad list"
+puts $channel "========"
+puts $channel ""
+puts $channel "Pad cells of [file tail $layout_file], clockwise from the south-west corner. Positions are the\
+centres of the pad cells in um, with the origin at the die's lower left corner."
+puts $channel ""
+set header {Side Instance "x (um)" "y (um)" Orientation Cell "Port or net" Function}
+rst_table $channel $header $table
+close $channel
+
+set report [file rootname $output].check.txt
+set channel [open $report w]
+puts $channel "Pad list checks on $layout_file"
+foreach item $checks {
+  puts $channel [join $item ": "]
+}
+puts $channel "$failures failed"
+close $channel
+
+# Print the result
+puts ""
+foreach side {W N E S} {
+  set count 0
+  set signals 0
+  foreach row $rows {
+    if { [lindex $row 0] == $side } {
+      incr count
+      if { ![dict exists $supply_nets [lindex $row 6]] } {
+        incr signals
+      }
+    }
+  }
+  puts [format "Side %s: %2d pads, %2d signal and %2d supply" $side $count $signals [expr { $count - $signals }]]
+}
+puts "Pad list written to $output, checks to $report"
+if { $failures > 0 } {
+  puts "pad_list: $failures failed"
+  exit 1
+}
+puts "pad_list: all passed"
