@@ -16,17 +16,17 @@ The plan was reviewed against the requirements before design work began, by work
      - The sample was the stamp less the scaled timestamp and the base, with no term that depends on the frequency word. A sender 20 ppm off gave a ramping error whatever the NCO did, so the integrator ran away and wrapped in about 2 minutes.
      - high
      - The sample is the flow's NCO phase at capture (``P - freq x dt``) less ``ts x M`` and the base, so a fast NCO raises the samples.
-     - bench run ``dr1`` (two flows at +1000 and -1500 ppm, playout period and integrator checked), and the reference model
+     - bench run ``loop_offset`` (two flows at +1000 and -1500 ppm, playout period and integrator checked), and the reference model
    * - DR-2
      - The integrator had no fraction bits. With one frequency step of 0.031 Hz and damped gains, ``e >>> ki`` was 0 or -1 for every error, so the integrator could only step down, and a 50 ppm offset needed an error beyond 16 bits.
      - high
      - The integrator is a signed offset from a per-class nominal word with 16 fraction bits. Gains are signed shifts, and both the integrator and the frequency word saturate.
-     - bench run ``dr2`` (zero and -1500 ppm reach tracking, +2600 and -2600 ppm hold the integrator at its rails), and the reference model
+     - bench run ``lock_rails`` (zero and -1500 ppm reach tracking, +2600 and -2600 ppm hold the integrator at its rails), and the reference model
    * - DR-3
      - A first arrival needed a base write, but every loop SRAM edge was taken, so either the write or another flow's base read was lost. A wrap test on bit 31 of the timestamp also counted a packet reordered across the wrap twice.
      - high
      - Phase arithmetic modulo 2^16 line cycles, with 16 fraction bits in M, makes wraps and reordering harmless. Only first arrivals and the ring write the base. A first arrival's base takes the loop SRAM's p3 edge ahead of the ring, and a same-flow read gets the pending base forwarded.
-     - bench run ``dr3`` (32 first arrivals back to back with ring reads answered meanwhile, then a timestamp wrap with a packet held back across it)
+     - bench run ``first_arrivals`` (32 first arrivals back to back with ring reads answered meanwhile, then a timestamp wrap with a packet held back across it)
    * - DR-4
      - With both Gray pointers at 5, an arrival soft reset cleared the write pointer alone, and the core saw 11 entries in an 8-entry FIFO and replayed old descriptors. A core soft reset let the port keep filling a FIFO whose reader was held.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began, by work
      - In a chain host, A, B, C with B in reset, a frame for B passed B unchanged and C executed it, so every frame for a later device landed one place off.
      - high
      - Soft resets leave the ring port running. A frame addressed to logic in reset is passed on marked not executed. The pad reset holds ``ring_out`` at 0 and the host waits for every device.
-     - bench run ``ring`` (two devices in the chain, the first one's core in soft reset)
+     - bench run ``ring_chain`` (two devices in the chain, the first one's core in soft reset)
    * - DR-7
      - The 10 pF board load is above the output pads' Liberty capacitance limit (2.63 pF, 30 mA pad, slow), so every output failed the electrical check. The pad output delay in the budget was 3.5 ns instead of 4.1 ns.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A ring write to loop word 5 at p3 was overwritten at the next p0 by the write-back of an update computed from the old word.
      - low
      - A ring write to the loop words of an enabled flow is refused and flagged.
-     - bench run ``dr10`` (writes to an enabled flow's loop and base words during traffic)
+     - bench run ``memory_access`` (writes to an enabled flow's loop and base words during traffic)
    * - DR-11
      - At the fast corner the ``ring_out`` path gives about 1.5 ns clock to out, below the next device's 2 ns hold.
      - low
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The integral term had the wrong sign. ``i + (e << ki)`` drives a fast clock faster: with e = +16, kp = 0 and ki = 8 the word rises one step every 16 updates, so after 1,600 updates the clock runs 84 steps fast and the integrator climbs on until it saturates.
      - high
      - ``i' = sat(i - (e << ki))``, so both loop terms oppose the error.
-     - bench run ``dr1``, whose long closed-loop part checks the integrator and playout period against the sender's frequency
+     - bench run ``loop_offset``, whose long closed-loop part checks the integrator and playout period against the sender's frequency
    * - R2-2
      - A flow that stopped never got its holdover frequency, because the NCO word was loaded only by updates, which come from arrivals.
      - high

@@ -356,7 +356,7 @@ Floorplan
    * - Region
      - Contents
    * - Window column
-     - ws0 to ws7 as four facing pairs in one column, centred between the west edge and the east NCO band and between the south edge and the north NCO band. With a core of 1,770 um the column spans x from about 420 to 1,200 um and y from about 160 to 1,375 um. In each pair the lower SRAM is mirrored (MX, pins up) and the upper one is R0 (pins down), so both pin edges face a channel of 160 um. The channel holds the pair's 128 read flops and the first levels of the selection tree. The backs of neighbouring pairs touch at their halos.
+     - ws0 to ws7 as four facing pairs in one column, centred between the west edge and the east NCO band and between the south edge and the north NCO band. In each pair the lower SRAM is mirrored (MX, pins up) and the upper one is R0 (pins down), so both pin edges face a channel of 200 um. The channel holds the pair's 128 read flops and the first levels of the selection tree. The backs of neighbouring pairs touch at their halos.
    * - East of the column
      - ``select_merge``, centred on the column at the east mouths of the channels.
    * - North of the column
@@ -368,7 +368,7 @@ Floorplan
    * - South edge
      - ``ring_port``, ``reg_file``, ``clock_reset`` and the test logic near their pads.
 
-The SRAMs block Metal1 to Metal4 and have their pins on one long edge, which is why each pin edge faces the logic that it serves. The channels were first planned at 100 um, but the read data runs along them to the tree, and 100 um channels overflowed global routing.
+The SRAMs block Metal1 to Metal4 and have their pins on one long edge, which is why each pin edge faces the logic that it serves. The channels were first planned at 100 um, but the read data runs along them to the tree, and 100 um channels overflowed global routing by 21,885 tracks. At 200 um, with layer adjustments of 0.5 on Metal2, 0.3 on Metal3 and 0.15 above, the overflow fell to 117 tracks (see the run record on placement).
 
 Clock tree
 ----------
@@ -387,36 +387,36 @@ The core ring and mesh are on TopMetal1 (vertical) and TopMetal2 (horizontal), f
 Size and outline
 ----------------
 
-The outline is derived from the first synthesis at K = 4, with the plan's first estimate beside it.
+The outline is derived from the synthesis at K = 2 (commit affc22b), with the plan's first estimate beside it. The first synthesis at K = 4 gave 51,283 standard cells and 9,748 flops; K was then set to 2, the value in the accepted range that comes nearest the estimate (see the run record on the choice of K).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First estimate
-     - First synthesis
+     - Synthesis at K = 2
    * - Flops
      - about 6,800
-     - 9,863
+     - 8,887
    * - Standard cells
      - about 31,000
-     - 52,838
+     - 46,222
    * - Standard-cell area, flops counted as scan flops
      - 0.76 mm2
-     - 1.02 mm2
+     - 0.919 mm2
    * - SRAMs with 10 um halos
      - 0.61 mm2
-     - 0.61 mm2
+     - 0.611 mm2
    * - Core side at 52%
      - about 1,620 um
-     - about 1,770 um
+     - 1,715.5 x 1,716.1 um
    * - Die side
      - about 2,070 um
-     - about 2,410 um
+     - 2,437 um
 
-The synthesized cells take 0.874 mm2. Their flops (``sg13g2_dfrbpq_1``, 49.0 um2) become scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) right after the floorplan, so the outline counts them at the scan flop's area, which adds 9,863 x 14.5 um2 = 0.143 mm2. Each SRAM with its halos takes 804.5 x 84.4 um, and the nine take 0.61 mm2. At 52% starting utilization the core is (1.017 + 0.611) / 0.52 = 3.13 mm2, a square of about 1,770 um. The standard cells then fill 40% of the area outside the halos.
+The synthesized cells take 0.781 mm2. Their flops (``sg13g2_dfrbpq_1``, 49.0 um2) become scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) right after the floorplan, so the outline counts them at the scan flop's area, which brings the cells to 0.919 mm2. Each SRAM with its halos takes 804.5 x 84.4 um, and the nine take 0.611 mm2. At 52% starting utilization the core is (0.919 + 0.611) / 0.52 = 2.94 mm2, a square of 1,715.5 um rounded up to the site grid and 1,716.1 um to the row grid. The floorplan script makes this computation from the netlist itself and prints the outline.
 
-Around the core each side has 40 um for the core ring, the 180 um deep pad cells, and 70 um each for the bond pads and the seal ring offset, 320 um in all. The die is therefore 1,770 + 2 x 320 = 2,410 um square. Its pad rows are 1,770 um long, so the 20 sites of a side have a pitch of 88.5 um. Twenty 80 um pads with a 1 um filler beside each would need a die of only 2,261 um, so the core sets the die.
+Around the core each side has 40 um for the core ring, the 180 um deep pad cells, and 70 um each for the bond pads and the seal ring offset, 360 um in all. The die is therefore 1,716 + 2 x 360 = 2,437 um square (5.94 mm2), with a core of 2.944 mm2. Its pad rows are about 1,716 um long, so the 20 sites of a side have a pitch of about 86 um. Twenty 80 um pads with a 1 um filler beside each would need a die of only 2,261 um, so the core sets the die.
 
 Of the flops, 3,176 are in the NCO bank, about 99 for each NCO. With its scan flops and adders an NCO takes about 7,500 um2, against roughly 100 x 150 um = 15,000 um2 of band behind its pad, so the bands start about half full.
 
