@@ -1,0 +1,79 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 100 um channels, K = 4
+     - c1bf4a9
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 21,885
+     - not run
+     - 856,440
+     - ``placement_channels.rst``
+   * - 160 um channels, K = 4
+     - c1bf4a9
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 4,256
+     - not run
+     - 856,440
+     - ``placement_channels.rst``
+   * - 200 um channels, timing-driven, NCO bands, K = 4
+     - b0fce65
+     - detailed placement
+     - 0.00
+     - 0.00
+     - -0.62 (ideal clocks)
+     - 117
+     - not run
+     - 856,440 (synthesis)
+     - ``placement_channels.rst``
+   * - first routed chip, stock tree, K = 4
+     - 46e7ef4
+     - GDS (flow's own)
+     - +0.07 (sign-off timing only)
+     - 0.00
+     - -0.048 in shift and capture
+     - 0
+     - not run
+     - 1,124,350 (placed standard cells)
+     - ``first_route.rst``
+   * - K = 2, before the phase fix
+     - d30329f
+     - detailed placement
+     - -1.87
+     - -59.69
+     - not checked
+     - not checked
+     - not run
+     - 780,696 (synthesis)
+     - ``placement_timing.rst``
+   * - K = 2, phase off the read paths
+     - 191ddaa
+     - detailed placement
+     - -0.80
+     - -5.42
+     - not checked
+     - not checked
+     - not run
+     - 780,696 (synthesis)
+     - ``placement_timing.rst``
