@@ -13,12 +13,16 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 
 # SRAM views, at both repair corners
+# The timing views are the kit's own. The platform's copies give A_DOUT a
+# max_capacitance of 6.4e-14 pF, where the kit has 0.064 pF, and the repair
+# would chase that on all 576 read-data nets.
 SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # Pad cells and ports
@@ -36,6 +40,15 @@ export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pad_feeds.tcl
 
+# Wire parasitics and repair
+# Slew and load stay well inside the cells' Liberty limits (2.5 ns and
+# 0.3 pF), because on slower nets the flow's timing and sign-off's part by up
+# to 0.6 ns.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export SLEW_MARGIN = 70
+export CAP_MARGIN = 50
+export HOLD_SLACK_MARGIN = 0.1
+
 # Placement
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -45,5 +58,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/nco_band.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Clock tree
+# The trunk hook adds the tap nets to CTS_ARGS, which replaces the cluster
+# settings, so the Liberty fanout limit of 8 is repeated here.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.06
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ROUTE_SLEW_MARGIN = $(SLEW_MARGIN)
+export ROUTE_CAP_MARGIN = $(CAP_MARGIN)
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Timing ECO on the routed layout
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05

@@ -68,6 +68,11 @@ load_ff = 10000.0
 name = ["u_pad_play_clk_*/pad", "u_pad_ring_out/pad", "u_pad_irq/pad"]
 reason = "Every output drives a 10 pF board load. That is above the 30 mA pad's Liberty max_capacitance (2.6 pF at the slow corner) but inside its delay tables, which reach 30 pF."
 
+# SRAM read data
+[[timing.macro_pin]]
+name = ["u_core.*.u_macro/A_DOUT*"]
+reason = "The flow platform's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip that no wire can meet. The kit's own view of the same SRAM gives 0.064 pF, and its delay tables reach 0.064 pF. Each bit drives a single read register in the channel beside the SRAM."
+
 # scan chains
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,70 @@
+# Clock balance and hold repair on the routed layout
+
+# The tree was balanced on estimated wires. Routed and extracted, its
+# branches part by up to 0.15 ns, and the hold repair of placement misses by
+# up to 0.2 ns at the pads. Both are corrected here on extracted wires, with
+# an incremental route after each change, and so are the slow nets that
+# timing repair leaves within the cells' loose Liberty limits.
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] route_change.tcl]
+
+set block [ord::get_db_block]
+set wires $::env(RESULTS_DIR)/5_2_route_wires.spef
+
+# Repair slew and load, which timing repair may have let grow up to the
+# cells' own limits, and then hold, on extracted wires
+extract_wires $wires
+set before [layout_state]
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
+route_change $before
+extract_wires $wires
+
+# Measure the branches on extracted wires, and pad them on estimated wires by
+# the shortfall on extracted ones, under an incremental route. A second round
+# takes up what the first left.
+set branches [clock_branches]
+for { set round 1 } { $round <= 2 } { incr round } {
+  set targets [branch_targets $branches]
+  set shortfalls [dict create]
+  foreach branch $branches {
+    lassign $branch name kind iterm sinks
+    set shortfall [expr { [dict get $targets $name] - [branch_arrival $kind $sinks] }]
+    puts [format "Clock balance: %-12s %+.3f ns from its target on extracted wires" $name $shortfall]
+    if { abs($shortfall) > $::clock_tolerance } {
+      dict set shortfalls $name $shortfall
+    }
+  }
+  if { [dict size $shortfalls] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set before [layout_state]
+  global_route -start_incremental
+  foreach branch $branches {
+    lassign $branch name kind iterm sinks
+    if { [dict exists $shortfalls $name] } {
+      pad_branch $name $kind $iterm $sinks [expr { [branch_arrival $kind $sinks] + [dict get $shortfalls $name] }]
+    }
+  }
+  route_change $before
+  extract_wires $wires
+}
+
+# Mend hold where the balance took it below the margin
+set before [layout_state]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
+route_change $before
+extract_wires $wires
+
+# Report the result
+set targets [branch_targets $branches]
+foreach branch $branches {
+  lassign $branch name kind iterm sinks
+  puts [format "Clock balance: %-12s %.3f ns on extracted wires (target %.3f)" $name \
+    [branch_arrival $kind $sinks] [dict get $targets $name]]
+}
+report_worst_slack -max
+report_worst_slack -min
