@@ -15,14 +15,16 @@ RECORDS = $(BUILD)/inputs
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES = $(sort $(wildcard flow/*)) tools/flow.mk
+FLOW_FILES = $(filter-out flow/finish.py,$(sort $(wildcard flow/*))) tools/flow.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
-.PHONY: all synth counts floorplan global_place placed place cts route final signoff early ci \
-        equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE
+.PHONY: all synth counts floorplan global_place placed place cts route final gds handoff signoff early ci \
+        equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final
 .DELETE_ON_ERROR:
 
 all: final
@@ -92,15 +94,77 @@ $(LAYOUT_RESULTS)/5_route.odb: $(RECORDS)/route.sha256
 
 route: $(LAYOUT_RESULTS)/5_route.odb
 
-# Final layout, DEF and GDS
+# Final layout and DEF
 $(eval $(call record,final,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES)))
-$(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/final.sha256
+$(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final.sha256
 	$(LAYOUT_MAKE) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
-	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
 
-final: $(FINAL_DIR)/$(DESIGN).gds
+final: $(FINAL_DIR)/$(DESIGN).def
+
+# Seal ring and fill, added to the GDS that the flow streams from the final database. The kit's
+# scripts draw the seal ring and the TopMetal fill, and flow/finish.py the rest of the fill.
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
+FLOW_GDS = $(LAYOUT_RESULTS)/6_final.gds
+FINISH_DIR = $(BUILD)/finish
+$(eval $(call record,gds,$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
+$(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds.sha256
+	mkdir -p $(FINISH_DIR)
+	read left bottom width height < <(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
+	  $(FINAL_DIR)/$(DESIGN).def); \
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
+	  -rd offset_x=$$left -rd offset_y=$$bottom -rd input=$(abspath $(FLOW_GDS)) -rd output=$(abspath $(FINISH_DIR)/sealed.gds)
+	python3 flow/finish.py $(FINISH_DIR)/sealed.gds $(FINISH_DIR)/filled.gds --threads $(THREADS)
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
+	  $(abspath $(FINISH_DIR)/filled.gds)
+
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+# Hand-off views, from sessions of one corner or mode each
+HANDOFF_DIR = $(BUILD)/handoff
+FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SLOW_CORNER = slow_1p08V_125C
+view_session = VIEW_CORNER=$(1) VIEW_MODE=$$(basename $(2) .sdc) LAYOUT_SDC=$(2) VIEW_DIR=$(HANDOFF_DIR) \
+  LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/write_views.tcl
+$(eval $(call record,views,$(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl))
+$(HANDOFF_DIR)/$(DESIGN).lef: $(RECORDS)/views.sha256
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(VIEW_CORNERS); do $(call view_session,$$corner,constraints/func.sdc) || exit 1; done
+	for sdc in $(filter-out constraints/func.sdc,$(CONSTRAINTS)); do $(call view_session,$(SLOW_CORNER),$$sdc) || exit 1; done
+
+# Checks of the final layout, each a target of its own
+CHECKS_DIR = $(BUILD)/checks
+SPEF_OF = $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
+LAYOUT_SPEFS = LAYOUT_SPEF_SLOW=$(call SPEF_OF,slow_1p08V_125C) LAYOUT_SPEF_TYP=$(call SPEF_OF,typ_1p20V_25C) \
+  LAYOUT_SPEF_FAST=$(call SPEF_OF,fast_1p32V_m40C)
+
+pad-list:
+	PAD_LIST=$(HANDOFF_DIR)/$(DESIGN).pads.rst LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/pad_list.tcl
+
+clock-report:
+	CLOCK_REPORT=$(HANDOFF_DIR)/$(DESIGN).clocks.rst LAYOUT_SDC=constraints/func.sdc LAYOUT_DB=$(FINAL_DB) \
+	  $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+
+clock-slew:
+	SLEW_REPORT=$(CHECKS_DIR)/$(DESIGN).clock_slew.txt LAYOUT_SDCS="$(CONSTRAINTS)" LAYOUT_DB=$(FINAL_DB) \
+	  $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
+
+tm2-spacing:
+	python3 scripts/tm2_spacing.py $(FINAL_DIR)/$(DESIGN).gds --report $(CHECKS_DIR)/$(DESIGN).tm2_spacing.txt
+
+floorplan-final:
+	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def)
+
+scan-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SCAN_DIR=$(CHECKS_DIR)/scan_shift
+
+handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).gds
+	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	$(MAKE) --no-print-directory pad-list
+	$(MAKE) --no-print-directory clock-report
 
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed
@@ -118,13 +182,28 @@ early: $(PLACED_DIR)/$(DESIGN).def
 # Floorplan and scan targets of a layout: $(1) DEF
 check_floorplan = CHECK_DEF=$(1) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Full sign-off
-signoff: final
+# Full sign-off, then the project's own checks of the final layout. Every check runs, and the
+# target fails if any of them does.
+SIGNOFF_CHECKS = signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
+  $(if $(wildcard tools/sim.mk),xcheck)
+
+signoff: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/summary.txt
+	@for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; fi; \
+	  printf '%-16s %-5s %6d s\n' $$check $$result $$((SECONDS - start)) >> $(CHECKS_DIR)/summary.txt; \
+	  echo "== $$check: $$result"; \
+	done; \
+	echo; printf '%-16s %-5s %8s\n' check result time; cat $(CHECKS_DIR)/summary.txt; \
+	! grep -q FAIL $(CHECKS_DIR)/summary.txt
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
-	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def)
 
 # Checks of every landing
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
 	step() { echo "== $$1"; if "$${@:2}"; then passed=$$((passed + 1)); echo "== $$1: passed"; \
