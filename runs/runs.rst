@@ -77,3 +77,13 @@ One row per run that decided something. Setup figures are at the slow corner
      - not run
      - 780,696 (synthesis)
      - ``placement_timing.rst``
+   * - routed, designed trunk, K = 2
+     - d30329f, 90b8664
+     - routed (flow's GDS)
+     - +0.556
+     - 0.00
+     - +0.091 (all modes)
+     - 138 after global route
+     - 57 router markers, supply grid only
+     - 1,048,390 (placed standard cells)
+     - ``routed_k2.rst``
