@@ -86,4 +86,4 @@ The plan was reviewed against the requirements before design work began, by work
      - Scan capture clocks every domain from ``core_clk``, but no timing mode checked hold between the domains' trees.
      - medium
      - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, ``core_clk`` at 40 ns, no crossing exceptions) in which hold is repaired and signed off.
-     - sign-off ``slack`` in the capture mode at the fast corner
+     - sign-off ``slack`` in the capture mode at the fast corner (met on the routed K = 2 layout, run record of the routed chip)
