@@ -22,7 +22,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: all synth counts floorplan global_place placed place cts route final gds handoff signoff early ci \
+.PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
         signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final
 .DELETE_ON_ERROR:
@@ -165,6 +165,11 @@ handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).gds
 	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
+
+# Timing ECO on the routed layout, as a flow variant of its own
+eco: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_FROM=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed

@@ -3,10 +3,9 @@
 # The trunk of clock_tree.tcl ends in branches: a tap with its leaves, a
 # clock gate with the registers behind it, the clock mux of another domain
 # and the SRAM branch. Each is balanced by delay cells in front of its first
-# cell. The
-# flop branches are padded to the latest of them, the clock muxes to the
-# flops as the test modes clock them, and the SRAM branch to a lead on the
-# flops.
+# cell. The flop branches are padded to the latest of them, the clock muxes
+# to the same time as the test modes clock them, and the SRAM branch to a
+# lead on the flops.
 
 # Each SRAM clock pin leads the middle of the flops' arrivals, so that skew
 # is the same by pin arrival and with the SRAM's internal latency added (0.9

@@ -1,10 +1,10 @@
 # Clock balance and hold repair on the routed layout
 
-# The tree was balanced on estimated wires. Routed and extracted, its
-# branches part by up to 0.15 ns, and the hold repair of placement misses by
-# up to 0.2 ns at the pads. Both are corrected here on extracted wires, with
-# an incremental route after each change, and so are the slow nets that
-# timing repair leaves within the cells' loose Liberty limits.
+# Placement-stage repair leaves slow nets within the cells' loose Liberty
+# limits and misses hold by up to 0.2 ns at the pads, and the tree, balanced
+# on estimated wires, comes out with its branches up to 0.15 ns apart. All
+# three are mended here on extracted wires, with an incremental route after
+# each change.
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] route_change.tcl]
 

@@ -70,11 +70,70 @@ The router ended with 57 violations, all on the supply grid: 30 cut shorts and
 feeds meet the core ring. No signal net had a violation. Antenna checks found
 none.
 
+Build run from main
+-------------------
+
+``make final`` then rebuilt the chip in the project's build folder from the
+RTL of commit 191ddaa (with the phase fix) and the layout scripts of commit
+90b8664, and sign-off's slack, electrical and clocks checks ran on its DEF.
+The project's clock report ran on sign-off's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Scratch run above
+     - Build run
+   * - Setup WNS, func, slow / typical / fast (ns)
+     - +0.556 (slow)
+     - +0.241 / +2.02 / +2.69, TNS 0
+   * - Hold WNS, func, slow / typical / fast (ns)
+     - +0.091 (worst of all modes)
+     - +0.337 / +0.231 / +0.146
+   * - Hold WNS, shift and capture, slow / typical / fast (ns)
+     - included above
+     - +0.388 / +0.214 / +0.106
+   * - ``ring_out`` output hold at the fast corner (ns)
+     - not read
+     - +1.076
+   * - core_clk insertion max / mean (ns)
+     - 2.480
+     - 2.722 / 2.628
+   * - core_clk skew by pin arrival / with SRAM latency (ns)
+     - 0.640 / 0.438
+     - 0.571 / 0.524
+   * - SRAM clock lead on the mean flop (ns)
+     - 0.54 to 0.57
+     - 0.46 to 0.48
+   * - arr_clk insertion / skew (ns)
+     - 1.213 / 0.031
+     - 1.322 / 0.025
+   * - Hold cells, share of standard-cell area
+     - 1.20%
+     - 1.69% (1,703 cells)
+   * - Router markers
+     - 57, supply grid only
+     - 65, TopVia2 on VSS at the core-ring feeds near the west VSS pad; none on signal nets
+   * - Antenna violations after detailed routing
+     - 0
+     - 0
+
+The SRAM lead was cut to about 0.35 ns in ``flow/clock_balance.tcl``, which
+brought the skew by pin arrival under 0.6 ns, with 0.03 ns to spare by pin
+arrival and 0.08 ns with the SRAM latency. The flow's extraction reads the
+long leaf nets about 0.1 ns faster than sign-off's, and the delay cells that
+balance the branches come in coarse steps, so the margin is thin. The worst
+setup path is ``u_delay_calc.m_work[4]`` to ``s_acc[30]`` at the slow corner;
+the worst hold paths are the FIFO pointer synchronizer (func, fast) and
+``arr_data[4]`` to ``u_arr_capture.data_q[4]`` (shift and capture, fast).
+
 Open
 ----
 
-- Core skew by pin arrival, 0.040 ns over: the SRAM branch needs about
-  0.1 ns less lead.
-- The 57 TopVia2 and TopMetal2 markers at the pad feeds.
+- The 65 TopVia2 markers at the core-ring feeds, from the pad feed or grid
+  script.
+- Write-bus hold into the SRAMs is still repaired at 59 of the 576 A_DIN pins
+  and 5 A_BM pins in the scratch run, not on the write-bus trunks as the plan
+  asks.
 - Not run on this layout: DRC and LVS with the kit's decks, power and IR drop
   on the workload, and the whole sign-off command.

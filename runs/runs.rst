@@ -87,3 +87,13 @@ One row per run that decided something. Setup figures are at the slow corner
      - 57 router markers, supply grid only
      - 1,048,390 (placed standard cells)
      - ``routed_k2.rst``
+   * - build run, designed trunk, K = 2, phase fix
+     - 191ddaa, 90b8664
+     - routed (flow's GDS)
+     - +0.241
+     - 0.00
+     - +0.106 (shift and capture, fast)
+     - none over capacity after repair
+     - 65 router markers, supply grid only
+     - not read
+     - ``routed_k2.rst``
