@@ -9,6 +9,7 @@ import time
 
 import klayout.db as kdb
 
+GRID_UM = 0.005
 FILL_DATATYPE = 22
 NOFILL_DATATYPE = 23
 SLIT_DATATYPE = 24
@@ -49,8 +50,10 @@ FILL_MIN_WIDTH = 1.0
 SLIT_PITCH = 5.0
 TRANS_SPACE = 1.0
 
-# Front-end fill: Activ squares and GatPoly bars, each in its own squares of a checkerboard
-# so that no bar crosses an Activ square. The footprints' half spacing keeps the two apart.
+# Front-end fill: Activ squares and GatPoly bars, each in its own squares of a grid so that no
+# bar crosses an Activ square. GatPoly takes three squares in five, because its wider keep-outs
+# leave it the smaller margin over the kit's minimum. The footprints' half spacing keeps the two
+# apart.
 ACTIV_TILE = (3.8, 3.8)
 ACTIV_PITCH = (5.0, 5.0)
 GATPOLY_TILE = (9.2, 1.4)
@@ -175,16 +178,21 @@ def free_shapes(free, tile):
         if close.is_empty():
             break
         pieces = opened(pieces - close.sized(to_dbu(0.05)), FILL_MIN_WIDTH)
-    pieces -= pieces.interacting(pieces.space_check(to_dbu(METAL_SPACE)).polygons())
+
+    # Put the pieces on the manufacturing grid, since pad metal with slanted edges leaves some off it
+    grid = to_dbu(GRID_UM)
+    pieces = pieces.rectilinear().snapped(grid, grid)
+    pieces -= pieces.interacting(pieces.space_check(to_dbu(METAL_SPACE) - grid).polygons())
     pieces -= pieces.interacting(pieces.width_check(to_dbu(FILL_MIN_WIDTH)).polygons())
     return pieces
 
 
 def collect(target, found):
+    grid = to_dbu(GRID_UM)
     for instance in target.each_inst():
         name = instance.cell.name
         for trans in instance.cell_inst.each_trans():
-            found[name].append((trans.disp.x, trans.disp.y))
+            found[name].append((round(trans.disp.x / grid) * grid, round(trans.disp.y / grid) * grid))
     target.clear_insts()
 
 
@@ -234,12 +242,12 @@ def fill_tile(box_values):
         areas[name] = (drawn_area, filled.area())
         collect(target, found)
 
-    # Split the free front end between Activ and GatPoly
+    # Share the free front end between Activ and GatPoly
     step = to_dbu(CHECKER_UM)
     squares = {"Activ": kdb.Region(), "GatPoly": kdb.Region()}
     for x in range(tile.left - tile.left % step, tile.right, step):
         for y in range(tile.bottom - tile.bottom % step, tile.top, step):
-            kind = "Activ" if (x // step + y // step) % 2 == 0 else "GatPoly"
+            kind = "Activ" if (x // step + 2 * (y // step)) % 5 < 2 else "GatPoly"
             squares[kind].insert(kdb.Box(x, y, x + step, y + step))
     activ = layer_region(ACTIV, 0, context) + layer_region(ACTIV, PIN_DATATYPE, context)
     gatpoly = layer_region(GATPOLY, 0, context) + layer_region(GATPOLY, PIN_DATATYPE, context)

@@ -97,3 +97,13 @@ One row per run that decided something. Setup figures are at the slow corner
      - 65 router markers, supply grid only
      - not read
      - ``routed_k2.rst``
+   * - whole sign-off of the build run
+     - 191ddaa, 90b8664
+     - GDS with seal ring and fill, SIGNOFF FAIL
+     - +0.241
+     - 0.00
+     - +0.106
+     - none
+     - 65 (TV2.a, TV2.b)
+     - not read
+     - ``signoff_first.rst``

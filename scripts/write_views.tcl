@@ -1,9 +1,9 @@
 # Hand-off views of one corner and mode
 
 set corners {
-  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C rc max}
-  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C rc nom}
-  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C rc min}
+  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C slowest 1}
+  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C slowest 0}
+  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C slowest 0}
 }
 set design acr_chip
 set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -24,7 +24,7 @@ if { ![dict exists $corners $corner] } {
   fail_now "unknown corner $corner"
 }
 set views [dict get $corners $corner]
-set slowest [expr { [dict get $views rc] == "max" }]
+set slowest [dict get $views slowest]
 set out_dir [file normalize $::env(VIEW_DIR)]
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 file mkdir $out_dir
@@ -59,10 +59,12 @@ if { $slowest && $mode == "func" } {
   write_verilog -remove_cells $physical $out_dir/$design.v
 }
 
-# Extract the wires with the kit's rules for the corner's RC, and write the functional timing
-# model. The clocks' source latency stays out, since the board's clock arrives at the pad.
+# Extract the wires and write the functional timing model. The kit's extraction rules have a
+# single corner, and its minimum and maximum rules derived from Magic are marked as untried, so
+# every corner's SPEF comes from the same rules. The clocks' source latency stays out of the
+# model, since the board's clock arrives at the pad.
 if { $mode == "func" } {
-  set rules $kit/libs.tech/librelane/openrcx/ihp-sg13g2.[dict get $views rc].magic.rules
+  set rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   puts "Views, $corner: extracting with [file tail $rules]"
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
