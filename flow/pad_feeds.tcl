@@ -54,7 +54,40 @@ proc net_shapes { net layer } {
   return $shapes
 }
 
-# Make a via array that fills a rectangle between TopMetal1 and TopMetal2
+# List the TopVia2 cuts already in the layout, from every supply net
+proc topvia2_cuts { block } {
+  set cuts {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if { $via == "NULL" } {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if { $layer != "NULL" && [$layer getName] == "TopVia2" } {
+            lappend cuts [list [expr { $vx + [$box xMin] }] [expr { $vy + [$box yMin] }] \
+              [expr { $vx + [$box xMax] }] [expr { $vy + [$box yMax] }]]
+          }
+        }
+      }
+    }
+  }
+  return $cuts
+}
+
+# Fill a rectangle between TopMetal1 and TopMetal2 with single TopVia2 cuts.
+# A cut that would come within the cut spacing of a cut already there, such
+# as the grid's own vias where a strap meets the ring, is left out: two
+# arrays on different pitches there break TV2.a and TV2.b.
 proc add_via { block swire rect } {
   set tech [[ord::get_db] getTech]
   set cut [$tech findLayer TopVia2]
@@ -65,8 +98,7 @@ proc add_via { block swire rect } {
   lassign $rect x0 y0 x1 y1
   set columns [expr { max(1, ($x1 - $x0 - 2 * $enclosure + $spacing) / ($size + $spacing)) }]
   set rows [expr { max(1, ($y1 - $y0 - 2 * $enclosure + $spacing) / ($size + $spacing)) }]
-  set name "pad_feed_via_[expr { $x1 - $x0 }]_[expr { $y1 - $y0 }]"
-  set via [$block findVia $name]
+  set via [$block findVia pad_feed_cut]
   if { $via == "NULL" } {
     set params [odb::dbViaParams]
     $params setBottomLayer [$tech findLayer TopMetal1]
@@ -76,18 +108,45 @@ proc add_via { block swire rect } {
     $params setYCutSize $size
     $params setXCutSpacing $spacing
     $params setYCutSpacing $spacing
-    set x_enclosure [expr { ($x1 - $x0 - $columns * $size - ($columns - 1) * $spacing) / 2 }]
-    set y_enclosure [expr { ($y1 - $y0 - $rows * $size - ($rows - 1) * $spacing) / 2 }]
-    $params setXBottomEnclosure $x_enclosure
-    $params setYBottomEnclosure $y_enclosure
-    $params setXTopEnclosure $x_enclosure
-    $params setYTopEnclosure $y_enclosure
-    $params setNumCutCols $columns
-    $params setNumCutRows $rows
-    set via [odb::dbVia_create $block $name]
+    $params setXBottomEnclosure $enclosure
+    $params setYBottomEnclosure $enclosure
+    $params setXTopEnclosure $enclosure
+    $params setYTopEnclosure $enclosure
+    $params setNumCutCols 1
+    $params setNumCutRows 1
+    set via [odb::dbVia_create $block pad_feed_cut]
     $via setViaParams $params
   }
-  odb::dbSBox_create $swire $via [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }] STRIPE
+  set existing [topvia2_cuts $block]
+  set left [expr { $x0 + ($x1 - $x0 - $columns * $size - ($columns - 1) * $spacing) / 2 }]
+  set bottom [expr { $y0 + ($y1 - $y0 - $rows * $size - ($rows - 1) * $spacing) / 2 }]
+  set placed 0
+  set skipped 0
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      set cx0 [expr { $left + $column * ($size + $spacing) }]
+      set cy0 [expr { $bottom + $row * ($size + $spacing) }]
+      set grown [list [expr { $cx0 - $spacing }] [expr { $cy0 - $spacing }] \
+        [expr { $cx0 + $size + $spacing }] [expr { $cy0 + $size + $spacing }]]
+      set clear 1
+      foreach other $existing {
+        if { [overlaps $grown $other] } {
+          set clear 0
+          break
+        }
+      }
+      if { !$clear } {
+        incr skipped
+        continue
+      }
+      odb::dbSBox_create $swire $via [expr { $cx0 + $size / 2 }] [expr { $cy0 + $size / 2 }] STRIPE
+      incr placed
+    }
+  }
+  if { $placed == 0 } {
+    utl::error FLW 345 "No TopVia2 cut fits in the feed joint at [join $rect]."
+  }
+  puts [format "Pad feed joint: %d cuts, %d left out beside the grid's own" $placed $skipped]
 }
 
 set feeds 0
