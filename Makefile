@@ -2,7 +2,7 @@
 
 SHELL = /bin/bash
 DESIGN = acr_chip
-THREADS ?= 4
+THREADS ?= 8
 
 BUILD = build/$(DESIGN)
 SYNTH_DIR = $(BUILD)/synth
@@ -24,7 +24,7 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases
 .DELETE_ON_ERROR:
 
 all: final
@@ -156,7 +156,8 @@ tm2-spacing:
 	python3 scripts/tm2_spacing.py $(FINAL_DIR)/$(DESIGN).gds --report $(CHECKS_DIR)/$(DESIGN).tm2_spacing.txt
 
 floorplan-final:
-	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def)
+	$(call check_floorplan,$(PLACED_DIR)/$(DESIGN).def,placed)
+	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def,final)
 
 scan-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SCAN_DIR=$(CHECKS_DIR)/scan_shift
@@ -165,6 +166,37 @@ handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).gds
 	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
+
+# Bad inputs: each of the project's own checks must fail on its case
+CASES_DIR = $(BUILD)/cases
+expect_failure = if $(2) > $(CASES_DIR)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; \
+  else echo "$(1): failed, as it must (log in $(CASES_DIR)/$(1).log)"; fi
+
+cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+	rm -rf $(CASES_DIR)
+	mkdir -p $(CASES_DIR)
+	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/pad_swap.def \
+	  openroad -no_init -exit tests/cases/pad_swap/make_case.tcl
+	@$(call expect_failure,pad_swap_floorplan,$(call check_floorplan,$(CASES_DIR)/pad_swap.def,placed))
+	@$(call expect_failure,pad_swap_pad_list,PAD_LIST=$(CASES_DIR)/pad_swap.rst LAYOUT_DEF=$(CASES_DIR)/pad_swap.def \
+	  $(LAYOUT_SCRIPT) scripts/pad_list.tcl)
+	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def
+	@$(call expect_failure,high_metal,$(call check_floorplan,$(CASES_DIR)/high_metal.def,final))
+	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
+	@$(call expect_failure,clock_missing,CLOCK_REPORT=$(CASES_DIR)/clock_missing.rst \
+	  LAYOUT_SDC=$(CASES_DIR)/clock_missing.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl)
+	tests/cases/clock_slew_limit/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_slew_limit.sdc
+	@$(call expect_failure,clock_slew_limit,SLEW_REPORT=$(CASES_DIR)/clock_slew_limit.txt \
+	  LAYOUT_SDCS=$(CASES_DIR)/clock_slew_limit.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl)
+	python3 tests/cases/tm2_close/make_case.py $(CASES_DIR)/tm2_close.gds
+	@$(call expect_failure,tm2_close,python3 scripts/tm2_spacing.py $(CASES_DIR)/tm2_close.gds \
+	  --report $(CASES_DIR)/tm2_close.txt)
+	python3 tests/cases/scan_bypass/make_case.py $(HANDOFF_DIR)/$(DESIGN).v $(CASES_DIR)/scan_bypass.v
+	@$(call expect_failure,scan_bypass,$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CASES_DIR)/scan_bypass.v \
+	  SCAN_DIR=$(CASES_DIR)/scan_bypass)
+	tests/cases/irq_unreset/make_case.sh rtl $(CASES_DIR)/irq_unreset
+	@$(call expect_failure,irq_unreset,$(MAKE) --no-print-directory xcheck RTL_ROOT=$(CASES_DIR)/irq_unreset \
+	  XCHECK_DIR=$(CASES_DIR)/irq_unreset/xcheck)
 
 # Timing ECO on the routed layout, as a flow variant of its own
 eco: $(LAYOUT_RESULTS)/5_route.odb
@@ -184,12 +216,12 @@ equivalence_placed: $(PLACED_DIR)/$(DESIGN).def
 early: $(PLACED_DIR)/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DIR)/$(DESIGN).def
 
-# Floorplan and scan targets of a layout: $(1) DEF
-check_floorplan = CHECK_DEF=$(1) openroad -no_init -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets of a layout: $(1) DEF, $(2) placed or final
+check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Full sign-off, then the project's own checks of the final layout. Every check runs, and the
 # target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
+SIGNOFF_CHECKS = signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases \
   $(if $(wildcard tools/sim.mk),xcheck)
 
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
@@ -204,8 +236,10 @@ signoff: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	echo; printf '%-16s %-5s %8s\n' check result time; cat $(CHECKS_DIR)/summary.txt; \
 	! grep -q FAIL $(CHECKS_DIR)/summary.txt
 
+# Write the run's figures to runs/signoff.csv, to be committed with the run's record
+SIGNOFF_FLAGS ?= --record
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Checks of every landing
 CI_FUNCTION = lock,design,bench,coverage,mutants
@@ -223,7 +257,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 floorplan_check: placed
-	$(call check_floorplan,$(PLACED_DIR)/$(DESIGN).def)
+	$(call check_floorplan,$(PLACED_DIR)/$(DESIGN).def,placed)
 
 clean:
 	rm -rf $(BUILD)

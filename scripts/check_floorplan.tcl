@@ -19,11 +19,19 @@ set def_file [file join $project build acr_chip placed acr_chip.def]
 if { [info exists ::env(CHECK_DEF)] } {
   set def_file $::env(CHECK_DEF)
 }
+set stage placed
+if { [info exists ::env(CHECK_STAGE)] } {
+  set stage $::env(CHECK_STAGE)
+}
+if { $stage ni {placed final} } {
+  puts "FAIL: unknown stage $stage (placed or final)"
+  exit 1
+}
 if { ![file exists $def_file] } {
   puts "FAIL: no placed DEF $def_file"
   exit 1
 }
-puts "Checking $def_file"
+puts "Checking the $stage layout $def_file"
 set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
 foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $sram_master.lef] {
   read_lef [file join $platform lef $lef]
@@ -112,6 +120,7 @@ set inserted {^(load_slew|fanout|rebuffer|split|clone|hold|wire|max_cap|max_leng
 set cell_area 0.0
 set added_area 0.0
 set macro_area 0.0
+set filler_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -122,6 +131,10 @@ foreach inst [$block getInsts] {
       * ([um [$master getHeight]] + 2 * $halo) }]
     lappend macros $inst
   } elseif { [$master isCore] } {
+    if { [regexp {^sg13g2_(fill|decap)_} [$master getName]] } {
+      set filler_area [expr { $filler_area + $area }]
+      continue
+    }
     lappend cells $inst
     if { [regexp $inserted [$inst getName]] } {
       set added_area [expr { $added_area + $area }]
@@ -133,11 +146,19 @@ foreach inst [$block getInsts] {
 set core_area [expr { $core_width * $core_height }]
 set start_utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set placed_utilization [expr { 100.0 * ($cell_area + $added_area + $macro_area) / $core_area }]
-check [expr { abs($start_utilization - $utilization_target) <= $utilization_tolerance }] \
-  [format "starting utilization %.1f%% (target %.0f%%, halos counted)" \
-    $start_utilization $utilization_target]
-puts [format "note: placed utilization %.1f%%, %.0f um2 of cells added by the flow" \
-  $placed_utilization $added_area]
+# Judge the starting utilization on the placed layout only: by the end the
+# tree, repair and resizing have changed most cells, so make runs this script
+# on both layouts
+if { $stage == "placed" } {
+  check [expr { abs($start_utilization - $utilization_target) <= $utilization_tolerance }] \
+    [format "starting utilization %.1f%% (target %.0f%%, halos counted)" \
+      $start_utilization $utilization_target]
+  puts [format "note: placed utilization %.1f%%, %.0f um2 of cells added by the flow" \
+    $placed_utilization $added_area]
+} else {
+  puts [format "note: final utilization %.1f%% without the %.0f um2 of fill and decap cells" \
+    $placed_utilization $filler_area]
+}
 
 # SRAMs and their halos
 puts "Checking the SRAMs"
@@ -369,7 +390,7 @@ proc port_of_pad { pad } {
   return ""
 }
 proc clock_domain { net } {
-  for { set depth 0 } { $depth < 40 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 80 && $net != "NULL" } { incr depth } {
     set driver [driver_of $net]
     if { $driver == "NULL" } {
       return ""
@@ -382,7 +403,7 @@ proc clock_domain { net } {
     switch -glob [$master getName] {
       sg13g2_slgcp_* - sg13g2_lgcp_* { set input CLK }
       sg13g2_mux2_* { set input A0 }
-      sg13g2_buf_* - sg13g2_inv_* { set input A }
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set input A }
       default { return "" }
     }
     set net [[$inst findITerm $input] getNet]
@@ -533,10 +554,10 @@ set unreached 0
 set tree_nets [dict create]
 foreach inst $scan_flops {
   set net [[$inst findITerm SCE] getNet]
-  for { set depth 0 } { $depth < 20 && $net != "NULL" && $net != $scan_en_root } { incr depth } {
+  for { set depth 0 } { $depth < 40 && $net != "NULL" && $net != $scan_en_root } { incr depth } {
     dict set tree_nets [$net getName] $net
     set driver [driver_of $net]
-    if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    if { $driver == "NULL" || ![regexp {^sg13g2_(buf_|dlygate)} [[[$driver getInst] getMaster] getName]] } {
       set net "NULL"
       break
     }
@@ -547,7 +568,8 @@ foreach inst $scan_flops {
   }
 }
 dict set tree_nets [$scan_en_root getName] $scan_en_root
-check [expr { $unreached == 0 }] "every scan enable pin is reached from the scan_en pad through buffers ($unreached not)"
+check [expr { $unreached == 0 }] \
+  "every scan enable pin is reached from the scan_en pad through buffers and delay cells ($unreached not)"
 set widest 0
 dict for {name net} $tree_nets {
   set widest [expr { max($widest, [llength [$net getITerms]] - 1) }]
@@ -562,6 +584,86 @@ set max_layer [setting $settings MAX_ROUTING_LAYER]
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
 check [expr { $max_layer == "Metal5" && [lsearch -exact $allowed $min_layer] >= 0 }] \
   "signal routing on $min_layer to $max_layer (Metal1 to Metal5 allowed)"
+
+# Signal wires and ports above Metal5: the chip's ports may reach TopMetal2
+# only on their bond pads, and no signal or clock wire may leave Metal5
+set top_routing [[$tech findLayer Metal5] getRoutingLevel]
+set high_vias {}
+foreach via [concat [$tech getVias] [$block getVias]] {
+  set top [$via getTopLayer]
+  if { $top != "NULL" && [$top getRoutingLevel] > $top_routing } {
+    lappend high_vias [$via getName]
+  }
+}
+set high_layers {}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_routing } {
+    lappend high_layers [$layer getName]
+  }
+}
+set def_channel [open $def_file]
+set def_text [read $def_channel]
+close $def_channel
+set nets_start [string first "\nNETS " $def_text]
+set nets_end [string first "\nEND NETS" $def_text]
+if { $stage == "final" && ($nets_start < 0 || $nets_end < 0) } {
+  check 0 "the final DEF has a NETS section"
+} else {
+  set high_wires 0
+  set high_nets {}
+  set net_name ""
+  foreach line [split [string range $def_text $nets_start $nets_end] "\n"] {
+    if { [regexp {^\s*-\s+(\S+)} $line -> name] } {
+      set net_name $name
+    }
+    foreach token [regexp -all -inline {\S+} $line] {
+      if { [lsearch -exact $high_layers $token] >= 0 || [lsearch -exact $high_vias $token] >= 0 } {
+        incr high_wires
+        if { [lsearch -exact $high_nets $net_name] < 0 } {
+          lappend high_nets $net_name
+        }
+      }
+    }
+  }
+  check [expr { $high_wires == 0 }] \
+    "no signal or clock wire above Metal5 ($high_wires shapes on [llength $high_nets] nets [lrange $high_nets 0 4])"
+}
+unset def_text
+set bond_pads {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "bondpad_70x70" } {
+    set box [$inst getBBox]
+    lappend bond_pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set high_ports 0
+set stray_ports {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getRoutingLevel] <= $top_routing } {
+        continue
+      }
+      incr high_ports
+      set on_pad 0
+      foreach pad_box $bond_pads {
+        lassign $pad_box x0 y0 x1 y1
+        if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1 } {
+          set on_pad 1
+        }
+      }
+      if { !$on_pad } {
+        lappend stray_ports [$bterm getName]
+      }
+    }
+  }
+}
+check [expr { [llength $stray_ports] == 0 }] \
+  "signal ports above Metal5 lie on bond pads ($high_ports pins, [llength $stray_ports] elsewhere [lrange $stray_ports 0 4])"
+
 set topmetal2 [$tech findLayer TopMetal2]
 set wide {}
 foreach net [$block getNets] {
