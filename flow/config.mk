@@ -49,6 +49,10 @@ export SLEW_MARGIN = 70
 export CAP_MARGIN = 50
 export HOLD_SLACK_MARGIN = 0.1
 
+# Repair setup 0.2 ns past zero. Sign-off's extraction read a path 0.12 ns
+# worse than the flow's estimate after routing.
+export SETUP_SLACK_MARGIN = 0.2
+
 # Placement
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
