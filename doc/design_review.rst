@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work began, by work
      - With both Gray pointers at 5, an arrival soft reset cleared the write pointer alone, and the core saw 11 entries in an 8-entry FIFO and replayed old descriptors. A core soft reset let the port keep filling a FIFO whose reader was held.
      - high
      - One FIFO reset, requested by the pad reset or either soft reset, holds both sides and releases them after a handshake. The arrival port drops beats while the core datapath is in reset.
-     - bench runs ``resets`` (each reset alone and together in mid-traffic at its minimum length, then an access at once) and ``reset_sweep`` (resets swept across a FIFO transfer and a ring command's crossing), with the counters checked
+     - bench runs ``resets`` (each reset alone and together in mid-traffic at its minimum length, then an access at once) and ``reset_sweep`` (resets swept across a FIFO transfer and a ring command's crossing), with the counters checked, and ``reset_edges`` (the first beat taken after a core soft reset over clock phases, and after the pad reset in test mode, each checked to the clock edge)
    * - DR-5
      - A reset that ended between beats 1 and 2 with ``arr_valid`` high made the next beat a flow number, and the port stayed one beat off for the rest of the burst. Flow numbers up to 255 reached the 64-word SRAMs, so flow 40's base word hit flow 8's loop word.
      - high
