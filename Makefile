@@ -24,7 +24,7 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths picture
 .DELETE_ON_ERROR:
 
 all: final
@@ -167,6 +167,14 @@ handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
 
+# Pictures of the final layout, for the run records and the README
+picture:
+	mkdir -p $(CHECKS_DIR)
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(CHECKS_DIR)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(CHECKS_DIR)/$(DESIGN)_small.png PICTURE_SIZE=360 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
 # Worst setup and hold path of each mode and corner, from the sign-off run's reports
 worst-paths:
 	python3 scripts/worst_paths.py build/signoff/$(DESIGN)/timing --run "the sign-off run" -o $(CHECKS_DIR)/worst_paths.rst
@@ -225,7 +233,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 
 # Full sign-off, then the project's own checks of the final layout. Every check runs, and the
 # target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run worst-paths clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases \
+SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases \
   $(if $(wildcard tools/sim.mk),xcheck)
 
 signoff: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
