@@ -155,7 +155,7 @@ clock-slew:
 tm2-spacing:
 	python3 scripts/tm2_spacing.py $(FINAL_DIR)/$(DESIGN).gds --report $(CHECKS_DIR)/$(DESIGN).tm2_spacing.txt
 
-floorplan-final:
+floorplan-final: $(PLACED_DIR)/$(DESIGN).def
 	$(call check_floorplan,$(PLACED_DIR)/$(DESIGN).def,placed)
 	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def,final)
 
@@ -184,7 +184,7 @@ CASES_DIR = $(BUILD)/cases
 expect_failure = if $(2) > $(CASES_DIR)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; \
   else echo "$(1): failed, as it must (log in $(CASES_DIR)/$(1).log)"; fi
 
-cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(DESIGN).def
 	rm -rf $(CASES_DIR)
 	mkdir -p $(CASES_DIR)
 	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/pad_swap.def \
