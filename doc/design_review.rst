@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The SRAM Liberty has no latency attribute, so an SRAM clock 0.9 ns early read as 0.9 ns of skew by pin arrival, over the 0.6 ns limit.
      - medium
      - An offset of about 0.4 ns, with skew reported both by pin arrival and with the Liberty-derived internal latency, each at 0.6 ns or less. The remaining write hold is repaired on the write-bus trunks.
-     - clock report of the routed chip at every corner, and the sign-off ``clocks`` check
+     - clock report of the routed chip at every corner, the sign-off ``clocks`` check, and the write-bus trunk padding after the tree (``flow/post_cts.tcl``)
    * - DR-9
      - An NCO is about 5,900 um2 before clock buffers, scan and hold cells, against 8,000 um2 in a 100 um band behind an 80 um pad, so the band started at least 74% full.
      - medium

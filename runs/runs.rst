@@ -107,3 +107,43 @@ One row per run that decided something. Setup figures are at the slow corner
      - 65 (TV2.a, TV2.b)
      - not read
      - ``signoff_first.rst``
+   * - single feed cuts, bond pad views
+     - 191ddaa, c1f9358
+     - GDS with seal ring and fill, sign-off layout, decks and timing
+     - +0.241
+     - 0.00
+     - +0.106
+     - none
+     - 0
+     - 1,053,500 (placed standard cells)
+     - ``layout_closing.rst``
+   * - write-bus trunk padding, setup margin 0
+     - 191ddaa, c1f9358 with the trunk step
+     - routed, sign-off timing
+     - -0.116
+     - -0.314
+     - not read
+     - none
+     - not run
+     - not read
+     - ``layout_closing.rst``
+   * - write-bus trunk padding, setup margin 0.2 ns
+     - 191ddaa, 834d933
+     - routed, sign-off timing
+     - +0.572
+     - 0.00
+     - +0.089
+     - none
+     - not run
+     - not read
+     - ``layout_closing.rst``
+   * - release run from a clean checkout
+     - 191ddaa, f4d439a
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row only)
+     - +0.572
+     - 0.00
+     - +0.089
+     - none
+     - 0
+     - 1,058,403 (placed standard cells)
+     - ``signoff_release.rst``

@@ -1,0 +1,122 @@
+Release sign-off run
+====================
+
+``make signoff`` ran in a clean clone of commit f4d439a, with an empty
+home folder and an empty build folder, on 8 threads. It synthesized the
+frozen RTL (commit 191ddaa), built the layout, streamed the GDS with seal ring
+and fill, wrote the hand-off views, and ran ``signoff run
+signoff/acr_chip.toml --record`` whole and then the project's own checks.
+The sign-off command took 49 minutes. An earlier clean run of
+commit a0a3584 gave the same layout, byte for byte, and the same figures; its
+floorplan check and bad-input cases stopped for want of the placed DEF, which
+commit f4d439a builds first.
+
+Verdict
+-------
+
+SIGNOFF OPEN: 27 checks passed, and the one open item is the ``tool:`` row
+for the routing check's top layer. Nothing failed.
+
+::
+
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        57 of 57 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 58 nets above Metal5: arr_clk on TopMetal2 at 105.000 1175.000 um, ...
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_arrival_cycles=4 synth_cells=46370 die_area_um2=5.9536e+06 core_area_um2=2.9547e+06
+             cell_area_um2=1.0584e+06 wire_length_um=4.7016e+06 power_mw=77.819 period_ns=7.5
+             setup_slack_ns=0.57186 hold_slack_ns=0.088916
+    SIGNOFF OPEN acr_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The other passing checks are design, size, structure, antenna, placement,
+crossings, parasitics, corners, grid, constrained, exceptions, sdc, macros
+and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of func, shift and capture (slow corner)
+     - +0.572 ns (``bundle_addr[2]`` to ``reply_data[1]`` in the register file)
+   * - Hold slack, worst mode (fast corner, shift and capture)
+     - +0.089 ns
+   * - Power on the workload (typical corner)
+     - 77.82 mW, of which clock 19.71 mW and SRAMs 7.78 mW
+   * - Static IR drop, fed at the supply pads
+     - VDD 0.287%, VSS 0.304% (3.65 mV)
+   * - Standard cells placed, cell area
+     - 59,455 cells, 1,058,403 um2
+   * - Signal wire length
+     - 4,701,554 um on Metal2 to Metal5, 493,632 vias, 0 router markers
+   * - DRC
+     - 0 markers from 863 rules and density; 996 markers inside the kit's pad cells where a bond pad meets its I/O cell (Pad.fR) are not counted by the command
+   * - Lines and branches covered
+     - 99.65% and 99.54%
+   * - Mutants caught
+     - 26 of 30 (86.7%), control logic 18 of 20 (90%)
+
+What the run did not settle
+---------------------------
+
+- lock: N/A, because the clone had no locked files beside it. From the
+  project's own folder ``signoff run --only lock`` passes (2 of 2 items).
+- record: the run wrote ``runs/signoff.csv`` and compared nothing. The next
+  run compares its figures with that file.
+- rtl: the final netlist matches the RTL by proof at all but 103 of 29,401
+  compare points (arrival stamp bits of ``arr_capture``), which rest on
+  20,000 random cycles. The proof holds ``scan_en`` and ``test_mode`` at 0.
+- antenna: the inputs of the bond pads and of the 30 mA output pads have no
+  gate area in their LEF, so nets into them are not checked.
+- ir: IOVDD and IOVSS feed no core cell and were not analysed.
+- coverage: four lines and two branches stay uncovered. In ``delay_calc``
+  (line 111) the age of a stamp saturates at 0xFFFF when it is over 2^16
+  ticks old, which a descriptor can't reach while the FIFO holds eight
+  entries. In ``loop_engine`` (line 255) the lock counter stops at 255, which
+  takes 255 updates of one flow, more than any bench run gives.
+- mutants: survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw)
+  change nothing at the pins in legal use. A window SRAM's read enable stuck
+  at 1 only writes through into an output that is sampled after a real
+  read. The others alter a value in a slot phase in which it is not read.
+  This rests on reading the RTL, not on a proof.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran them after the command, on the same build:
+
+::
+
+    worst-paths      pass
+    picture          pass
+    clock-report     pass
+    clock-slew       pass
+    pad-list         pass
+    tm2-spacing      pass
+    floorplan-final  pass
+    scan-final       pass
+    cases            pass
+    xcheck           pass
+
+The floorplan check of the final layout stands in for the open routing item:
+no signal or clock wire lies above Metal5, and all 58 port pins above Metal5
+lie on bond pads. The clock report (``runs/clock_report.rst``) gives core
+insertion 2.519 ns with skew 0.544 ns by pin arrival and 0.592 ns with the
+SRAMs' latency, arrival insertion 1.220 ns with skew 0.035 ns, and hold cells
+at 1.14% of the standard-cell area. The clock-slew check found no limit in
+the constraints to judge. The scan shift passed through all 17 chains of the
+final netlist. Each bad input of ``tests/cases`` made its check fail. The
+worst paths of each mode and corner are in ``runs/worst_paths.rst``, the pad
+list in ``runs/pad_list.rst``, and the picture in ``runs/routed_chip.png``.
