@@ -120,3 +120,20 @@ the constraints to judge. The scan shift passed through all 17 chains of the
 final netlist. Each bad input of ``tests/cases`` made its check fail. The
 worst paths of each mode and corner are in ``runs/worst_paths.rst``, the pad
 list in ``runs/pad_list.rst``, and the picture in ``runs/routed_chip.png``.
+
+ECO stage
+---------
+
+``make eco`` then ran on the release build: timing repair on the routed
+database with extracted wires, an incremental route of what changed, and the
+flow's finishing stages and GDS as a variant of their own. With nothing to
+repair it changed no cell, and the flow's own timing read the same before and
+after::
+
+    ECO: after
+    worst slack max 0.65
+    worst slack min 0.10
+    tns max 0.00
+
+Its GDS was not taken through the seal ring and fill stage or sign-off.
+
