@@ -126,8 +126,9 @@ ECO stage
 
 ``make eco`` then ran on the release build: timing repair on the routed
 database with extracted wires, an incremental route of what changed, and the
-flow's finishing stages and GDS as a variant of their own. With nothing to
-repair it changed no cell, and the flow's own timing read the same before and
+flow's finishing stages and GDS as a variant of their own. With no violation
+to repair it inserted and resized no cell, and rerouted 32 nets whose wires
+the hold step had taken off. The flow's own timing read the same before and
 after::
 
     ECO: after
