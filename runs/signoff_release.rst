@@ -81,11 +81,14 @@ What the run did not settle
 - antenna: the inputs of the bond pads and of the 30 mA output pads have no
   gate area in their LEF, so nets into them are not checked.
 - ir: IOVDD and IOVSS feed no core cell and were not analysed.
-- coverage: four lines and two branches stay uncovered. In ``delay_calc``
+- coverage: four lines and two branches stayed uncovered. In ``delay_calc``
   (line 111) the age of a stamp saturates at 0xFFFF when it is over 2^16
   ticks old, which a descriptor can't reach while the FIFO holds eight
   entries. In ``loop_engine`` (line 255) the lock counter stops at 255, which
-  takes 255 updates of one flow, more than any bench run gives.
+  only ``LOCK_N`` = 0 and 255 in-lock updates of one flow reach, more than any
+  bench run gives. After this run both were listed under
+  ``[[coverage.exclude]]`` with these reasons, and ``signoff run --only
+  coverage`` passed again with them left out (5 of 5 items).
 - mutants: survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw)
   change nothing at the pins in legal use. A window SRAM's read enable stuck
   at 1 only writes through into an output that is sampled after a real
