@@ -65,7 +65,7 @@ proc write_bus_trunks { } {
         dict set trunks $key [dict create net $net sram_pins {} loads {}]
       }
       set sram_pins [dict get $trunks $key sram_pins]
-      lappend sram_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend sram_pins $iterm
       dict set trunks $key sram_pins $sram_pins
       set loads [dict get $trunks $key loads]
       if { [lsearch -exact $loads $load] < 0 } {
@@ -88,7 +88,8 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
       continue
     }
     set worst ""
-    foreach path [find_timing_paths -path_delay min -to [get_pins $sram_pins] -group_path_count 1 -endpoint_path_count 1] {
+    set endpoints [lmap iterm $sram_pins { sta_pin $iterm }]
+    foreach path [find_timing_paths -path_delay min -to $endpoints -group_path_count 1 -endpoint_path_count 1] {
       set slack [get_property $path slack]
       if { $worst == "" || $slack < $worst } {
         set worst $slack
@@ -101,11 +102,8 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
     if { $worst == "" || $worst >= $::env(HOLD_SLACK_MARGIN) } {
       continue
     }
-    set load_pins {}
-    foreach load [dict get $trunk loads] {
-      lappend load_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    }
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $load_pins] \
+    set load_pins [lmap load [dict get $trunk loads] { sta_pin $load }]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load_pins \
       -buffer_name write_bus_hold -net_name write_bus_hold
     incr padded
   }
