@@ -1,11 +1,6 @@
 # Clock report
 
-set corners {
-  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C spef LAYOUT_SPEF_SLOW}
-  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C spef LAYOUT_SPEF_TYP}
-  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C spef LAYOUT_SPEF_FAST}
-}
-set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+source [file join [file dirname [info script]] session.tcl]
 
 # The specification's clock targets, met at the slow corner
 set limit_corner slow_1p08V_125C
@@ -13,18 +8,6 @@ set domains {core_clk arr_clk ring_clk}
 set insertion_limit {core_clk 3.5 arr_clk 3.5}
 set skew_limit {core_clk 0.6 arr_clk 0.5}
 set hold_share_limit 8.0
-
-proc fail_now { message } {
-  puts "FAIL: $message"
-  exit 1
-}
-
-proc require_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    fail_now "$name is not set"
-  }
-  return $::env($name)
-}
 
 proc format_ns { value } {
   return [format "%.3f" $value]
@@ -35,57 +18,24 @@ set report_file [file normalize [require_env CLOCK_REPORT]]
 set report_dir [file dirname $report_file]
 set report_stem [file rootname $report_file]
 set sdc_file [file normalize [require_env LAYOUT_SDC]]
-if { [info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) != "" } {
-  set layout_file [file normalize $::env(LAYOUT_DB)]
-} else {
-  set layout_file [file normalize [require_env LAYOUT_DEF]]
+if { ![file exists $sdc_file] } {
+  fail_now "no file $sdc_file"
 }
-foreach input [list $sdc_file $layout_file] {
-  if { ![file exists $input] } {
-    fail_now "no file $input"
-  }
-}
+set layout_file [layout_file]
 file mkdir $report_dir
 
 # Measure a single corner when started as a corner session
 if { [info exists ::env(CLOCK_CORNER)] } {
   set corner $::env(CLOCK_CORNER)
-  if { ![dict exists $corners $corner] } {
-    fail_now "unknown corner $corner"
-  }
-  set views [dict get $corners $corner]
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-  # Read the libraries of the corner
+  # Read the libraries of the corner and the layout
   puts "Clock report, $corner: reading the libraries"
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
-  read_liberty $kit/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
-  read_liberty $kit/sg13g2_sram/lib/${sram_master}_[dict get $views sram].lib
-
-  # Read the layout
+  read_corner_liberty $corner
   puts "Clock report, $corner: reading $layout_file"
-  if { [file extension $layout_file] == ".odb" } {
-    read_db $layout_file
-  } else {
-    foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $sram_master.lef] {
-      read_lef $platform/lef/$lef
-    }
-    read_def $layout_file
-  }
+  read_layout $layout_file
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-
-  # Take the wires from the corner's SPEF, or estimate them from the placement
-  set spef_name [dict get $views spef]
-  if { [info exists ::env($spef_name)] && $::env($spef_name) != "" } {
-    set rc_source "SPEF [file tail $::env($spef_name)]"
-    read_spef $::env($spef_name)
-  } else {
-    set rc_source "platform RC estimate from placement"
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-  }
+  set rc_source [read_wires $corner]
   puts "Clock report, $corner: wires from $rc_source"
 
   # Read an SRAM's A_DIN setup and hold tables from its Liberty file
@@ -253,8 +203,7 @@ if { [info exists ::env(CLOCK_CORNER)] } {
 
       # Add the SRAM's internal latency
       if { ![dict exists $din_tables $master] } {
-        set lib_file $kit/sg13g2_sram/lib/${master}_[dict get $views sram].lib
-        if { [catch {dict set din_tables $master [read_din_tables $lib_file]} message] } {
+        if { [catch {dict set din_tables $master [read_din_tables [sram_liberty $corner]]} message] } {
           fail_now $message
         }
       }
@@ -407,31 +356,6 @@ if { $hold_line != "" } {
   }
 }
 
-# Write an rst table
-proc rst_table { channel header rows } {
-  set widths {}
-  foreach cell $header {
-    lappend widths [string length $cell]
-  }
-  foreach row $rows {
-    set index 0
-    foreach cell $row {
-      lset widths $index [expr { max([lindex $widths $index], [string length $cell]) }]
-      incr index
-    }
-  }
-  set rule [join [lmap width $widths { string repeat "=" $width }] "  "]
-  set line_format [join [lmap width $widths { format "%%-%ds" $width }] "  "]
-  puts $channel $rule
-  puts $channel [string trimright [format $line_format {*}$header]]
-  puts $channel $rule
-  foreach row $rows {
-    puts $channel [string trimright [format $line_format {*}$row]]
-  }
-  puts $channel $rule
-  puts $channel ""
-}
-
 set channel [open $report_file w]
 puts $channel "Clock report"
 puts $channel "============"
@@ -443,6 +367,7 @@ each SRAM's internal latency to its pin arrival. The limits apply at $limit_corn
 puts $channel ""
 set header {Corner Domain Sinks SRAMs "Max (ns)" "Min (ns)" "Mean (ns)" "Skew, pins (ns)" "Skew, SRAM latency (ns)" "Limit (ns)" Result}
 rst_table $channel $header $table_rows
+puts $channel ""
 
 puts $channel "SRAM latency"
 puts $channel "------------"
@@ -454,6 +379,7 @@ held at the table edges, and averaged over rising and falling data and over the 
 Liberty is characterized at -55 C, the nearest to the fast corner that the kit provides."
 puts $channel ""
 rst_table $channel {Corner Domain SRAM "A_CLK arrival (ns)" "Lead on mean flop (ns)" "A_CLK slew (ns)" "Internal latency (ns)"} $sram_rows
+puts $channel ""
 
 puts $channel "Hold cells"
 puts $channel "----------"
@@ -465,12 +391,14 @@ if { $hold_line != "" } {
   rst_table $channel {Cells "Area (um2)" "Standard cells (um2)" "Share (%)" "Limit (%)" Result} \
     [list [list [dict get $hold_line count] [dict get $hold_line area] [dict get $hold_line cells] \
       [format "%.2f" $hold_share] "under $hold_share_limit" $hold_verdict]]
+  puts $channel ""
 }
 
 puts $channel "Wires"
 puts $channel "-----"
 puts $channel ""
 rst_table $channel {Corner "Wire source"} $notes
+puts $channel ""
 if { [llength $failures] > 0 } {
   puts $channel "Not measured"
   puts $channel "------------"

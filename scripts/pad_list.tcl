@@ -1,6 +1,6 @@
 # Pad list
 
-set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+source [file join [file dirname [info script]] session.tcl]
 set supply_nets {
   sg13g2_IOPadVdd {VDD "core supply"}
   sg13g2_IOPadVss {VSS "core ground"}
@@ -42,35 +42,11 @@ proc check { passed message } {
   lappend ::checks [list [expr { $passed ? "pass" : "FAIL" }] $message]
 }
 
-proc require_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    puts "FAIL: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
-
 # Read the layout
 set output [file normalize [require_env PAD_LIST]]
-if { [info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) != "" } {
-  set layout_file [file normalize $::env(LAYOUT_DB)]
-} else {
-  set layout_file [file normalize [require_env LAYOUT_DEF]]
-}
-if { ![file exists $layout_file] } {
-  puts "FAIL: no file $layout_file"
-  exit 1
-}
+set layout_file [layout_file]
 puts "Pad list: reading $layout_file"
-if { [file extension $layout_file] == ".odb" } {
-  read_db $layout_file
-} else {
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $sram_master.lef] {
-    read_lef $platform/lef/$lef
-  }
-  read_def $layout_file
-}
+read_layout $layout_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -201,29 +177,6 @@ set table {}
 foreach item $sorted {
   set row [lindex $item 2]
   lappend table [list [lindex $row 0] {*}[lrange $row 2 end]]
-}
-
-proc rst_table { channel header rows } {
-  set widths {}
-  foreach cell $header {
-    lappend widths [string length $cell]
-  }
-  foreach row $rows {
-    set index 0
-    foreach cell $row {
-      lset widths $index [expr { max([lindex $widths $index], [string length $cell]) }]
-      incr index
-    }
-  }
-  set rule [join [lmap width $widths { string repeat "=" $width }] "  "]
-  set line_format [join [lmap width $widths { format "%%-%ds" $width }] "  "]
-  puts $channel $rule
-  puts $channel [string trimright [format $line_format {*}$header]]
-  puts $channel $rule
-  foreach row $rows {
-    puts $channel [string trimright [format $line_format {*}$row]]
-  }
-  puts $channel $rule
 }
 
 file mkdir [file dirname $output]

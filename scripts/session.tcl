@@ -1,0 +1,100 @@
+# Session set-up for the layout checks
+
+set corners {
+  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C spef LAYOUT_SPEF_SLOW}
+  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C spef LAYOUT_SPEF_TYP}
+  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C spef LAYOUT_SPEF_FAST}
+}
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+proc fail_now { message } {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc require_env { name } {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    fail_now "$name is not set"
+  }
+  return $::env($name)
+}
+
+# Take the final database, or a DEF where no database is given
+proc layout_file {} {
+  if { [info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) != "" } {
+    set file [file normalize $::env(LAYOUT_DB)]
+  } else {
+    set file [file normalize [require_env LAYOUT_DEF]]
+  }
+  if { ![file exists $file] } {
+    fail_now "no file $file"
+  }
+  return $file
+}
+
+proc corner_views { corner } {
+  if { ![dict exists $::corners $corner] } {
+    fail_now "unknown corner $corner"
+  }
+  return [dict get $::corners $corner]
+}
+
+proc sram_liberty { corner } {
+  return $::kit_ref/sg13g2_sram/lib/${::sram_master}_[dict get [corner_views $corner] sram].lib
+}
+
+proc read_corner_liberty { corner } {
+  set views [corner_views $corner]
+  read_liberty $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+  read_liberty $::kit_ref/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
+  read_liberty [sram_liberty $corner]
+}
+
+proc read_layout { file } {
+  if { [file extension $file] == ".odb" } {
+    read_db $file
+    return
+  }
+  foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $::sram_master.lef] {
+    read_lef $::platform/lef/$lef
+  }
+  read_def $file
+}
+
+# Take the wires from the corner's SPEF, or estimate them from the placement, and return which
+proc read_wires { corner } {
+  set spef_name [dict get [corner_views $corner] spef]
+  if { [info exists ::env($spef_name)] && $::env($spef_name) != "" } {
+    read_spef $::env($spef_name)
+    return "SPEF [file tail $::env($spef_name)]"
+  }
+  source $::platform/setRC.tcl
+  estimate_parasitics -placement
+  return "platform RC estimate from placement"
+}
+
+# Write an rst table
+proc rst_table { channel header rows } {
+  set widths {}
+  foreach cell $header {
+    lappend widths [string length $cell]
+  }
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr { max([lindex $widths $index], [string length $cell]) }]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths { string repeat "=" $width }] "  "]
+  set line_format [join [lmap width $widths { format "%%-%ds" $width }] "  "]
+  puts $channel $rule
+  puts $channel [string trimright [format $line_format {*}$header]]
+  puts $channel $rule
+  foreach row $rows {
+    puts $channel [string trimright [format $line_format {*}$row]]
+  }
+  puts $channel $rule
+}
