@@ -148,9 +148,12 @@ clock-report:
 	CLOCK_REPORT=$(HANDOFF_DIR)/$(DESIGN).clocks.rst LAYOUT_SDC=constraints/func.sdc LAYOUT_DB=$(FINAL_DB) \
 	  $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl
 
+# The slew of every clock tree at each corner and mode: $(1) report, $(2) constraints of the modes
+clock_slew = SLEW_REPORT=$(1) LAYOUT_SDCS="$(2)" LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
+clock_slew_case = $(call clock_slew,$(CASES_DIR)/$(1).txt,$(CASES_DIR)/$(1).sdc)
+
 clock-slew:
-	SLEW_REPORT=$(CHECKS_DIR)/$(DESIGN).clock_slew.txt LAYOUT_SDCS="$(CONSTRAINTS)" LAYOUT_DB=$(FINAL_DB) \
-	  $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
+	$(call clock_slew,$(CHECKS_DIR)/$(DESIGN).clock_slew.txt,$(CONSTRAINTS))
 
 tm2-spacing:
 	python3 scripts/tm2_spacing.py $(FINAL_DIR)/$(DESIGN).gds --report $(CHECKS_DIR)/$(DESIGN).tm2_spacing.txt
@@ -179,9 +182,12 @@ picture:
 worst-paths:
 	python3 scripts/worst_paths.py build/signoff/$(DESIGN)/timing --run "the sign-off run" -o $(CHECKS_DIR)/worst_paths.rst
 
-# Bad inputs: each of the project's own checks must fail on its case
+# Bad inputs: each of the project's own checks must fail on its case: $(1) case, $(2) check, and
+# $(3) a pattern that the log must hold, where the check can fail for more than one reason
 CASES_DIR = $(BUILD)/cases
 expect_failure = if $(2) > $(CASES_DIR)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; \
+  $(if $(3),elif ! grep -q -e '$(3)' $(CASES_DIR)/$(1).log; then \
+  echo "$(1): failed for another reason than '$(3)' (log in $(CASES_DIR)/$(1).log)"; exit 1;) \
   else echo "$(1): failed, as it must (log in $(CASES_DIR)/$(1).log)"; fi
 
 cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(DESIGN).def
@@ -198,8 +204,9 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	@$(call expect_failure,clock_missing,CLOCK_REPORT=$(CASES_DIR)/clock_missing.rst \
 	  LAYOUT_SDC=$(CASES_DIR)/clock_missing.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl)
 	tests/cases/clock_slew_limit/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_slew_limit.sdc
-	@$(call expect_failure,clock_slew_limit,SLEW_REPORT=$(CASES_DIR)/clock_slew_limit.txt \
-	  LAYOUT_SDCS=$(CASES_DIR)/clock_slew_limit.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl)
+	@$(call expect_failure,clock_slew_limit,$(call clock_slew_case,clock_slew_limit),pins over the)
+	tests/cases/clock_slew_unset/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_slew_unset.sdc
+	@$(call expect_failure,clock_slew_unset,$(call clock_slew_case,clock_slew_unset),sets no clock-path transition limit)
 	python3 tests/cases/tm2_close/make_case.py $(CASES_DIR)/tm2_close.gds
 	@$(call expect_failure,tm2_close,python3 scripts/tm2_spacing.py $(CASES_DIR)/tm2_close.gds \
 	  --report $(CASES_DIR)/tm2_close.txt)
