@@ -170,13 +170,14 @@ handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
 
-# Pictures of the final layout, for the run records and the README
+# Pictures of the final layout, for the run records and the README: $(1) file name, $(2) size
+draw_picture = PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(CHECKS_DIR)/$(1) $(if $(2),PICTURE_SIZE=$(2)) \
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
 picture:
 	mkdir -p $(CHECKS_DIR)
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(CHECKS_DIR)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl
-	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(CHECKS_DIR)/$(DESIGN)_small.png PICTURE_SIZE=360 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	$(call draw_picture,$(DESIGN).png)
+	$(call draw_picture,$(DESIGN)_small.png,360)
 
 # Worst setup and hold path of each mode and corner, from the sign-off run's reports
 worst-paths:
