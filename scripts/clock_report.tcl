@@ -1,6 +1,7 @@
 # Clock report
 
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 
 # The specification's clock targets, met at the slow corner
 set limit_corner slow_1p08V_125C
@@ -229,6 +230,13 @@ if { [info exists ::env(CLOCK_CORNER)] } {
       max [format_ns $maximum] min [format_ns $minimum] mean [format_ns $mean] \
       pin_skew [format_ns $pin_skew] latency_skew [format_ns $latency_skew]]
 
+    # Note the flop spread and the largest SRAM latency, which bound the two skews together
+    if { [llength $flop_arrivals] > 0 && [llength $srams] > 0 } {
+      set flop_spread [expr { [tcl::mathfunc::max {*}$flop_arrivals] - [tcl::mathfunc::min {*}$flop_arrivals] }]
+      set sram_latency [tcl::mathfunc::max {*}[lmap sram $srams { lindex $sram 3 }]]
+      puts $results [list bound domain $domain flop_spread [format_ns $flop_spread] sram_latency [format_ns $sram_latency]]
+    }
+
     # Note how far each SRAM clock pin leads the mean flop
     if { [llength $flop_arrivals] > 0 } {
       set flop_mean [expr { [tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] }]
@@ -240,6 +248,23 @@ if { [info exists ::env(CLOCK_CORNER)] } {
     }
     puts [format "Clock report, %s: %-8s %5d sinks, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns by pin, %.3f ns with SRAM latency" \
       $corner $domain [llength $sinks] $minimum $maximum $mean $pin_skew $latency_skew]
+  }
+
+  # Count the cells of each clock tree by master, once, at the corner of the limits
+  if { $corner == $limit_corner } {
+    puts "Clock report, $corner: walking the clock trees"
+    walk_clock_trees
+    set tree_counts [dict create]
+    dict for { name item } $tree_cells {
+      lassign $item master clocks
+      foreach clock $clocks {
+        dict incr tree_counts [list $clock $master]
+      }
+    }
+    dict for { key count } $tree_counts {
+      lassign $key clock master
+      puts $results [list tree clock $clock cell $master kind [tree_cell_kind $master] count $count]
+    }
   }
 
   # Add up the flow's hold buffers and every delay cell
@@ -293,6 +318,8 @@ set rows {}
 set sram_rows {}
 set notes {}
 set hold_line ""
+set bounds [dict create]
+set tree_lines {}
 foreach corner [dict keys $corners] {
   if { ![file exists $report_stem.$corner.txt] } {
     lappend failures "no results from the $corner session"
@@ -308,6 +335,12 @@ foreach corner [dict keys $corners] {
         lappend seen [dict get $line domain]
       }
       sram { lappend sram_rows [concat [list $corner] [lrange $line 1 end]] }
+      bound { dict set bounds $corner [dict get [lrange $line 1 end] domain] [lrange $line 1 end] }
+      tree {
+        if { $corner == $limit_corner } {
+          lappend tree_lines [lrange $line 1 end]
+        }
+      }
       hold {
         if { $corner == $limit_corner } {
           set hold_line [lrange $line 1 end]
@@ -321,6 +354,9 @@ foreach corner [dict keys $corners] {
     if { $domain ni $seen } {
       lappend failures "no $domain figures at $corner"
     }
+  }
+  if { ![dict exists $bounds $corner core_clk] } {
+    lappend failures "no core_clk flop spread or SRAM latency at $corner"
   }
 }
 if { $hold_line == "" } {
@@ -356,6 +392,45 @@ if { $hold_line != "" } {
   }
 }
 
+# Set the skew bound beside the two skews of each domain with SRAMs
+set bound_rows {}
+foreach row $rows {
+  set corner [dict get $row corner]
+  set domain [dict get $row domain]
+  if { ![dict exists $bounds $corner $domain] } {
+    continue
+  }
+  set bound [dict get $bounds $corner $domain]
+  set flop_spread [dict get $bound flop_spread]
+  set sram_latency [dict get $bound sram_latency]
+  set pin_skew [dict get $row pin_skew]
+  set latency_skew [dict get $row latency_skew]
+  lappend bound_rows [list $corner $domain $flop_spread $sram_latency \
+    [format_ns [expr { ($flop_spread + $sram_latency) / 2.0 }]] $pin_skew $latency_skew \
+    [format_ns [expr { max($pin_skew, $latency_skew) }]]]
+}
+
+# Order the tree cells by domain and kind
+set kind_order {"input pad" buffer inverter "clock gate" mux delay other}
+set tree_rows {}
+foreach line $tree_lines {
+  set clock [dict get $line clock]
+  set order [lsearch $domains $clock]
+  if { $order < 0 } {
+    set order [llength $domains]
+  }
+  lappend tree_rows [list $order [lsearch $kind_order [dict get $line kind]] \
+    $clock [dict get $line kind] [dict get $line cell] [dict get $line count]]
+}
+set tree_rows [lmap row [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 4 $tree_rows]]] {
+  lrange $row 2 end
+}]
+foreach domain $domains {
+  if { $domain ni [lmap row $tree_rows { lindex $row 0 }] } {
+    lappend failures "no tree cells of $domain at $limit_corner"
+  }
+}
+
 set channel [open $report_file w]
 puts $channel "Clock report"
 puts $channel "============"
@@ -367,6 +442,29 @@ each SRAM's internal latency to its pin arrival. The limits apply at $limit_corn
 puts $channel ""
 set header {Corner Domain Sinks SRAMs "Max (ns)" "Min (ns)" "Mean (ns)" "Skew, pins (ns)" "Skew, SRAM latency (ns)" "Limit (ns)" Result}
 rst_table $channel $header $table_rows
+puts $channel ""
+
+puts $channel "Skew bound"
+puts $channel "----------"
+puts $channel ""
+puts $channel "S is the spread of the flop clock-pin arrivals alone, and L is the largest SRAM internal latency of\
+the domain, taken from the SRAM latency table below. For the SRAM with that latency, the pin skew is at least the\
+latest flop arrival less the SRAM's arrival, and the skew with SRAM latency is at least the SRAM's arrival plus L\
+less the earliest flop arrival. The two skews therefore add up to at least S + L, and the worse of them cannot be\
+below (S + L) / 2. Moving the SRAM clock pins trades one skew for the other, so the better of the two can be below\
+the bound."
+puts $channel ""
+rst_table $channel {Corner Domain "S (ns)" "L (ns)" "(S + L) / 2 (ns)" "Skew, pins (ns)" "Skew, SRAM latency (ns)" \
+  "Worse skew (ns)"} $bound_rows
+puts $channel ""
+
+puts $channel "Clock tree cells"
+puts $channel "----------------"
+puts $channel ""
+puts $channel "Cells that pass each clock on, from its input pad to the register and SRAM clock pins, at\
+$limit_corner in the constraints' mode. A cell that passes two clocks is counted in both trees."
+puts $channel ""
+rst_table $channel {Domain Kind Cell Count} $tree_rows
 puts $channel ""
 
 puts $channel "SRAM latency"
@@ -417,6 +515,16 @@ foreach row $table_rows {
   lassign $row corner domain sinks srams maximum minimum mean pin_skew latency_skew limits verdict
   puts [format "%-16s %-8s %6d %7s %7s %7s %7s %7s %-10s %s" $corner $domain $sinks $maximum $minimum $mean \
     $pin_skew $latency_skew $limits $verdict]
+}
+puts ""
+puts [format "%-16s %-8s %7s %7s %11s %7s %7s %7s" Corner Domain S L "(S + L)/2" Skew "Skew+L" Worse]
+foreach row $bound_rows {
+  puts [format "%-16s %-8s %7s %7s %11s %7s %7s %7s" {*}$row]
+}
+puts ""
+puts [format "%-8s %-10s %-22s %6s" Domain Kind Cell Count]
+foreach row $tree_rows {
+  puts [format "%-8s %-10s %-22s %6d" {*}$row]
 }
 if { $hold_line != "" } {
   puts [format "Hold cells: %d, %.1f um2, %.2f%% of standard-cell area (limit under %.0f%%): %s" \
