@@ -1,5 +1,7 @@
 # Floorplan and scan check
 
+source [file join [file dirname [info script]] session.tcl]
+
 set utilization_target 52.0
 set utilization_tolerance 1.0
 set halo 10.0
@@ -10,7 +12,6 @@ set fanout_limit 8
 set tm2_wide 5.0
 set tm2_run 50.0
 set tm2_space 5.0
-set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Read the placed DEF named by CHECK_DEF, by default the one that make placed
 # writes, and exit 1 on any miss
@@ -32,25 +33,11 @@ if { ![file exists $def_file] } {
   exit 1
 }
 puts "Checking the $stage layout $def_file"
-set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $sram_master.lef] {
-  read_lef [file join $platform lef $lef]
-}
-read_def $def_file
+read_layout $def_file
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc check { passed message } {
-  if { $passed } {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr ::failures
-  }
-}
 
 proc um { value } {
   return [expr { double($value) / $::dbu }]
@@ -76,23 +63,6 @@ proc pad_of_port { port } {
     }
   }
   return "NULL"
-}
-
-proc side_of { inst } {
-  set box [$inst getBBox]
-  set die [$::block getDieArea]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-  set distances [list W [expr { $x - [$die xMin] }] E [expr { [$die xMax] - $x }] \
-    S [expr { $y - [$die yMin] }] N [expr { [$die yMax] - $y }]]
-  set best ""
-  foreach {side distance} $distances {
-    if { $best == "" || $distance < $best_distance } {
-      set best $side
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 # Read the flow settings

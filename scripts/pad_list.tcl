@@ -31,17 +31,6 @@ lappend ports test_mode {S sg13g2_IOPadIn "test mode, 0 in operation"}
 lappend ports scan_en {S sg13g2_IOPadIn "scan shift enable, 0 in operation"}
 lappend ports irq {S sg13g2_IOPadOut30mA "interrupt, active high level"}
 
-set failures 0
-proc check { passed message } {
-  if { $passed } {
-    puts "pass: $message"
-  } else {
-    puts "FAIL: $message"
-    incr ::failures
-  }
-  lappend ::checks [list [expr { $passed ? "pass" : "FAIL" }] $message]
-}
-
 # Read the layout
 set output [file normalize [require_env PAD_LIST]]
 set layout_file [layout_file]
@@ -49,27 +38,9 @@ puts "Pad list: reading $layout_file"
 read_layout $layout_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-
-proc side_of { inst } {
-  set box [$inst getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
-  set distances [list W [expr { $x - [$::die xMin] }] E [expr { [$::die xMax] - $x }] \
-    S [expr { $y - [$::die yMin] }] N [expr { [$::die yMax] - $y }]]
-  set best ""
-  foreach { side distance } $distances {
-    if { $best == "" || $distance < $best_distance } {
-      set best $side
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 
 # Find the port of each signal pad
 puts "Pad list: finding the pads"
-set checks {}
 set pad_port [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

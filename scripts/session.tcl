@@ -6,8 +6,14 @@ set corners {
   fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C spef LAYOUT_SPEF_FAST}
 }
 set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
-set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+proc kit_ref {} {
+  return $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+}
+
+proc platform_dir {} {
+  return $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
 
 proc fail_now { message } {
   puts "FAIL: $message"
@@ -42,13 +48,13 @@ proc corner_views { corner } {
 }
 
 proc sram_liberty { corner } {
-  return $::kit_ref/sg13g2_sram/lib/${::sram_master}_[dict get [corner_views $corner] sram].lib
+  return [kit_ref]/sg13g2_sram/lib/${::sram_master}_[dict get [corner_views $corner] sram].lib
 }
 
 proc read_corner_liberty { corner } {
   set views [corner_views $corner]
-  read_liberty $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
-  read_liberty $::kit_ref/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
+  read_liberty [kit_ref]/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
+  read_liberty [kit_ref]/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
   read_liberty [sram_liberty $corner]
 }
 
@@ -58,7 +64,7 @@ proc read_layout { file } {
     return
   }
   foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $::sram_master.lef] {
-    read_lef $::platform/lef/$lef
+    read_lef [platform_dir]/lef/$lef
   }
   read_def $file
 }
@@ -70,9 +76,40 @@ proc read_wires { corner } {
     read_spef $::env($spef_name)
     return "SPEF [file tail $::env($spef_name)]"
   }
-  source $::platform/setRC.tcl
+  source [platform_dir]/setRC.tcl
   estimate_parasitics -placement
   return "platform RC estimate from placement"
+}
+
+# Find the die edge nearest to a pad cell
+proc side_of { inst } {
+  set box [$inst getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  set distances [list W [expr { $x - [$die xMin] }] E [expr { [$die xMax] - $x }] \
+    S [expr { $y - [$die yMin] }] N [expr { [$die yMax] - $y }]]
+  set best ""
+  foreach { side distance } $distances {
+    if { $best == "" || $distance < $best_distance } {
+      set best $side
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Print and count a check, and keep it for the report
+set failures 0
+set checks {}
+proc check { passed message } {
+  if { $passed } {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+  lappend ::checks [list [expr { $passed ? "pass" : "FAIL" }] $message]
 }
 
 # Write an rst table
