@@ -47,16 +47,20 @@ proc clock_path_limits { sdc_copy } {
   return $limits
 }
 
+# Show a clock's limit as one value, or as rise/fall where they differ or one is missing
 proc show_limit { limits clock } {
-  if { ![dict exists $limits $clock rise] || ![dict exists $limits $clock fall] } {
-    return "none"
+  set shown {}
+  foreach edge {rise fall} {
+    if { [dict exists $limits $clock $edge] } {
+      lappend shown [format "%.3f" [dict get $limits $clock $edge]]
+    } else {
+      lappend shown "none"
+    }
   }
-  set rise [dict get $limits $clock rise]
-  set fall [dict get $limits $clock fall]
-  if { $rise == $fall } {
-    return [format "%.3f" $rise]
+  if { [lindex $shown 0] == [lindex $shown 1] } {
+    return [lindex $shown 0]
   }
-  return [format "%.3f/%.3f" $rise $fall]
+  return [join $shown "/"]
 }
 
 # Measure a single corner and mode when started as a session
@@ -199,6 +203,9 @@ foreach job $jobs {
     if { $limit == "none" } {
       set verdict "FAIL"
       lappend tree_failures "$sdc_name sets no clock-path transition limit for $clock"
+    } elseif { [string match *none* $limit] } {
+      set verdict "FAIL"
+      lappend tree_failures "$sdc_name sets a clock-path transition limit for one edge of $clock only ($limit ns)"
     } elseif { $count > 0 } {
       set verdict "FAIL"
       set named [expr { [dict exists $over_pins $clock] ? [dict get $over_pins $clock] : {} }]
