@@ -1,11 +1,7 @@
 # Clock report
 
-set corners {
-  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C spef LAYOUT_SPEF_SLOW}
-  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C spef LAYOUT_SPEF_TYP}
-  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C spef LAYOUT_SPEF_FAST}
-}
-set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 
 # The specification's clock targets, met at the slow corner
 set limit_corner slow_1p08V_125C
@@ -13,18 +9,6 @@ set domains {core_clk arr_clk ring_clk}
 set insertion_limit {core_clk 3.5 arr_clk 3.5}
 set skew_limit {core_clk 0.6 arr_clk 0.5}
 set hold_share_limit 8.0
-
-proc fail_now { message } {
-  puts "FAIL: $message"
-  exit 1
-}
-
-proc require_env { name } {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    fail_now "$name is not set"
-  }
-  return $::env($name)
-}
 
 proc format_ns { value } {
   return [format "%.3f" $value]
@@ -35,57 +19,24 @@ set report_file [file normalize [require_env CLOCK_REPORT]]
 set report_dir [file dirname $report_file]
 set report_stem [file rootname $report_file]
 set sdc_file [file normalize [require_env LAYOUT_SDC]]
-if { [info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) != "" } {
-  set layout_file [file normalize $::env(LAYOUT_DB)]
-} else {
-  set layout_file [file normalize [require_env LAYOUT_DEF]]
+if { ![file exists $sdc_file] } {
+  fail_now "no file $sdc_file"
 }
-foreach input [list $sdc_file $layout_file] {
-  if { ![file exists $input] } {
-    fail_now "no file $input"
-  }
-}
+set layout_file [layout_file]
 file mkdir $report_dir
 
 # Measure a single corner when started as a corner session
 if { [info exists ::env(CLOCK_CORNER)] } {
   set corner $::env(CLOCK_CORNER)
-  if { ![dict exists $corners $corner] } {
-    fail_now "unknown corner $corner"
-  }
-  set views [dict get $corners $corner]
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-  # Read the libraries of the corner
+  # Read the libraries of the corner and the layout
   puts "Clock report, $corner: reading the libraries"
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
-  read_liberty $kit/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
-  read_liberty $kit/sg13g2_sram/lib/${sram_master}_[dict get $views sram].lib
-
-  # Read the layout
+  read_corner_liberty $corner
   puts "Clock report, $corner: reading $layout_file"
-  if { [file extension $layout_file] == ".odb" } {
-    read_db $layout_file
-  } else {
-    foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef $sram_master.lef] {
-      read_lef $platform/lef/$lef
-    }
-    read_def $layout_file
-  }
+  read_layout $layout_file
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-
-  # Take the wires from the corner's SPEF, or estimate them from the placement
-  set spef_name [dict get $views spef]
-  if { [info exists ::env($spef_name)] && $::env($spef_name) != "" } {
-    set rc_source "SPEF [file tail $::env($spef_name)]"
-    read_spef $::env($spef_name)
-  } else {
-    set rc_source "platform RC estimate from placement"
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-  }
+  set rc_source [read_wires $corner]
   puts "Clock report, $corner: wires from $rc_source"
 
   # Read an SRAM's A_DIN setup and hold tables from its Liberty file
@@ -253,8 +204,7 @@ if { [info exists ::env(CLOCK_CORNER)] } {
 
       # Add the SRAM's internal latency
       if { ![dict exists $din_tables $master] } {
-        set lib_file $kit/sg13g2_sram/lib/${master}_[dict get $views sram].lib
-        if { [catch {dict set din_tables $master [read_din_tables $lib_file]} message] } {
+        if { [catch {dict set din_tables $master [read_din_tables [sram_liberty $corner]]} message] } {
           fail_now $message
         }
       }
@@ -280,6 +230,13 @@ if { [info exists ::env(CLOCK_CORNER)] } {
       max [format_ns $maximum] min [format_ns $minimum] mean [format_ns $mean] \
       pin_skew [format_ns $pin_skew] latency_skew [format_ns $latency_skew]]
 
+    # Note the flop spread and the largest SRAM latency, which bound the two skews together
+    if { [llength $flop_arrivals] > 0 && [llength $srams] > 0 } {
+      set flop_spread [expr { [tcl::mathfunc::max {*}$flop_arrivals] - [tcl::mathfunc::min {*}$flop_arrivals] }]
+      set sram_latency [tcl::mathfunc::max {*}[lmap sram $srams { lindex $sram 3 }]]
+      puts $results [list bound domain $domain flop_spread [format_ns $flop_spread] sram_latency [format_ns $sram_latency]]
+    }
+
     # Note how far each SRAM clock pin leads the mean flop
     if { [llength $flop_arrivals] > 0 } {
       set flop_mean [expr { [tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals] }]
@@ -291,6 +248,23 @@ if { [info exists ::env(CLOCK_CORNER)] } {
     }
     puts [format "Clock report, %s: %-8s %5d sinks, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns by pin, %.3f ns with SRAM latency" \
       $corner $domain [llength $sinks] $minimum $maximum $mean $pin_skew $latency_skew]
+  }
+
+  # Count the cells of each clock tree by master, once, at the corner of the limits
+  if { $corner == $limit_corner } {
+    puts "Clock report, $corner: walking the clock trees"
+    walk_clock_trees
+    set tree_counts [dict create]
+    dict for { name item } $tree_cells {
+      lassign $item master clocks
+      foreach clock $clocks {
+        dict incr tree_counts [list $clock $master]
+      }
+    }
+    dict for { key count } $tree_counts {
+      lassign $key clock master
+      puts $results [list tree clock $clock cell $master kind [tree_cell_kind $master] count $count]
+    }
   }
 
   # Add up the flow's hold buffers and every delay cell
@@ -344,6 +318,8 @@ set rows {}
 set sram_rows {}
 set notes {}
 set hold_line ""
+set bounds [dict create]
+set tree_lines {}
 foreach corner [dict keys $corners] {
   if { ![file exists $report_stem.$corner.txt] } {
     lappend failures "no results from the $corner session"
@@ -359,6 +335,12 @@ foreach corner [dict keys $corners] {
         lappend seen [dict get $line domain]
       }
       sram { lappend sram_rows [concat [list $corner] [lrange $line 1 end]] }
+      bound { dict set bounds $corner [dict get [lrange $line 1 end] domain] [lrange $line 1 end] }
+      tree {
+        if { $corner == $limit_corner } {
+          lappend tree_lines [lrange $line 1 end]
+        }
+      }
       hold {
         if { $corner == $limit_corner } {
           set hold_line [lrange $line 1 end]
@@ -372,6 +354,9 @@ foreach corner [dict keys $corners] {
     if { $domain ni $seen } {
       lappend failures "no $domain figures at $corner"
     }
+  }
+  if { ![dict exists $bounds $corner core_clk] } {
+    lappend failures "no core_clk flop spread or SRAM latency at $corner"
   }
 }
 if { $hold_line == "" } {
@@ -407,29 +392,43 @@ if { $hold_line != "" } {
   }
 }
 
-# Write an rst table
-proc rst_table { channel header rows } {
-  set widths {}
-  foreach cell $header {
-    lappend widths [string length $cell]
+# Set the skew bound beside the two skews of each domain with SRAMs
+set bound_rows {}
+foreach row $rows {
+  set corner [dict get $row corner]
+  set domain [dict get $row domain]
+  if { ![dict exists $bounds $corner $domain] } {
+    continue
   }
-  foreach row $rows {
-    set index 0
-    foreach cell $row {
-      lset widths $index [expr { max([lindex $widths $index], [string length $cell]) }]
-      incr index
-    }
+  set bound [dict get $bounds $corner $domain]
+  set flop_spread [dict get $bound flop_spread]
+  set sram_latency [dict get $bound sram_latency]
+  set pin_skew [dict get $row pin_skew]
+  set latency_skew [dict get $row latency_skew]
+  lappend bound_rows [list $corner $domain $flop_spread $sram_latency \
+    [format_ns [expr { ($flop_spread + $sram_latency) / 2.0 }]] $pin_skew $latency_skew \
+    [format_ns [expr { max($pin_skew, $latency_skew) }]]]
+}
+
+# Order the tree cells by domain and kind
+set kind_order {"input pad" buffer inverter "clock gate" mux delay other}
+set tree_rows {}
+foreach line $tree_lines {
+  set clock [dict get $line clock]
+  set order [lsearch $domains $clock]
+  if { $order < 0 } {
+    set order [llength $domains]
   }
-  set rule [join [lmap width $widths { string repeat "=" $width }] "  "]
-  set line_format [join [lmap width $widths { format "%%-%ds" $width }] "  "]
-  puts $channel $rule
-  puts $channel [string trimright [format $line_format {*}$header]]
-  puts $channel $rule
-  foreach row $rows {
-    puts $channel [string trimright [format $line_format {*}$row]]
+  lappend tree_rows [list $order [lsearch $kind_order [dict get $line kind]] \
+    $clock [dict get $line kind] [dict get $line cell] [dict get $line count]]
+}
+set tree_rows [lmap row [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 4 $tree_rows]]] {
+  lrange $row 2 end
+}]
+foreach domain $domains {
+  if { $domain ni [lmap row $tree_rows { lindex $row 0 }] } {
+    lappend failures "no tree cells of $domain at $limit_corner"
   }
-  puts $channel $rule
-  puts $channel ""
 }
 
 set channel [open $report_file w]
@@ -443,6 +442,30 @@ each SRAM's internal latency to its pin arrival. The limits apply at $limit_corn
 puts $channel ""
 set header {Corner Domain Sinks SRAMs "Max (ns)" "Min (ns)" "Mean (ns)" "Skew, pins (ns)" "Skew, SRAM latency (ns)" "Limit (ns)" Result}
 rst_table $channel $header $table_rows
+puts $channel ""
+
+puts $channel "Skew bound"
+puts $channel "----------"
+puts $channel ""
+puts $channel "S is the spread of the flop clock-pin arrivals alone, and L is the largest SRAM internal latency of\
+the domain, taken from the SRAM latency table below. For the SRAM with that latency, the pin skew is at least the\
+latest flop arrival less the SRAM's arrival, and the skew with SRAM latency is at least the SRAM's arrival plus L\
+less the earliest flop arrival. The two skews therefore add up to at least S + L, and the worse of them cannot be\
+below (S + L) / 2. Moving the SRAM clock pins trades one skew for the other, so the better of the two can be below\
+the bound."
+puts $channel ""
+rst_table $channel {Corner Domain "S (ns)" "L (ns)" "(S + L) / 2 (ns)" "Skew, pins (ns)" "Skew, SRAM latency (ns)" \
+  "Worse skew (ns)"} $bound_rows
+puts $channel ""
+
+puts $channel "Clock tree cells"
+puts $channel "----------------"
+puts $channel ""
+puts $channel "Cells that pass each clock on, from its input pad to the register and SRAM clock pins, at\
+$limit_corner in the constraints' mode. A cell that passes two clocks is counted in both trees."
+puts $channel ""
+rst_table $channel {Domain Kind Cell Count} $tree_rows
+puts $channel ""
 
 puts $channel "SRAM latency"
 puts $channel "------------"
@@ -454,6 +477,7 @@ held at the table edges, and averaged over rising and falling data and over the 
 Liberty is characterized at -55 C, the nearest to the fast corner that the kit provides."
 puts $channel ""
 rst_table $channel {Corner Domain SRAM "A_CLK arrival (ns)" "Lead on mean flop (ns)" "A_CLK slew (ns)" "Internal latency (ns)"} $sram_rows
+puts $channel ""
 
 puts $channel "Hold cells"
 puts $channel "----------"
@@ -465,12 +489,14 @@ if { $hold_line != "" } {
   rst_table $channel {Cells "Area (um2)" "Standard cells (um2)" "Share (%)" "Limit (%)" Result} \
     [list [list [dict get $hold_line count] [dict get $hold_line area] [dict get $hold_line cells] \
       [format "%.2f" $hold_share] "under $hold_share_limit" $hold_verdict]]
+  puts $channel ""
 }
 
 puts $channel "Wires"
 puts $channel "-----"
 puts $channel ""
 rst_table $channel {Corner "Wire source"} $notes
+puts $channel ""
 if { [llength $failures] > 0 } {
   puts $channel "Not measured"
   puts $channel "------------"
@@ -489,6 +515,16 @@ foreach row $table_rows {
   lassign $row corner domain sinks srams maximum minimum mean pin_skew latency_skew limits verdict
   puts [format "%-16s %-8s %6d %7s %7s %7s %7s %7s %-10s %s" $corner $domain $sinks $maximum $minimum $mean \
     $pin_skew $latency_skew $limits $verdict]
+}
+puts ""
+puts [format "%-16s %-8s %7s %7s %11s %7s %7s %7s" Corner Domain S L "(S + L)/2" Skew "Skew+L" Worse]
+foreach row $bound_rows {
+  puts [format "%-16s %-8s %7s %7s %11s %7s %7s %7s" {*}$row]
+}
+puts ""
+puts [format "%-8s %-10s %-22s %6s" Domain Kind Cell Count]
+foreach row $tree_rows {
+  puts [format "%-8s %-10s %-22s %6d" {*}$row]
 }
 if { $hold_line != "" } {
   puts [format "Hold cells: %d, %.1f um2, %.2f%% of standard-cell area (limit under %.0f%%): %s" \
