@@ -7,10 +7,66 @@ set corners {
 }
 set design acr_chip
 set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set bond_master bondpad_70x70
 
 proc fail_now { message } {
   puts "FAIL: $message"
   exit 1
+}
+
+# Turn the bond pads' pins in a SPEF into inner nodes of their nets. The netlist leaves the bond
+# pads out, as cells with no logic, so a reader would find pins of unknown instances. Each net keeps
+# every node, resistor and capacitor.
+proc drop_bond_pads { spef_file } {
+  global bond_master
+  set channel [open $spef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # Find the name map entries of the bond pads and the net of each
+  set bond_names {}
+  set owner {}
+  set net ""
+  foreach line $lines {
+    if { [regexp {^(\*[0-9]+) IO_BOND_} $line -> index] } {
+      dict set bond_names $index 1
+    }
+    regexp {^\*D_NET (\S+)} $line -> net
+    if { [regexp "^\\*I (\\S+) .*\\*D $bond_master\$" $line -> pin] } {
+      dict set owner $pin $net
+    }
+  }
+
+  # Rewrite the nets with each bond pad pin as an inner node
+  set node 900000
+  set node_of {}
+  dict for {pin net} $owner {
+    dict set node_of $pin $net:[incr node]
+  }
+  set output {}
+  foreach line $lines {
+    if { [regexp {^(\*[0-9]+) } $line -> index] && [dict exists $bond_names $index] } {
+      continue
+    }
+    if { [regexp {^\*I (\S+) } $line -> pin] && [dict exists $owner $pin] } {
+      continue
+    }
+    if { [string first ":" $line] >= 0 } {
+      set words {}
+      foreach word [split $line " "] {
+        if { [dict exists $node_of $word] } {
+          set word [dict get $node_of $word]
+        }
+        lappend words $word
+      }
+      set line [join $words " "]
+    }
+    lappend output $line
+  }
+  set channel [open $spef_file w]
+  puts -nonewline $channel [join $output "\n"]
+  close $channel
+  puts "Views: [dict size $owner] bond pad pins made inner nodes in [file tail $spef_file]"
 }
 
 foreach name {VIEW_CORNER VIEW_MODE VIEW_DIR LAYOUT_DB LAYOUT_SDC} {
@@ -39,9 +95,19 @@ read_db $::env(LAYOUT_DB)
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
-# Write the mode's constraints once, from the slow corner
+# Write the mode's constraints once, from the slow corner. The writer names each library cell with
+# its corner's library, so drop that name to keep the constraints valid at every corner.
 if { $slowest } {
-  write_sdc $out_dir/${design}_$mode.sdc
+  set sdc_file $out_dir/${design}_$mode.sdc
+  write_sdc $sdc_file
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  set renamed [regsub -all {get_lib_cells \{[^/{} ]+/} $text "get_lib_cells \{*/" text]
+  set channel [open $sdc_file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "Views, $mode: $renamed library cell names made corner-free"
 }
 
 # Write the corner-free views once, from the slow corner
@@ -68,10 +134,28 @@ if { $mode == "func" } {
   puts "Views, $corner: extracting with [file tail $rules]"
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
-  write_spef $out_dir/${design}_$corner.spef
-  read_spef $out_dir/${design}_$corner.spef
+  set spef_file $out_dir/${design}_$corner.spef
+  write_spef $spef_file
+  read_spef $spef_file
   set_clock_latency -source 0 [all_clocks]
   puts "Views, $corner: writing the timing model"
-  write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+  set lib_file $out_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner $lib_file
+
+  # Set the pad supply to the pad library's own voltage. The model writer gives every rail the core
+  # voltage, which is wrong for IOVDD.
+  regexp {_([0-9]+)p([0-9]+)V_[^_]+$} [dict get $views io] -> volts tenths
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  if { ![regsub {voltage_map\("IOVDD", [0-9.]+\)} $text "voltage_map(\"IOVDD\", $volts.$tenths)" text] } {
+    fail_now "no IOVDD voltage map in $lib_file"
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel $text
+  close $channel
+
+  # Leave the bond pads out of the SPEF, as out of the netlist, once the model has been written
+  drop_bond_pads $spef_file
 }
 puts "Views, $corner $mode: done"
