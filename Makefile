@@ -273,3 +273,44 @@ floorplan_check: placed
 
 clean:
 	rm -rf $(BUILD)
+
+# ---- Hand-off views read back ------------------------------------------------------------------
+# Each view is read in a fresh session, as integration would read it, and the summary cross-checks
+# them. READBACK_VIEWS may name another folder of views, which is how the bad-input case runs.
+READBACK_VIEWS ?= $(HANDOFF_DIR)
+READBACK_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+READBACK_DIR ?= $(CHECKS_DIR)/readback
+READBACK_SUMMARY ?= $(CHECKS_DIR)/readback.txt
+READBACK_MODES = func shift capture
+readback_step = echo "== read-back: $(1)"; if $(2) > $(READBACK_DIR)/$(1).log 2>&1; then echo "$(1) pass" >> $(READBACK_DIR)/status.txt; \
+  else echo "$(1) FAIL" >> $(READBACK_DIR)/status.txt; echo "$(1): FAILED"; tail -3 $(READBACK_DIR)/$(1).log; fi
+
+.PHONY: readback readback-case
+SIGNOFF_CHECKS += readback readback-case
+
+readback:
+	@rm -rf $(READBACK_DIR)
+	@mkdir -p $(READBACK_DIR)
+	@$(call readback_step,lef,env READBACK_LEF=$(READBACK_VIEWS)/$(DESIGN).lef READBACK_REPORT=$(READBACK_DIR)/lef.txt \
+	  $(LAYOUT_SCRIPT) scripts/read_back_lef.tcl)
+	@$(call readback_step,gds,python3 scripts/read_back_gds.py $(READBACK_GDS) --report $(READBACK_DIR)/gds.txt)
+	@for corner in $(VIEW_CORNERS); do \
+	  $(call readback_step,liberty_$$corner,env READBACK_LIBERTY=$(READBACK_VIEWS)/$(DESIGN)_$$corner.lib \
+	    READBACK_REPORT=$(READBACK_DIR)/liberty_$$corner.txt $(LAYOUT_SCRIPT) scripts/read_back_liberty.tcl); \
+	  for mode in $(READBACK_MODES); do \
+	    $(call readback_step,timing_$${corner}_$$mode,env READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+	      READBACK_VIEWS=$(READBACK_VIEWS) READBACK_REPORT=$(READBACK_DIR)/timing_$${corner}_$$mode.txt \
+	      $(LAYOUT_SCRIPT) scripts/read_back_timing.tcl); \
+	  done; \
+	done
+	python3 scripts/read_back_summary.py $(READBACK_DIR) --corners $(VIEW_CORNERS) --modes $(READBACK_MODES) \
+	  --gds-copy $(READBACK_VIEWS)/$(DESIGN).gds --gds $(READBACK_GDS) --known-warnings tools/readback_warnings.tsv \
+	  -o $(READBACK_SUMMARY)
+
+# A SPEF with one loaded net taken out must make the read-back fail
+readback-case:
+	rm -rf $(CASES_DIR)/readback_spef
+	tests/cases/spef_net_missing/make_case.sh $(HANDOFF_DIR) $(CASES_DIR)/readback_spef/views
+	@$(call expect_failure,readback_spef,$(MAKE) --no-print-directory readback READBACK_VIEWS=$(CASES_DIR)/readback_spef/views \
+	  READBACK_DIR=$(CASES_DIR)/readback_spef/reads READBACK_SUMMARY=$(CASES_DIR)/readback_spef/readback.txt)
+# ---- End of the read-back block ----------------------------------------------------------------

@@ -1,0 +1,172 @@
+# Hand-off netlist, SPEF and SDC read back
+
+set corners {
+  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
+  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+}
+set design acr_chip
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+
+proc fail_now { message } {
+  puts "FAIL: $message"
+  exit 1
+}
+
+foreach name {READBACK_CORNER READBACK_MODE READBACK_VIEWS READBACK_REPORT} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    fail_now "$name is not set"
+  }
+}
+set corner $::env(READBACK_CORNER)
+set mode $::env(READBACK_MODE)
+if { ![dict exists $corners $corner] } {
+  fail_now "unknown corner $corner"
+}
+set views [dict get $corners $corner]
+set view_dir [file normalize $::env(READBACK_VIEWS)]
+set report_file [file normalize $::env(READBACK_REPORT)]
+set netlist $view_dir/$design.v
+set spef $view_dir/${design}_$corner.spef
+set sdc $view_dir/${design}_$mode.sdc
+foreach input [list $netlist $spef $sdc] {
+  if { ![file exists $input] } {
+    fail_now "no file $input"
+  }
+}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tag "Read-back, $corner $mode"
+
+# Read the kit's views of the corner
+puts "$tag: reading the kit's LEF and Liberty"
+foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef $sram_master.lef] {
+  read_lef $platform/lef/$lef
+}
+set libraries [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib \
+  $kit/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib \
+  $kit/sg13g2_sram/lib/${sram_master}_[dict get $views sram].lib]
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Link the netlist and find every instance without a library cell
+puts "$tag: linking [file tail $netlist]"
+read_verilog $netlist
+link_design $design
+set instances [get_cells *]
+set unlinked {}
+set masters {}
+foreach instance $instances {
+  set lib_cell [get_property $instance liberty_cell]
+  if { $lib_cell == "NULL" || $lib_cell == "" } {
+    lappend unlinked "[get_full_name $instance] ([get_property $instance ref_name])"
+  } else {
+    dict incr masters [get_name $lib_cell]
+  }
+}
+set ports [get_ports *]
+
+# Annotate the wires and list the drivers left without parasitics
+puts "$tag: reading [file tail $spef]"
+read_spef $spef
+set annotation_file [file rootname $report_file].annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation_file
+set channel [open $annotation_file]
+set annotation [split [read $channel] "\n"]
+close $channel
+set unannotated {}
+set dangling {}
+set listing 0
+foreach line $annotation {
+  if { [regexp {^Found ([0-9]+) unannotated drivers} $line -> count] } {
+    set listing 1
+    set unannotated_count $count
+    continue
+  }
+  if { [regexp {^Found ([0-9]+) partially unannotated drivers} $line -> count] } {
+    set listing 2
+    set partial_count $count
+    continue
+  }
+  set pin_name [string trim $line]
+  if { $pin_name == "" || $listing == 0 } {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if { $pin == "" } {
+    set pin [get_ports -quiet $pin_name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if { $net != "" } {
+    set loads [expr { [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 }]
+  }
+  if { $listing == 1 && $loads == 0 } {
+    lappend dangling $pin_name
+  } else {
+    lappend unannotated $pin_name
+  }
+}
+if { ![info exists unannotated_count] || ![info exists partial_count] } {
+  fail_now "the annotation report has no driver counts"
+}
+
+# Apply the mode's constraints and time the corner
+puts "$tag: reading [file tail $sdc]"
+read_sdc $sdc
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks "[get_name $clock] [format %.3f [get_property $clock period]]"
+}
+set setup [sta::format_time [sta::worst_slack_cmd max] 3]
+set hold [sta::format_time [sta::worst_slack_cmd min] 3]
+
+# Write the session's findings
+set report [open $report_file w]
+puts $report "corner\t$corner"
+puts $report "mode\t$mode"
+foreach library $libraries {
+  puts $report "liberty\t[file tail $library]"
+}
+puts $report "instances\t[llength $instances]"
+puts $report "ports\t[llength $ports]"
+foreach port $ports {
+  puts $report "port\t[get_full_name $port]\t[get_property $port direction]"
+}
+puts $report "unlinked\t[llength $unlinked]"
+foreach name $unlinked {
+  puts $report "unlinked_instance\t$name"
+}
+puts $report "nets\t[llength [get_nets *]]"
+puts $report "unannotated_drivers\t$unannotated_count"
+puts $report "partially_unannotated_drivers\t$partial_count"
+puts $report "unannotated_with_loads\t[llength $unannotated]"
+foreach name $unannotated {
+  puts $report "unannotated_pin\t$name"
+}
+puts $report "driver_only\t[llength $dangling]"
+foreach name $dangling {
+  puts $report "driver_only_pin\t$name"
+}
+foreach clock $clocks {
+  puts $report "clock\t$clock"
+}
+puts $report "worst_setup_slack_ns\t$setup"
+puts $report "worst_hold_slack_ns\t$hold"
+close $report
+
+puts "$tag: [llength $instances] instances, [llength $unlinked] without a library cell, [llength $ports] ports"
+puts "$tag: $unannotated_count unannotated drivers ([llength $dangling] drive no load), $partial_count partly annotated"
+puts "$tag: clocks [join $clocks {, }], worst setup slack $setup ns, worst hold slack $hold ns"
+if { [llength $unlinked] } {
+  fail_now "[llength $unlinked] instances have no library cell, first [lindex $unlinked 0]"
+}
+if { [llength $unannotated] } {
+  fail_now "[llength $unannotated] drivers with loads have no parasitics, first [lindex $unannotated 0]"
+}
+if { ![llength $clocks] } {
+  fail_now "[file tail $sdc] defines no clock"
+}
+puts "$tag: done"
