@@ -285,7 +285,7 @@ READBACK_MODES = func shift capture
 readback_step = echo "== read-back: $(1)"; if $(2) > $(READBACK_DIR)/$(1).log 2>&1; then echo "$(1) pass" >> $(READBACK_DIR)/status.txt; \
   else echo "$(1) FAIL" >> $(READBACK_DIR)/status.txt; echo "$(1): FAILED"; tail -3 $(READBACK_DIR)/$(1).log; fi
 
-.PHONY: readback readback-case
+.PHONY: readback readback-case io-supply
 SIGNOFF_CHECKS += readback readback-case
 
 readback:
@@ -313,4 +313,9 @@ readback-case:
 	tests/cases/spef_net_missing/make_case.sh $(HANDOFF_DIR) $(CASES_DIR)/readback_spef/views
 	@$(call expect_failure,readback_spef,$(MAKE) --no-print-directory readback READBACK_VIEWS=$(CASES_DIR)/readback_spef/views \
 	  READBACK_DIR=$(CASES_DIR)/readback_spef/reads READBACK_SUMMARY=$(CASES_DIR)/readback_spef/readback.txt)
+
+# Pad supply current and ring drop, the project's own estimate
+io-supply:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/io_supply.py | tee $(CHECKS_DIR)/io_supply.txt; test $${PIPESTATUS[0]} -eq 0
 # ---- End of the read-back block ----------------------------------------------------------------
