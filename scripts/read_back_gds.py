@@ -97,7 +97,7 @@ def main():
         report.write(f"fill_shapes\t{fill_shapes}\n")
 
     print(f"Read-back, GDS: {len(layers)} layers, {len(unnamed)} not in the kit's layer table")
-    print(f"Read-back, GDS: seal ring cell placed {seal_instances} times, {seal_shapes} {SEAL_LAYER} shapes")
+    print(f"Read-back, GDS: seal ring {SEAL_CELL} placed: {seal_instances}, {seal_shapes} {SEAL_LAYER} shapes")
     print(f"Read-back, GDS: {fill_shapes} fill shapes on {len(fill)} layers")
     if unnamed:
         fail(f"layers not in the kit's layer table: {', '.join(unnamed)}")
