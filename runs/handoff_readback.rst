@@ -114,6 +114,38 @@ the layout session's timer, not from sign-off, whose figures are in
      - +4.836 / +0.074
      - +4.836 / +0.074
 
+Each timing session also gives the worst slack at each group of pads, which is
+the margin against the board budget of the constraints. In the functional
+mode, in ns (setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``arr_data``, ``arr_valid``
+     - +0.653 / +2.633
+     - +1.854 / +1.981
+     - +2.529 / +1.645
+   * - ``ring_in``
+     - +23.568 / +4.496
+     - +25.015 / +3.514
+     - +25.815 / +2.978
+   * - ``ring_out``
+     - +2.052 / +6.283
+     - +5.650 / +2.963
+     - +7.525 / +1.340
+   * - ``play_clk``
+     - +3.814 / +6.388
+     - +6.727 / +3.852
+     - +8.212 / +2.639
+   * - ``irq``
+     - +3.787 / +6.713
+     - +6.707 / +4.033
+     - +8.196 / +2.736
+
 The bad-input case (``tests/cases/spef_net_missing``) takes the net
 ``arr_clk`` out of the slow corner's SPEF. The three slow sessions then
 failed on it, and so did the read-back, as it must::

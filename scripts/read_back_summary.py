@@ -197,6 +197,8 @@ def main():
                                f" unannotated with loads, {first(timing, 'driver_only')[0]} driving no load;"
                                f" clocks {clocks}; worst setup {first(timing, 'worst_setup_slack_ns')[0]} ns,"
                                f" hold {first(timing, 'worst_hold_slack_ns')[0]} ns"))
+            ports_text = ", ".join(f"{group} {setup}/{hold}" for group, setup, hold in every(timing, "port_slack_ns"))
+            rows.append(("", f"pad slack setup/hold (ns): {ports_text}"))
             dangling = [pin[0] for pin in every(timing, "driver_only_pin")]
             if dangling:
                 dangling_pins.setdefault(", ".join(dangling), []).append(read)

@@ -123,6 +123,27 @@ foreach clock [all_clocks] {
 set setup [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold [sta::format_time [sta::worst_slack_cmd min] 3]
 
+# Take the worst slack at each group of pads, the margin against its board budget
+set port_slacks {}
+foreach {group direction patterns} {
+  arrival from {arr_data[*] arr_valid}
+  ring_in from ring_in
+  ring_out to ring_out
+  play_clk to {play_clk[*]}
+  irq to irq
+} {
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -$direction [get_ports $patterns] -path_delay $delay -group_path_count 1]
+    if { [llength $paths] } {
+      lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+    } else {
+      lappend slacks untimed
+    }
+  }
+  lappend port_slacks $group $slacks
+}
+
 # Write the session's findings
 set report [open $report_file w]
 puts $report "corner\t$corner"
@@ -155,6 +176,9 @@ foreach clock $clocks {
 }
 puts $report "worst_setup_slack_ns\t$setup"
 puts $report "worst_hold_slack_ns\t$hold"
+dict for {group slacks} $port_slacks {
+  puts $report "port_slack_ns\t$group\t[join $slacks \t]"
+}
 close $report
 
 puts "$tag: [llength $instances] instances, [llength $unlinked] without a library cell, [llength $ports] ports"
