@@ -1,0 +1,636 @@
+Rovereto-ACR integration notes
+==============================
+
+Rovereto-ACR (``acr_chip``) is a flat IHP SG13G2 die of 2,440 x 2,440 um with
+a ring of 74 pads. It takes arrival descriptors on a 16-bit bus with a
+forwarded clock, drives 32 playout clocks, and is configured over a
+daisy-chained register ring. These notes tell you what you need to put the die
+in its package, on a board and under a tester, and what the hand-off views
+hold. The behaviour at the pads and registers is specified in the Rovereto-ACR
+interface specification, and these notes refer to its sections rather than
+repeat them.
+
+Every figure below names the run that gave it. Today that is the release run
+of commit f4d439a (run record "Release sign-off run"), with the hand-off views
+written again and read back on that build (run record "Hand-off views read
+back"). The tables hold the figures, so that you can refresh them from a later
+run.
+
+Package and pads
+----------------
+
+The die goes into an 80-pin LQFP. The pad ring has 80 sites, 20 on each side
+at a pitch of 90 um, and 74 of them hold a pad. The six eastmost sites of the
+south side are empty. Each pad has its own 70 x 70 um bond pad on TopMetal2,
+outside the pad cell, 70 to 140 um in from the die edge and centred on its
+site. Site k of a side is centred (320 + 90 (k - 0.5)) um from the die's lower
+or left edge. Exact centres are in the run record "Pad list".
+
+Bond every pad to the lead that faces its site, one wire per pad, so that
+the 20 leads of each package side follow the 20 sites of the die side in the
+same order. No two pads share a lead, and the six leads that face the empty
+south sites stay unconnected. Every supply pad gets its own lead, because the
+IR drop figures assume that each one is fed. The lead numbers themselves
+follow the package drawing.
+
+The sites in the order of the pad script, with west and east counted from
+south to north and north and south from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - West
+     - North
+     - East
+     - South
+   * - 1
+     - ``arr_data[0]``
+     - ``play_clk[31]``
+     - ``play_clk[0]``
+     - ``core_clk``
+   * - 2
+     - ``arr_data[1]``
+     - ``play_clk[30]``
+     - ``play_clk[1]``
+     - VSS
+   * - 3
+     - ``arr_data[2]``
+     - ``play_clk[29]``
+     - ``play_clk[2]``
+     - VDD
+   * - 4
+     - ``arr_data[3]``
+     - ``play_clk[28]``
+     - ``play_clk[3]``
+     - ``core_rst_n``
+   * - 5
+     - ``arr_data[4]``
+     - IOVSS
+     - IOVDD
+     - ``ring_clk``
+   * - 6
+     - ``arr_data[5]``
+     - ``play_clk[27]``
+     - ``play_clk[4]``
+     - ``ring_in``
+   * - 7
+     - ``arr_data[6]``
+     - ``play_clk[26]``
+     - ``play_clk[5]``
+     - IOVDD
+   * - 8
+     - ``arr_data[7]``
+     - ``play_clk[25]``
+     - ``play_clk[6]``
+     - ``ring_out``
+   * - 9
+     - VDD
+     - ``play_clk[24]``
+     - ``play_clk[7]``
+     - IOVSS
+   * - 10
+     - ``arr_clk``
+     - VSS
+     - VDD
+     - ``irq``
+   * - 11
+     - VSS
+     - VDD
+     - VSS
+     - IOVDD
+   * - 12
+     - ``arr_valid``
+     - ``play_clk[23]``
+     - ``play_clk[8]``
+     - ``test_mode``
+   * - 13
+     - ``arr_data[8]``
+     - ``play_clk[22]``
+     - ``play_clk[9]``
+     - IOVSS
+   * - 14
+     - ``arr_data[9]``
+     - ``play_clk[21]``
+     - ``play_clk[10]``
+     - ``scan_en``
+   * - 15
+     - ``arr_data[10]``
+     - ``play_clk[20]``
+     - ``play_clk[11]``
+     - open
+   * - 16
+     - ``arr_data[11]``
+     - IOVDD
+     - IOVSS
+     - open
+   * - 17
+     - ``arr_data[12]``
+     - ``play_clk[19]``
+     - ``play_clk[12]``
+     - open
+   * - 18
+     - ``arr_data[13]``
+     - ``play_clk[18]``
+     - ``play_clk[13]``
+     - open
+   * - 19
+     - ``arr_data[14]``
+     - ``play_clk[17]``
+     - ``play_clk[14]``
+     - open
+   * - 20
+     - ``arr_data[15]``
+     - ``play_clk[16]``
+     - ``play_clk[15]``
+     - open
+
+Every pad is a cell of the kit's SG13G2 IO library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad cell
+     - Pads
+     - Use
+   * - ``sg13g2_IOPadIn``
+     - 24: ``arr_clk``, ``arr_valid``, ``arr_data[15:0]``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_in``, ``test_mode``, ``scan_en``
+     - input
+   * - ``sg13g2_IOPadOut30mA``
+     - 34: ``play_clk[31:0]``, ``ring_out``, ``irq``
+     - output, 30 mA drive, rated for a 10 pF board load
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - 4 each
+     - core supply VDD and ground VSS
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - 4 each
+     - pad supply IOVDD and ground IOVSS, which feed only the pad ring
+
+.. list-table:: Supply pads by side
+   :header-rows: 1
+
+   * - Side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - Outputs on the side
+   * - West
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - North
+     - 1
+     - 1
+     - 1
+     - 1
+     - 16
+   * - East
+     - 1
+     - 1
+     - 1
+     - 1
+     - 16
+   * - South
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+
+The core supply is 1.20 V nominal (1.08 V at the slow corner, 1.32 V at the
+fast one) and the pad supply 3.3 V nominal (3.0 V and 3.6 V).
+
+Board timing
+------------
+
+The interface specification, section Pad timing, gives the requirements at the
+pads, and the functional constraints hold the layout to them. Every output
+drives a 10 pF board load, and every input is assumed to have a 0.5 ns edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - Clock
+     - Requirement at the pads
+     - Constraint
+   * - ``arr_data``, ``arr_valid``
+     - ``arr_clk`` (100 MHz, forwarded with the data)
+     - valid from 4.5 ns before to 1.0 ns after the rising edge
+     - input delay 5.5 ns maximum, 1.0 ns minimum
+   * - ``ring_in``
+     - ``ring_clk`` (25 MHz)
+     - changes between 2 ns and 12 ns after the rising edge
+     - input delay 12 ns maximum, 2 ns minimum
+   * - ``ring_out``
+     - ``ring_clk``
+     - changes between 2 ns and 12 ns after the rising edge
+     - output delay 28 ns maximum, -2 ns minimum
+   * - ``play_clk[31:0]``, ``irq``
+     - ``core_clk`` (133.33 MHz)
+     - changes no later than 12 ns after the rising edge
+     - output delay -4.5 ns maximum, 0 ns minimum
+
+The arrival bus is source-synchronous: the sender forwards ``arr_clk`` with
+the data, so you only need to match the lengths of the 18 lines. The register
+ring is system-synchronous: one 25 MHz ``ring_clk`` reaches the host and every
+device, and each device's ``ring_out`` feeds the next one's ``ring_in``. Note
+that the specified windows of ``ring_out`` and ``ring_in`` are the same, so
+the specification itself leaves no room for flight time or for skew of
+``ring_clk`` between two devices. The margins of the layout do. The playout
+clocks and ``irq`` are timed from the ``core_clk`` pad, which is the
+westmost signal pad of the south side.
+
+The read-back of the views gives the margin at each group of pads in the
+functional mode (worst slack in ns, setup / hold, run record "Hand-off views
+read back"). Sign-off met every port budget at every corner and mode of the
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``arr_data``, ``arr_valid``
+     - +0.653 / +2.633
+     - +1.854 / +1.981
+     - +2.529 / +1.645
+   * - ``ring_in``
+     - +23.568 / +4.496
+     - +25.015 / +3.514
+     - +25.815 / +2.978
+   * - ``ring_out``
+     - +2.052 / +6.283
+     - +5.650 / +2.963
+     - +7.525 / +1.340
+   * - ``play_clk``
+     - +3.814 / +6.388
+     - +6.727 / +3.852
+     - +8.212 / +2.639
+   * - ``irq``
+     - +3.787 / +6.713
+     - +6.707 / +4.033
+     - +8.196 / +2.736
+
+So ``ring_out`` changes between 3.3 ns (fast) and 10.0 ns (slow) after the
+``ring_clk`` edge at the pad, and ``ring_in`` may change as early as 1.0 ns
+before its edge (fast) and as late as 35.6 ns after it (slow). Between two of
+these devices, the receiver's ``ring_clk`` may therefore lag the sender's by
+up to 4.3 ns more than the flight time of ``ring_out``. ``play_clk`` and
+``irq`` change between 2.6 ns (fast) and 8.2 ns (slow) after the ``core_clk``
+edge at the pad. The arrival bus has the least margin, 0.653 ns of setup at the
+slow corner, so keep the skew between ``arr_clk`` and its data lines well
+below that.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+     - Insertion from the clock pad, slow / typ / fast (ns)
+   * - ``core_clk``
+     - 133.33 MHz (7.5 ns)
+     - reference for ``play_clk`` and ``irq``
+     - 1.975 to 2.519 / 1.295 to 1.713 / 0.899 to 1.239
+   * - ``arr_clk``
+     - 100 MHz (10 ns)
+     - asynchronous to ``core_clk`` and ``ring_clk``
+     - 1.185 to 1.220 / 0.791 to 0.812 / 0.559 to 0.577
+   * - ``ring_clk``
+     - 25 MHz (40 ns)
+     - asynchronous to ``core_clk`` and ``arr_clk``
+     - 1.208 to 1.246 / 0.805 to 0.843 / 0.569 to 0.610
+
+The insertion delays run from the clock pad to the register and SRAM clock
+pins, with the pad included (run record "Clock report"). The core skew is
+0.544 ns by pin arrival and 0.592 ns with the SRAMs' internal latency at the
+slow corner.
+
+There is one reset pad, ``core_rst_n``, active low and asynchronous, and two
+soft reset bits in ``CONTROL``. Each reset asserts at once and is released on
+the second edge of each domain's own clock after it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n`` low
+     - 400 ns (10 ``ring_clk`` cycles), with all three clocks running
+     - everything, including the ring port and ``CONTROL``, but not the SRAM contents
+   * - ``CONTROL.arr_soft_reset``
+     - one ring frame (1.96 us)
+     - arrival framing, the FIFO and the three arrival-domain drop counters
+   * - ``CONTROL.core_soft_reset``
+     - one ring frame (1.96 us)
+     - every core-space register and counter, flow state and oscillators, and the FIFO
+
+The interface specification, section Resets, gives what each reset blocks and
+what the ports do meanwhile.
+
+At power-up, hold ``core_rst_n`` low while you bring up VDD and IOVDD and start
+``core_clk``, ``arr_clk`` and ``ring_clk``. No order between the two supplies
+has been analysed. Release ``core_rst_n`` at least 400 ns after all three
+clocks run, and release every device of the ring together. Send no ring frame
+until 8 ``ring_clk`` cycles after ``core_rst_n`` rises, and no arrival beat
+until 2 us after it. ``play_clk`` and ``irq`` are held low in reset, and each
+``play_clk`` stays low until its flow is enabled.
+
+Host programming
+----------------
+
+You program each device over the register ring, one 49-bit frame at a time
+(1.96 us at 25 MHz). A read returns its data in the next frame that the same
+device executes, so follow every read with another frame to that device. The
+registers are listed in the interface specification, section Registers.
+
+To start a flow f, in this order:
+
+#. Set the class registers of its class c: ``CLASS_M[c]``, ``CLASS_NOM[c]``
+   and the class's field of ``CLASS_SHIFT``, then the flow's class in
+   ``FLOW_CLASS_LO`` or ``FLOW_CLASS_HI``.
+#. Set the loop gains: ``GAIN_ACQ`` for acquisition and for the update that
+   takes a flow out of holdover, and ``GAIN_TRACK`` for tracking. Set
+   ``LOCK_CFG`` and ``UNLOCK_CFG``.
+#. Set holdover in ``HOLD_CFG`` (``TICK_DIV`` and ``HOLD_AGE``), or leave either
+   at 0 to disable it.
+#. Write the setpoint into loop SRAM word 32 + f (``MEM_ADDR`` memory 8,
+   setpoint in bits 31:16 of ``MEM_WDATA_LO``, ``MEM_CMD`` = 2). Poll
+   ``MEM_CMD[0]`` until it reads 0, and check that ``MEM_CMD[1]`` is 0.
+#. Set ``IRQ_ENABLE`` for the events you want on ``irq``.
+#. Set bit f of ``FLOW_EN``, then wait 1 us before you send the flow's
+   traffic. Arrivals before its initialisation has run are dropped and
+   counted in ``CNT_DROP_DISABLED``.
+
+Watch ``FLOW_MODE_LO`` and ``FLOW_MODE_HI`` for acquisition, tracking and
+holdover, and clear ``IRQ_STATUS`` bits by writing 1.
+
+These limits apply:
+
+- A ring access to the loop SRAM waits one slot (4 core cycles) for each
+  pending base write or initialisation and two slots for each holdover job.
+  Enabling all 32 flows in one write can delay it by 128 core cycles, and 32
+  flows entering holdover on one tick by 256, which can add up to more than
+  one frame. Always poll ``MEM_CMD[0]`` before you read ``MEM_RDATA`` or start
+  the next access.
+- A write to loop SRAM word f or 32 + f while flow f is enabled is refused and
+  flagged in ``MEM_CMD[1]`` and ``IRQ_STATUS[1]``. Disable the flow first.
+- Core-space commands are not executed while the core is in reset, and come
+  back with exec = 0. Ring-space registers, including ``CONTROL``, always
+  execute.
+
+Test
+----
+
+``test_mode`` = 1 selects ``core_clk`` for every domain, passes
+``core_rst_n`` straight to every domain's reset and switches ``play_clk[16:0]``
+to the scan outputs. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures. Both
+must be 0 in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan in
+     - Scan out
+     - Flops per chain
+   * - 0 to 15 (chain i)
+     - ``arr_data[i]``
+     - ``play_clk[i]``
+     - 568 (569 in chain 6), 382 in chain 8 and 381 in chain 9
+   * - 16
+     - ``arr_valid``
+     - ``play_clk[16]``
+     - 239
+
+The chain lengths are those that the scan shift check of the release run
+counted in the final netlist. Shift and capture both run ``core_clk`` at 40 ns
+(25 MHz), so loading the longest chain takes 569 cycles (22.8 us). Drive the
+scan inputs, and ``ring_in`` in capture, between 0 ns and 10 ns after the rising
+edge, and sample the scan outputs in the last 10 ns before the next edge.
+
+Hold these steady through shift and capture: ``test_mode`` at 1,
+``core_rst_n`` high (it reaches every reset pin directly in test mode), and
+``scan_en`` for the whole of each phase. ``arr_clk`` and ``ring_clk`` are
+unused in test mode. In capture every domain runs from ``core_clk`` through
+its own tree, and the synchronizers are ordinary paths, timed without
+exceptions. ``scan_en`` holds every SRAM enable off during shift.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Core power on the workload (typical corner)
+     - 77.82 mW, of which clock 19.71 mW and SRAMs 7.78 mW
+     - release run of commit f4d439a
+   * - Static IR drop, fed at the supply pads, limit 3%
+     - VDD 0.287%, VSS 0.304% (3.65 mV)
+     - release run of commit f4d439a
+   * - Pad supply current in operation (typical corner)
+     - 3.74 mA at 3.3 V
+     - ``scripts/io_supply.py`` on the pad list of the release run
+   * - Pad supply current in scan shift (typical corner)
+     - 20.39 mA at 3.3 V
+     - ``scripts/io_supply.py``
+
+IOVDD and IOVSS feed only the pad ring and were not analysed by sign-off. The
+figures below are the project's own estimate from ``scripts/io_supply.py``
+(``make io-supply``), not sign-off figures. It takes the 10 pF load of each
+output from the functional constraints, the output pad's switching energy and
+edges at that load from the kit's pad Liberty at each corner, and the rails of
+the pad ring from the pad LEF (IOVDD 2 x 25.5 um on Metal3 to TopMetal1 and
+2 x 22.5 um on TopMetal2, IOVSS 59 um and 50 um) with the sheet resistance of
+the technology LEF. With all five layers in parallel the ring has 0.143 ohm/mm
+on IOVDD and 0.125 ohm/mm on IOVSS.
+
+The specification leaves the line rate to the class registers. The estimate
+takes 2.048 MHz (E1) for every playout clock. ``ring_out`` is taken at its
+worst case, a change on every 25 MHz ``ring_clk`` edge, which is a 12.5 MHz
+square wave, and ``irq`` as still. In scan shift every output may change on
+every 25 MHz edge. The kit's Liberty gives the input pads no energy on IOVDD.
+Each output draws 0.048 mA per MHz at the typical corner (0.042 slow, 0.054
+fast), so you can scale the playout share to another line rate.
+
+.. list-table:: Average pad supply current and static drop in the pad ring
+   :header-rows: 1
+
+   * - Corner
+     - Case
+     - Current (mA)
+     - IOVDD drop (mV)
+     - IOVSS drop (mV)
+   * - slow (3.0 V)
+     - operation
+     - 3.31
+     - 0.075
+     - 0.046
+   * - slow
+     - scan shift
+     - 18.00
+     - 0.457
+     - 0.279
+   * - typ (3.3 V)
+     - operation
+     - 3.74
+     - 0.085
+     - 0.052
+   * - typ
+     - scan shift
+     - 20.39
+     - 0.517
+     - 0.316
+   * - fast (3.6 V)
+     - operation
+     - 4.21
+     - 0.095
+     - 0.058
+   * - fast
+     - scan shift
+     - 22.94
+     - 0.582
+     - 0.356
+
+With TopMetal1 and TopMetal2 alone the worst drop rises to 0.738 mV. The
+average drop is therefore negligible, even though the west side has no pad
+supply pad.
+
+The peak is another matter. Every ``play_clk`` edge falls on a ``core_clk``
+edge, so the 16 playout clocks of the north or east side can all switch in the
+same cycle, and they share one IOVDD and one IOVSS pad. The estimate takes
+each edge's peak current as C x 0.8 x IOVDD / t, with t the 10 to 90% edge
+time of the pad at 10 pF from the Liberty, and lets the current of the 16
+edges rise over half an edge time for the inductive term.
+
+.. list-table:: Sixteen playout clocks of one side switching together
+   :header-rows: 1
+
+   * - Corner
+     - Charge (nC)
+     - Peak current (mA)
+     - Drop in the ring (mV)
+     - Per nH of shared supply lead (mV)
+   * - slow
+     - 0.48
+     - 157
+     - 8.5
+     - 129
+   * - typ
+     - 0.53
+     - 260
+     - 14.0
+     - 321
+   * - fast
+     - 0.58
+     - 390
+     - 21.0
+     - 661
+
+The resistive drop stays small, but each nanohenry of bond wire and lead
+shared by those 16 outputs adds 0.3 V (typical) to 0.7 V (fast) of bounce on
+IOVDD or IOVSS. The package and board inductance has not been analysed. Keep
+the IOVDD and IOVSS leads of the north and east sides short, and decouple them
+on the board close to the package.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/acr_chip/handoff``. It starts
+``scripts/write_views.tcl`` once for each corner in the functional mode, which
+extracts the wires and writes that corner's SPEF and timing model, and once
+for each test mode at the slow corner, which writes that mode's SDC. The slow
+functional session also writes the abstract, the netlist and the functional
+SDC. The target then copies the GDS and writes the pad list and the clock
+report. ``make readback`` reads every view back in a fresh session, as you
+would, and fails on any error or unexplained warning (run record "Hand-off
+views read back").
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner and mode
+     - How it was read back
+   * - ``acr_chip.gds``
+     - all
+     - in KLayout: one top cell, 57 layers of the kit, the seal ring, fill on nine layers
+   * - ``acr_chip.lef``
+     - all
+     - over the technology LEF: class BLOCK, 2,440 x 2,440 um, 58 signal pins and four supply pins
+   * - ``acr_chip.v``
+     - all
+     - linked over the kit's Liberty and LEF at each corner, 182,759 instances, none unlinked
+   * - ``acr_chip_slow_1p08V_125C.lib``, ``acr_chip_typ_1p20V_25C.lib``, ``acr_chip_fast_1p32V_m40C.lib``
+     - one corner each, func
+     - alone: one cell, 24 inputs, 34 outputs, 235 arcs
+   * - ``acr_chip_slow_1p08V_125C.spef``, ``acr_chip_typ_1p20V_25C.spef``, ``acr_chip_fast_1p32V_m40C.spef``
+     - one corner each
+     - with the netlist: every net with loads annotated
+   * - ``acr_chip_func.sdc``, ``acr_chip_shift.sdc``, ``acr_chip_capture.sdc``
+     - one mode each, every corner
+     - with the netlist and each corner's SPEF
+   * - ``acr_chip.pads.rst``, ``acr_chip.clocks.rst``
+     - all corners, the clock report giving each
+     - not read back (reports)
+
+What the views do not hold:
+
+- The abstract blocks Metal1 to TopMetal2 over the whole die. Its VDD and VSS
+  pins are at the core-side feeds of the supply pads, not on their bond pads.
+- The netlist leaves out the bond pads, the pad ring's corner and filler
+  cells, and keeps the core's fill and decap cells, which have Liberty views.
+- The timing models hold the functional mode only, with ``test_mode`` and
+  ``scan_en`` at 0, carry no clock source latency and no power, and leave out
+  the path exceptions that name ``-through`` or ``-to``. Their outputs keep the
+  pad's own capacitance limit (2.6 pF at the slow corner), below the 10 pF
+  board load, which sign-off exempts because the pad's delay tables reach
+  30 pF.
+- The three SPEFs carry the same parasitics, because the kit has one set of
+  extraction rules. The bond pads' pins are inner nodes of their nets.
+- ``make signoff`` writes every view but does not copy the GDS into the
+  hand-off folder, which only ``make handoff`` does.
+
+Open items
+----------
+
+These stand open at commit f4d439a:
+
+- The routing check's top-layer item, a ``tool:`` row, with the floorplan
+  check standing in.
+- Sign-off's equivalence of the final netlist with the RTL rests on random
+  cycles at 103 of 29,401 compare points, and holds the test controls at 0.
+- The ECO stage (``make eco``) ran to the flow's GDS on the release build,
+  but with no violation to repair, and its GDS did not go through sign-off.
+- The core skew with SRAM latency is 0.592 ns against 0.6 ns.
+- Nets into the bond pads and output pads are not antenna-checked, because
+  their LEF gives no gate area, and the kit's stricter antenna deck has not
+  been run on nets across the SRAM edges.
+- IOVDD and IOVSS reach only the pad ring, and their drop is not analysed.
+- A ring access to the loop SRAM can wait longer than one frame under a burst
+  of init or holdover jobs (the host polls ``MEM_CMD[0]``).
+- The three testbenches repeat the chip's port list, and three layout scripts
+  repeat the code that loads the Liberty files.
+
+The read-back and the pad supply estimate add these:
+
+- The pad ring's drop has only the project's own estimate above. The
+  simultaneous switching of a side's 16 playout clocks through one IOVDD and
+  one IOVSS pad depends on package inductance, which has not been analysed.
+- The specified windows of ``ring_out`` and ``ring_in`` leave no budget for
+  board delay or ``ring_clk`` skew. Only the layout's margins do.
+- The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` drive nets with no load.
+- The abstract's VDD and VSS pins are not on the bond pads.
