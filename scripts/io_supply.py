@@ -9,11 +9,9 @@ import sys
 
 import numpy
 
-DESIGN = "acr_chip"
 OUTPUT_PAD = "sg13g2_IOPadOut30mA"
 INPUT_PAD = "sg13g2_IOPadIn"
 RING_CELL = "sg13g2_Filler10000"
-PAD_DEPTH_UM = 180.0
 BOND_SIDE_UM = 140.0
 RING_LAYERS = ["Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 THICK_LAYERS = ["TopMetal1", "TopMetal2"]
@@ -322,8 +320,7 @@ def main():
     print(f"{'Corner':<7}{'Scenario':<12}{'Outputs mA':>11}{'Inputs mA':>10}{'Total mA':>9}"
           f"{'IOVDD drop mV':>15}{'IOVSS drop mV':>15}{'Thick only mV':>15}")
     for corner, volts, scenario, currents, *_ in summary:
-        outputs = sum(current for pad in pads if pad["cell"] == OUTPUT_PAD
-                      for instance, current in currents.items() if instance == pad["instance"])
+        outputs = sum(currents[pad["instance"]] for pad in pads if pad["cell"] == OUTPUT_PAD)
         total = sum(currents.values())
         drops = {}
         for rail, cell in (("iovdd", "sg13g2_IOPadIOVdd"), ("iovss", "sg13g2_IOPadIOVss")):
