@@ -157,6 +157,11 @@ failed on it, and so did the read-back, as it must::
 What the read-back leaves open
 ------------------------------
 
+- The clock report and the clock slew check read the final database, where
+  the bond pads are still on the port nets, with these SPEFs. They now warn
+  that the bond pads' 58 pins are missing from the parasitics. Both were run
+  again on the mended views, and their reports came out as before.
+
 - The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` drive nets with no load in the
   layout itself, so those nets have no wire and no parasitics. The read-back
   lists them and does not fail on them.
