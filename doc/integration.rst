@@ -235,7 +235,7 @@ drives a 10 pF board load, and every input is assumed to have a 0.5 ns edge.
      - output delay -4.5 ns maximum, 0 ns minimum
 
 The arrival bus is source-synchronous: the sender forwards ``arr_clk`` with
-the data, so you only need to match the lengths of the 18 lines. The register
+the data, so match the lengths of its 18 lines. The register
 ring is system-synchronous: one 25 MHz ``ring_clk`` reaches the host and every
 device, and each device's ``ring_out`` feeds the next one's ``ring_in``. Note
 that the specified windows of ``ring_out`` and ``ring_in`` are the same, so
