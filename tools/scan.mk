@@ -23,6 +23,6 @@ scan-shift:
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(addprefix --liberty ,$(SCAN_LIBERTY)) -o $(SCAN_DIR)/chains.txt
 	poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed $(SCAN_SEED) --threads $(SCAN_THREADS) \
-	  --cache $(SCAN_DIR)/cache --top scan_shift_tb $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	  --cache $(SCAN_DIR)/cache --top scan_shift_tb +incdir+tb $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
 	  +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; cat $(SCAN_DIR)/scan_shift.log; \
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log

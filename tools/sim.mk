@@ -19,6 +19,6 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 xcheck:
 	mkdir -p $(XCHECK_DIR)
 	poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --seed $(XCHECK_SEED) --cache $(XCHECK_DIR)/cache \
-	  --top acr_xcheck_tb $(SIM_MODELS) $(addprefix $(RTL_ROOT)/,$(RTL_FILES)) tb/acr_xcheck_tb.sv \
+	  --top acr_xcheck_tb +incdir+tb $(SIM_MODELS) $(addprefix $(RTL_ROOT)/,$(RTL_FILES)) tb/acr_xcheck_tb.sv \
 	  > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; cat $(XCHECK_DIR)/xcheck.log; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
