@@ -90,10 +90,73 @@ What the run did not settle
   ``[[coverage.exclude]]`` with these reasons, and ``signoff run --only
   coverage`` passed again with them left out (5 of 5 items).
 - mutants: survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw)
-  change nothing at the pins in legal use. A window SRAM's read enable stuck
-  at 1 only writes through into an output that is sampled after a real
-  read. The others alter a value in a slot phase in which it is not read.
-  This rests on reading the RTL, not on a proof.
+  change nothing at the pins in legal use, for the reasons given under
+  `Surviving mutants`_. The command's own proof gave no answer within its
+  time limit for any of them, so the reasons rest on the RTL, not on a proof.
+
+Surviving mutants
+-----------------
+
+No bench run can catch these six, because no legal input makes them change
+an output. Each reason below follows the RTL of the frozen commit. The slot
+phase is ``now[1:0]`` of ``time_base``, which counts 0, 1, 2, 3 without a
+gap, and it is reset by the same core reset as the window control, the
+selection tree and merge, and the loop engine. A register in phase p is the
+value it holds during the core cycle in which the phase reads p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 3
+     - Read enable of window SRAM 3 stuck at 1
+     - The window control drives the read enable low only in writes, so the
+       mutant turns every write of SRAM 3 into a write-through, in which the
+       SRAM's output takes the written word. A sample write is clocked at the
+       end of p1 and reaches the read register in p3, where neither the row
+       (valid in p0 and p1 only) nor the ring read data (picked at the end of
+       p2) takes it. The same slot then reads both rows of all eight SRAMs,
+       which reloads the output. A ring write reaches the read register in
+       p2 and goes back as the write's reply data, which the register file
+       drops, because it loads ``MEM_RDATA`` only on a read. Every later use
+       of the output follows a read that reloads it.
+   * - 20
+     - Bit 1 of the class taken straight from the merge inverted
+     - With K = 2 the average is valid only in p0. Rows are valid in p0 and
+       p1, the merge takes only the second row, which is read in p1, and the
+       selection tree (five register stages) and the merge (two) delay it by
+       seven cycles. The loop engine loads the error stage only at the end of
+       p3, when the average is never valid, so it always takes the class
+       from the held copy and never from the mutated path.
+   * - 29
+     - The window write index loaded at every edge instead of at the end of
+       p3
+     - The index is read only at the end of p0, to address the sample
+       write. It then holds the value loaded at the end of p3 in both
+       designs, and both reset it to 0 for the first p0.
+   * - 31
+     - Bit 9 of the loop's proportional base cleared at every edge outside
+       p2
+     - The base is read only through the frequency sum, and that sum is
+       loaded only at the end of p3, into the loop word and the oscillator's
+       load. During p3 the base holds the value loaded at the end of p2 in
+       both designs.
+   * - 91
+     - The loop's write-back valid loaded at every edge instead of at the
+       end of p2
+     - The valid is read only through the write-back enable, which is loaded
+       only at the end of p3. During p3 both designs hold the value that the
+       previous stage had at the end of p2, and that stage changes only at
+       the end of p1.
+   * - 93
+     - Bit 3 of a flow's holdover age cleared while ``flow_init`` is high
+     - The same edge sets the flow's mode to disabled. A disabled flow
+       leaves that mode only by its initialisation, which clears the age, or
+       stays in it while ``FLOW_EN`` is low, which also clears the age. The
+       age is read only to decide holdover entry, which needs acquisition or
+       tracking, and no register returns it.
 
 The project's own checks
 ------------------------
