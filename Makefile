@@ -48,8 +48,9 @@ synth: $(NETLIST)
 
 counts: synth
 
-# Floorplan, with the netlist read into the layout database
-$(eval $(call record,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES)))
+# Floorplan, with the netlist read into the layout database and held to the
+# frozen outline at the floorplan check's utilization
+$(eval $(call record,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) scripts/check_floorplan.tcl))
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(RECORDS)/floorplan.sha256
 	$(LAYOUT_MAKE) do-yosys do-1_synth do-floorplan
 
@@ -187,6 +188,14 @@ expect_failure = if $(2) > $(CASES_DIR)/$(1).log 2>&1; then echo "$(1): the chec
 cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(DESIGN).def
 	rm -rf $(CASES_DIR)
 	mkdir -p $(CASES_DIR)
+# ---- Outline growth case: the floorplan step alone, on a netlist grown past the frozen core
+	python3 tests/cases/outline_growth/make_case.py $(NETLIST) $(CASES_DIR)/outline_growth.v
+	@$(call expect_failure,outline_growth,$(LAYOUT_MAKE) WORK_HOME=$(abspath $(CASES_DIR)/outline_growth) \
+	  SYNTH_NETLIST_FILES=$(abspath $(CASES_DIR)/outline_growth.v) do-yosys do-1_synth do-2_1_floorplan)
+	@grep -h "^Outline: " $(CASES_DIR)/outline_growth.log
+	@grep -q "Outline: netlist at .* more than" $(CASES_DIR)/outline_growth.log || \
+	  { echo "outline_growth: the floorplan failed for another reason"; exit 1; }
+# ---- End of the outline growth case
 	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/pad_swap.def \
 	  openroad -no_init -exit tests/cases/pad_swap/make_case.tcl
 	@$(call expect_failure,pad_swap_floorplan,$(call check_floorplan,$(CASES_DIR)/pad_swap.def,placed))
