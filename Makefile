@@ -9,6 +9,7 @@ SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_HOME = $(BUILD)/layout
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco
 PLACED_DIR = $(BUILD)/placed
 FINAL_DIR = $(BUILD)/final
 RECORDS = $(BUILD)/inputs
@@ -95,12 +96,23 @@ $(LAYOUT_RESULTS)/5_route.odb: $(RECORDS)/route.sha256
 
 route: $(LAYOUT_RESULTS)/5_route.odb
 
-# Final layout and DEF
-$(eval $(call record,final,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES)))
+# Timing ECO on the routed layout, as a flow variant of its own. Its routed
+# layout is the one that the chip is finished and signed off from, so that a
+# later ECO starts from the signed-off database.
+$(eval $(call record,eco,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES)))
+$(ECO_RESULTS)/5_route.odb: $(RECORDS)/eco.sha256
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_FROM=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	cat $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/eco/eco.rpt
+
+eco: $(ECO_RESULTS)/5_route.odb
+
+# Final layout and DEF, from the ECO stage
+$(eval $(call record,final,$(ECO_RESULTS)/5_route.odb $(FLOW_FILES)))
 $(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final.sha256
-	$(LAYOUT_MAKE) do-finish do-gds
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-finish do-gds
 	mkdir -p $(FINAL_DIR)
-	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
 
 final: $(FINAL_DIR)/$(DESIGN).def
 
@@ -108,7 +120,7 @@ final: $(FINAL_DIR)/$(DESIGN).def
 # scripts draw the seal ring and the TopMetal fill, and flow/finish.py the rest of the fill.
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
-FLOW_GDS = $(LAYOUT_RESULTS)/6_final.gds
+FLOW_GDS = $(ECO_RESULTS)/6_final.gds
 FINISH_DIR = $(BUILD)/finish
 $(eval $(call record,gds,$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
 $(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds.sha256
@@ -125,7 +137,7 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 
 # Hand-off views, from sessions of one corner or mode each
 HANDOFF_DIR = $(BUILD)/handoff
-FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
+FINAL_DB = $(ECO_RESULTS)/6_final.odb
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLOW_CORNER = slow_1p08V_125C
 view_session = VIEW_CORNER=$(1) VIEW_MODE=$$(basename $(2) .sdc) LAYOUT_SDC=$(2) VIEW_DIR=$(HANDOFF_DIR) \
@@ -218,11 +230,6 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	tests/cases/irq_unreset/make_case.sh rtl $(CASES_DIR)/irq_unreset
 	@$(call expect_failure,irq_unreset,$(MAKE) --no-print-directory xcheck RTL_ROOT=$(CASES_DIR)/irq_unreset \
 	  XCHECK_DIR=$(CASES_DIR)/irq_unreset/xcheck)
-
-# Timing ECO on the routed layout, as a flow variant of its own
-eco: $(LAYOUT_RESULTS)/5_route.odb
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_FROM=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed

@@ -19,6 +19,67 @@ proc layout_state { } {
   return $state
 }
 
+# Note the length, size and extent of each signal net's wire
+proc wire_state { } {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      dict set state [$net getName] {}
+    } else {
+      set box [$wire getBBox]
+      dict set state [$net getName] [list [$wire getLength] [$wire length] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $state
+}
+
+proc unrouted_count { } {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Count the nets whose wires differ between two notes
+proc wire_changes { before after } {
+  set count 0
+  dict for { name wire } $after {
+    if { ![dict exists $before $name] || [dict get $before $name] != $wire } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Count the instances that a change added, removed, resized or moved
+proc layout_changes { before } {
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set after [layout_state]
+  dict for { name place } $after {
+    if { ![dict exists $before $name] } {
+      dict incr counts added
+    } elseif { [lindex $place 0] != [lindex [dict get $before $name] 0] } {
+      dict incr counts resized
+    } elseif { $place != [dict get $before $name] } {
+      dict incr counts moved
+    }
+  }
+  dict for { name place } $before {
+    if { ![dict exists $after $name] } {
+      dict incr counts removed
+    }
+  }
+  return $counts
+}
+
 proc touched_nets { before } {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,8 +98,10 @@ proc touched_nets { before } {
   return [dict values $nets]
 }
 
-# Legalize and route again what a change touched. The change runs between
-# the start of an incremental global route and this.
+# Legalize and route again what a change touched, and return the number of
+# nets routed again. The change runs between the start of an incremental
+# global route and this. Repair may also take the wires off nets it only
+# looked at, and those count too.
 proc route_change { before } {
   detailed_placement
   set nets [touched_nets $before]
@@ -48,10 +111,13 @@ proc route_change { before } {
     }
   }
   global_route -end_incremental
+  set unrouted [unrouted_count]
   detailed_route -output_drc $::env(REPORTS_DIR)/route_change_drc.rpt -verbose 0
   for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/route_change_drc.rpt -verbose 0
   }
-  puts "Route change: [llength $nets] nets routed again"
+  set rerouted [expr { $unrouted - [unrouted_count] }]
+  puts "Route change: [llength $nets] nets touched, $rerouted routed again"
+  return $rerouted
 }
