@@ -273,3 +273,46 @@ floorplan_check: placed
 
 clean:
 	rm -rf $(BUILD)
+
+# ---- Strict antenna deck ------------------------------------------------------------------------
+# The kit's antenna deck passes a gate as soon as any diffusion shares its net, even where only a
+# higher metal joins the two. This copy counts a layer's metal only while no diffusion is joined at
+# that layer, and takes over half an hour on the chip, so it runs apart from sign-off.
+STRICT_DIR = $(BUILD)/antenna_strict
+STRICT_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+STRICT_TOP ?= $(DESIGN)
+STRICT_NAME ?= $(DESIGN)
+STRICT_SECONDS ?= 4500
+STRICT_RATIO ?= 220
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(STRICT_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	@if [ $$(grep -c 'area(d) > 0.16 ? 0 :' $@) -ne 1 ] || grep -q 'has_diode.*? 1 : 0' $@; then \
+	  echo "The kit's antenna deck has changed: the strict copy was not made"; rm -f $@; exit 1; fi
+
+antenna-strict: $(STRICT_GDS) $(STRICT_DIR)/strict.drc
+	@echo "Strict antenna deck on $(STRICT_GDS), at most $(STRICT_SECONDS) s"
+	@start=$$SECONDS; \
+	timeout $(STRICT_SECONDS) klayout -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(STRICT_GDS)) \
+	  -rd topcell=$(STRICT_TOP) -rd report=$(abspath $(STRICT_DIR)/$(STRICT_NAME).lyrdb) -rd threads=$(THREADS) \
+	  > $(STRICT_DIR)/$(STRICT_NAME).log 2>&1; status=$$?; \
+	echo "Strict antenna deck: exit $$status after $$((SECONDS - start)) s" | tee -a $(STRICT_DIR)/$(STRICT_NAME).log; \
+	test $$status -eq 0
+	python3 scripts/antenna_strict.py $(STRICT_DIR)/$(STRICT_NAME).lyrdb --gds $(STRICT_GDS) --top $(STRICT_TOP) \
+	  --ratio $(STRICT_RATIO) --report $(STRICT_DIR)/$(STRICT_NAME).txt
+
+# Bad input: an inverter with a long line on its input must be flagged, while an output pad with
+# the same line on c2p, and an input pad, must not
+antenna-strict-case: $(STRICT_DIR)/strict.drc
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/pad_antenna/make_case.py $(CASES_DIR)/pad_antenna.gds
+	@$(call expect_failure,pad_antenna,$(MAKE) --no-print-directory antenna-strict STRICT_GDS=$(CASES_DIR)/pad_antenna.gds \
+	  STRICT_TOP=pad_antenna STRICT_NAME=pad_antenna)
+	@if grep -q sg13g2_inv_1 $(STRICT_DIR)/pad_antenna.txt && ! grep -q IOPad $(STRICT_DIR)/pad_antenna.txt; then \
+	  echo "pad_antenna: the inverter alone was flagged"; else echo "pad_antenna: wrong nets flagged"; exit 1; fi
+
+.PHONY: antenna-strict antenna-strict-case
+# ---- End of the strict antenna deck --------------------------------------------------------------
