@@ -2,10 +2,10 @@
 
 # The trunk of clock_tree.tcl ends in branches: a tap with its leaves, a
 # clock gate with the registers behind it, the clock mux of another domain
-# and the SRAM branch. Each is balanced by delay cells in front of its first
-# cell. The flop branches are padded to the latest of them, the clock muxes
-# to the same time as the test modes clock them, and the SRAM branch to a
-# lead on the flops.
+# and the SRAM branch. Each is balanced by a chain of clock buffers and
+# inverter pairs in front of its first cell. The flop branches are padded to
+# the latest of them, the clock muxes to the same time as the test modes
+# clock them, and the SRAM branch to a lead on the flops.
 
 # Each SRAM clock pin leads the middle of the flops' arrivals, so that skew
 # is the same by pin arrival and with the SRAM's internal latency added (0.9
@@ -15,9 +15,25 @@
 set ::clock_sram_lead 0.35
 
 # Branches are padded until the middles of their arrivals lie within this
-set ::clock_tolerance 0.015
-set ::clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8
-  sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set ::clock_tolerance 0.01
+set ::clock_pad_steps 40
+
+# Padding units, each a chain from the upstream end, and the sizes that a
+# padding cell may be swapped to. The tree holds buffers and inverters only,
+# and inverters come in pairs, so that every branch keeps the polarity of
+# the trunk. The long chains close large gaps in a few steps.
+set ::clock_pad_units {
+  {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1}
+  {sg13g2_buf_1}
+  {sg13g2_buf_2}
+  {sg13g2_buf_4}
+  {sg13g2_buf_8}
+  {sg13g2_inv_1 sg13g2_inv_1}
+  {sg13g2_inv_1 sg13g2_inv_2}
+  {sg13g2_inv_2 sg13g2_inv_2}
+}
+set ::clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2
+  sg13g2_inv_4}
 
 # Collect the clock pins that a clock net reaches through buffers and
 # inverters
@@ -144,7 +160,7 @@ proc reconnect { iterm net } {
   $inst setDoNotTouch $kept
 }
 
-# Put a delay cell in front of a pin, or take it out again
+# Put a buffer or inverter in front of a pin, or take it out again
 proc add_pad_cell { iterm master_name } {
   set block [ord::get_db_block]
   set index 0
@@ -157,7 +173,11 @@ proc add_pad_cell { iterm master_name } {
   $net setSigType CLOCK
   [$inst findITerm A] connect [$iterm getNet]
   reconnect $iterm $net
-  [$inst findITerm X] connect $net
+  foreach output [$inst getITerms] {
+    if { [$output getIoType] == "OUTPUT" } {
+      $output connect $net
+    }
+  }
   set box [[$iterm getInst] getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
@@ -173,7 +193,19 @@ proc remove_pad_cell { iterm inst } {
   odb::dbNet_destroy $net
 }
 
-# Give a delay cell another master
+# Put a whole unit in front of a pin, its last cell nearest the pin, and
+# take it out again in the reverse order
+proc add_pad_unit { iterm unit } {
+  return [lmap master $unit { add_pad_cell $iterm $master }]
+}
+
+proc remove_pad_unit { iterm insts } {
+  foreach inst [lreverse $insts] {
+    remove_pad_cell $iterm $inst
+  }
+}
+
+# Give a padding cell another size of the same function
 proc swap_pad_cell { inst master_name } {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -181,62 +213,88 @@ proc swap_pad_cell { inst master_name } {
   $inst setDoNotTouch $kept
 }
 
+proc pad_cell_sizes { master_name } {
+  regexp {^(sg13g2_[a-z]+)_} $master_name -> family
+  return [lsearch -all -inline -glob $::clock_pad_sizes ${family}_*]
+}
+
+# List the padding cells in front of a pin, nearest first, up to a count
+proc pad_chain { iterm count } {
+  set chain {}
+  set net [$iterm getNet]
+  while { [llength $chain] < $count } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match core_clk_pad_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Choose among trials: the slowest that stays within the tolerance over the
+# target, or else the one nearest the target, if it is nearer than now
+proc choose_trial { trials now target } {
+  set fit ""
+  set nearest ""
+  foreach trial $trials {
+    set arrival [lindex $trial end]
+    if { $arrival <= $target + $::clock_tolerance && $arrival > $now
+      && ($fit == "" || $arrival > [lindex $fit end]) } {
+      set fit $trial
+    }
+    if { abs($target - $arrival) < abs($target - $now)
+      && ($nearest == "" || abs($target - $arrival) < abs($target - [lindex $nearest end])) } {
+      set nearest $trial
+    }
+  }
+  return [expr { $fit != "" ? $fit : $nearest }]
+}
+
 # Pad a branch until its arrival comes within the tolerance of a target, on
-# estimated wires. Each step tries a new delay cell of every kind in front of
-# the pin, and every other kind for the delay cell already there. It keeps
-# the slowest trial that stays within the tolerance over the target, or else
-# the one that comes nearest, if that is nearer than before.
+# estimated wires. Each step tries a new unit of every kind in front of the
+# pin. Where no unit fits, it also tries every other size for the last few
+# padding cells, which moves the arrival in smaller steps.
 proc pad_branch { name kind iterm sinks target } {
   set before [branch_arrival $kind $sinks]
   set now $before
   set steps 0
-  while { abs($target - $now) > $::clock_tolerance && $steps < 10 } {
+  while { abs($target - $now) > $::clock_tolerance && $steps < $::clock_pad_steps } {
     set trials {}
-    foreach master $::clock_pad_cells {
-      set inst [add_pad_cell $iterm $master]
+    foreach unit $::clock_pad_units {
+      set insts [add_pad_unit $iterm $unit]
       estimate_parasitics -placement
-      lappend trials [list add $master [branch_arrival $kind $sinks]]
-      remove_pad_cell $iterm $inst
+      lappend trials [list add $unit [branch_arrival $kind $sinks]]
+      remove_pad_unit $iterm $insts
     }
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    if { [string match core_clk_pad_* [$driver getName]] } {
-      set original [[$driver getMaster] getName]
-      foreach master $::clock_pad_cells {
-        if { $master != $original } {
-          swap_pad_cell $driver $master
-          estimate_parasitics -placement
-          lappend trials [list swap $master [branch_arrival $kind $sinks]]
+    set chosen [choose_trial $trials $now $target]
+    if { $chosen == "" || [lindex $chosen end] > $target + $::clock_tolerance
+      || [lindex $chosen end] <= $now } {
+      foreach inst [pad_chain $iterm 3] {
+        set original [[$inst getMaster] getName]
+        foreach master [pad_cell_sizes $original] {
+          if { $master != $original } {
+            swap_pad_cell $inst $master
+            estimate_parasitics -placement
+            lappend trials [list swap $inst $master [branch_arrival $kind $sinks]]
+          }
         }
+        swap_pad_cell $inst $original
       }
-      swap_pad_cell $driver $original
+      set chosen [choose_trial $trials $now $target]
     }
-    set fit ""
-    set nearest ""
-    foreach trial $trials {
-      set arrival [lindex $trial 2]
-      if { $arrival <= $target + $::clock_tolerance && $arrival > $now
-        && ($fit == "" || $arrival > [lindex $fit 2]) } {
-        set fit $trial
-      }
-      if { abs($target - $arrival) < abs($target - $now)
-        && ($nearest == "" || abs($target - $arrival) < abs($target - [lindex $nearest 2])) } {
-        set nearest $trial
-      }
-    }
-    set chosen [expr { $fit != "" ? $fit : $nearest }]
     if { $chosen == "" } {
       break
     }
-    lassign $chosen action master now
-    if { $action == "add" } {
-      add_pad_cell $iterm $master
+    if { [lindex $chosen 0] == "add" } {
+      lassign $chosen action unit now
+      add_pad_unit $iterm $unit
     } else {
-      swap_pad_cell $driver $master
+      lassign $chosen action inst master now
+      swap_pad_cell $inst $master
     }
     incr steps
-    if { $fit == "" } {
-      break
-    }
   }
   estimate_parasitics -placement
   puts [format "Clock balance: %-12s %.3f ns, padded to %.3f ns (target %.3f) in %d steps" \

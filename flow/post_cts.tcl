@@ -16,7 +16,7 @@ foreach kinds {flops {test sram}} {
   }
 }
 
-# Keep the trunk and its delay cells as built
+# Keep the trunk and its padding as built
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match core_clk_* [$inst getName]] } {
     $inst setDoNotTouch 1
