@@ -24,6 +24,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# Clock tree slew. Every clock pin must stay inside the slew range that its cell is characterized
+# for. At the slow corner the flops' CLK tables reach 2.507 ns and the SRAM's A_CLK tables 0.595 ns,
+# which is also its max_transition, so the SRAM sets the limit for every pin of the trees.
+set_max_transition 0.595 -clock_path [all_clocks]
+
 # Inputs, 0 ns to 10 ns after the edge
 set_input_delay -max 10.0 -clock core_clk [get_ports {arr_data[*] arr_valid ring_in}]
 set_input_delay -min 0.0 -clock core_clk [get_ports {arr_data[*] arr_valid ring_in}]
