@@ -8,11 +8,11 @@
 # clock them, and the SRAM branch to a lead on the flops.
 
 # Each SRAM clock pin leads the middle of the flops' arrivals, so that skew
-# is the same by pin arrival and with the SRAM's internal latency added (0.9
+# is the same by pin arrival and with the SRAM's internal latency added (0.92
 # ns at the slow corner and the SRAM clock's slew). That is half the latency,
-# less 0.1 ns, by which sign-off's extraction reads the long leaf nets slower
-# than the flow's. The lead gains read setup and write hold.
-set ::clock_sram_lead 0.35
+# less 0.06 ns, by which the SRAMs come out further ahead at sign-off than
+# the flow aims for. The lead gains read setup and write hold.
+set ::clock_sram_lead 0.40
 
 # Branches are padded until the middles of their arrivals lie within this
 set ::clock_tolerance 0.01
@@ -160,7 +160,10 @@ proc reconnect { iterm net } {
   $inst setDoNotTouch $kept
 }
 
-# Put a buffer or inverter in front of a pin, or take it out again
+# Put a buffer or inverter in front of a pin, or take it out again. The
+# cell joins the placement group of the cell that it feeds. The legalizer
+# keeps other cells out of an NCO slot, and would move the padding of a
+# clock gate inside a slot up to the slot's depth away from it.
 proc add_pad_cell { iterm master_name } {
   set block [ord::get_db_block]
   set index 0
@@ -177,6 +180,10 @@ proc add_pad_cell { iterm master_name } {
     if { [$output getIoType] == "OUTPUT" } {
       $output connect $net
     }
+  }
+  set group [[$iterm getInst] getGroup]
+  if { $group != "NULL" } {
+    $group addInst $inst
   }
   set box [[$iterm getInst] getBBox]
   $inst setLocation [$box xMin] [$box yMin]
