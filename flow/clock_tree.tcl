@@ -186,10 +186,40 @@ set root [add_buffer core_clk_root $trunk_cell [expr { max([to_um $pad_x], $core
 set hub [add_buffer core_clk_hub $trunk_cell $hub_x $hub_y [output_net $root]]
 set trunk_nets [list [output_net $root] [output_net $hub]]
 
+# Split a band's clock gates, in order along the band, into groups within
+# the Liberty fanout limit of 8. The tree builder is given each group's net
+# but may leave it unbuffered, so the limit is kept here.
+proc gate_groups { gates } {
+  set located [lmap iterm $gates {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set x_span [expr { [tcl::mathfunc::max {*}[lmap item $located { lindex $item 1 }]]
+    - [tcl::mathfunc::min {*}[lmap item $located { lindex $item 1 }]] }]
+  set y_span [expr { [tcl::mathfunc::max {*}[lmap item $located { lindex $item 2 }]]
+    - [tcl::mathfunc::min {*}[lmap item $located { lindex $item 2 }]] }]
+  set axis [expr { $x_span >= $y_span ? 1 : 2 }]
+  set sorted [lmap item [lsort -integer -index $axis $located] { lindex $item 0 }]
+  set count [expr { ([llength $sorted] + 7) / 8 }]
+  set size [expr { ([llength $sorted] + $count - 1) / $count }]
+  set groups {}
+  for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
+    lappend groups [lrange $sorted $first [expr { $first + $size - 1 }]]
+  }
+  return $groups
+}
+
+proc mean { values } {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [expr { $sum / [llength $values] }]
+}
+
 # Build a branch to each tap: a buffer halfway and one at the tap, which
-# drives the leaves. The clock gates of a band hang on a tap buffer of their
-# own beside the band's, so that the gated leaves can be balanced against
-# the rest.
+# drives the leaves. The clock gates of a band hang on buffers of their own
+# amid each group, so that the gated leaves can be balanced against the rest.
 set leaf_nets {}
 dict for {tap point} $taps {
   lassign $point x y
@@ -201,10 +231,18 @@ dict for {tap point} $taps {
   lappend leaf_nets [[output_net $tap_buffer] getName]
   set message [format "Clock tree: tap %-10s at (%.0f, %.0f), %d sinks" $tap $x $y [llength $tap_sinks($tap)]]
   if { [llength $tap_gates($tap)] > 0 } {
-    set gate_buffer [add_buffer core_clk_gates_$tap $trunk_cell $x $y [output_net $branch]]
-    move_loads $tap_gates($tap) [output_net $gate_buffer]
-    lappend leaf_nets [[output_net $gate_buffer] getName]
-    append message ", [llength $tap_gates($tap)] clock gates"
+    set groups [gate_groups $tap_gates($tap)]
+    set index 0
+    foreach group $groups {
+      set group_x [mean [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]]
+      set group_y [mean [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]]
+      set gate_buffer [add_buffer core_clk_gates_${tap}_$index $trunk_cell [to_um $group_x] [to_um $group_y] \
+        [output_net $branch]]
+      move_loads $group [output_net $gate_buffer]
+      lappend leaf_nets [[output_net $gate_buffer] getName]
+      incr index
+    }
+    append message ", [llength $tap_gates($tap)] clock gates on [llength $groups] buffers"
   }
   puts $message
 }
