@@ -58,9 +58,10 @@ set_output_delay -max 28.0 -clock ring_clk [get_ports ring_out]
 set_output_delay -min -2.0 -clock ring_clk [get_ports ring_out]
 
 # Clock tree slew. Every clock pin must stay inside the slew range that its cell is characterized
-# for. At the slow corner the flops' CLK tables reach 2.507 ns and the SRAM's A_CLK tables 0.595 ns,
-# which is also its max_transition, so the SRAM sets the limit for every pin of the trees.
-set_max_transition 0.595 -clock_path [all_clocks]
+# for, at every corner that this file is read at. The flops' CLK tables reach 2.507 ns at the slow
+# corner, and the SRAM's A_CLK tables, which end at its max_transition, reach 0.595 ns at the slow,
+# 0.476 ns at the typical and 0.38 ns at the fast corner. The lowest of these is the limit.
+set_max_transition 0.38 -clock_path [all_clocks]
 
 # Core to arrival domain: Gray-coded time stamp, FIFO read pointer and the synchronized reset state.
 # Every bit lands on a two-flop synchronizer, so only the skew between bits matters.

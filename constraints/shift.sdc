@@ -24,9 +24,10 @@ set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Clock tree slew. Every clock pin must stay inside the slew range that its cell is characterized
-# for. At the slow corner the flops' CLK tables reach 2.507 ns and the SRAM's A_CLK tables 0.595 ns,
-# which is also its max_transition, so the SRAM sets the limit for every pin of the trees.
-set_max_transition 0.595 -clock_path [all_clocks]
+# for, at every corner that this file is read at. The flops' CLK tables reach 2.507 ns at the slow
+# corner, and the SRAM's A_CLK tables, which end at its max_transition, reach 0.595 ns at the slow,
+# 0.476 ns at the typical and 0.38 ns at the fast corner. The lowest of these is the limit.
+set_max_transition 0.38 -clock_path [all_clocks]
 
 # Scan inputs, 0 ns to 10 ns after the edge
 set_input_delay -max 10.0 -clock core_clk [get_ports {arr_data[*] arr_valid ring_in}]
