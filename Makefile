@@ -43,9 +43,10 @@ endef
 $(eval $(call record,synth,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk))
 $(NETLIST): $(RECORDS)/synth.sha256
 	$(synthesize)
+	python3 scripts/cell_counts.py $(NETLIST) $(SLOW_LIBS) > $(SYNTH_DIR)/counts.txt
 
 synth: $(NETLIST)
-	python3 scripts/cell_counts.py $(NETLIST) $(SLOW_LIBS) | tee $(SYNTH_DIR)/counts.txt
+	cat $(SYNTH_DIR)/counts.txt
 
 counts: synth
 
