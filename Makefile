@@ -179,8 +179,10 @@ floorplan-final: $(PLACED_DIR)/$(DESIGN).def
 scan-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SCAN_DIR=$(CHECKS_DIR)/scan_shift
 
-handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).gds
-	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+	cp $< $@
+
+handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
 
@@ -261,7 +263,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases \
   $(if $(wildcard tools/sim.mk),xcheck)
 
-signoff: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/summary.txt
 	@for check in $(SIGNOFF_CHECKS); do \
