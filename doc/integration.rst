@@ -10,10 +10,9 @@ hold. The behaviour at the pads and registers is specified in the Rovereto-ACR
 interface specification, and these notes refer to its sections rather than
 repeat them.
 
-Every figure below names the run that gave it. Today that is the release run
-of commit f4d439a (run record "Release sign-off run"), with the hand-off views
-written again and read back on that build (run record "Hand-off views read
-back"). The tables hold the figures, so that you can refresh them from a later
+Every figure below names the run that gave it. Today that is the release-candidate run of commit 9810223
+(run record "Release sign-off run"), whose hand-off views were read back on
+the same build (run record "Hand-off views read back"). The tables hold the figures, so that you can refresh them from a later
 run.
 
 Package and pads
@@ -247,7 +246,7 @@ westmost signal pad of the south side.
 The read-back of the views gives the margin at each group of pads in the
 functional mode (worst slack in ns, setup / hold, run record "Hand-off views
 read back"). Sign-off met every port budget at every corner and mode of the
-release run.
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -257,33 +256,33 @@ release run.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``arr_data``, ``arr_valid``
-     - +0.653 / +2.633
-     - +1.854 / +1.981
-     - +2.529 / +1.645
+     - +0.902 / +2.391
+     - +2.023 / +1.820
+     - +2.641 / +1.534
    * - ``ring_in``
-     - +23.568 / +4.496
-     - +25.015 / +3.514
-     - +25.815 / +2.978
+     - +23.506 / +4.506
+     - +24.966 / +3.522
+     - +25.774 / +2.993
    * - ``ring_out``
-     - +2.052 / +6.283
-     - +5.650 / +2.963
-     - +7.525 / +1.340
+     - +2.075 / +6.122
+     - +5.678 / +2.850
+     - +7.560 / +1.249
    * - ``play_clk``
-     - +3.814 / +6.388
-     - +6.727 / +3.852
-     - +8.212 / +2.639
+     - +3.975 / +6.273
+     - +6.809 / +3.809
+     - +8.238 / +2.626
    * - ``irq``
-     - +3.787 / +6.713
-     - +6.707 / +4.033
-     - +8.196 / +2.736
+     - +3.409 / +6.845
+     - +6.362 / +4.174
+     - +7.869 / +2.883
 
-So ``ring_out`` changes between 3.3 ns (fast) and 10.0 ns (slow) after the
+So ``ring_out`` changes between 3.2 ns (fast) and 9.9 ns (slow) after the
 ``ring_clk`` edge at the pad, and ``ring_in`` may change as early as 1.0 ns
-before its edge (fast) and as late as 35.6 ns after it (slow). Between two of
+before its edge (fast) and as late as 35.5 ns after it (slow). Between two of
 these devices, the receiver's ``ring_clk`` may therefore lag the sender's by
-up to 4.3 ns more than the flight time of ``ring_out``. ``play_clk`` and
-``irq`` change between 2.6 ns (fast) and 8.2 ns (slow) after the ``core_clk``
-edge at the pad. The arrival bus has the least margin, 0.653 ns of setup at the
+up to 4.2 ns more than the flight time of ``ring_out``. ``play_clk`` and
+``irq`` change between 2.6 ns (fast) and 8.6 ns (slow) after the ``core_clk``
+edge at the pad. The arrival bus has the least margin, 0.902 ns of setup at the
 slow corner, so keep the skew between ``arr_clk`` and its data lines well
 below that.
 
@@ -300,20 +299,21 @@ Clocks and resets
    * - ``core_clk``
      - 133.33 MHz (7.5 ns)
      - reference for ``play_clk`` and ``irq``
-     - 1.975 to 2.519 / 1.295 to 1.713 / 0.899 to 1.239
+     - 1.890 to 2.419 / 1.246 to 1.689 / 0.879 to 1.307
    * - ``arr_clk``
      - 100 MHz (10 ns)
      - asynchronous to ``core_clk`` and ``ring_clk``
-     - 1.185 to 1.220 / 0.791 to 0.812 / 0.559 to 0.577
+     - 1.358 to 1.378 / 0.899 to 0.919 / 0.628 to 0.650
    * - ``ring_clk``
      - 25 MHz (40 ns)
      - asynchronous to ``core_clk`` and ``arr_clk``
-     - 1.208 to 1.246 / 0.805 to 0.843 / 0.569 to 0.610
+     - 1.271 to 1.281 / 0.851 to 0.859 / 0.604 to 0.614
 
 The insertion delays run from the clock pad to the register and SRAM clock
 pins, with the pad included (run record "Clock report"). The core skew is
-0.544 ns by pin arrival and 0.592 ns with the SRAMs' internal latency at the
-slow corner.
+0.529 ns by pin arrival and 0.553 ns with the SRAMs' internal latency at the
+slow corner, against a limit of 0.6 ns. The trees hold clock buffers,
+inverters, clock gates and muxes only.
 
 There is one reset pad, ``core_rst_n``, active low and asynchronous, and two
 soft reset bits in ``CONTROL``. Each reset asserts at once and is released on
@@ -413,7 +413,7 @@ must be 0 in operation.
      - ``play_clk[16]``
      - 239
 
-The chain lengths are those that the scan shift check of the release run
+The chain lengths are those that the scan shift check of the sign-off run
 counted in the final netlist. Shift and capture both run ``core_clk`` at 40 ns
 (25 MHz), so loading the longest chain takes 569 cycles (22.8 us). Drive the
 scan inputs, and ``ring_in`` in capture, between 0 ns and 10 ns after the rising
@@ -436,14 +436,14 @@ Power
      - Value
      - Run
    * - Core power on the workload (typical corner)
-     - 77.82 mW, of which clock 19.71 mW and SRAMs 7.78 mW
-     - release run of commit f4d439a
+     - 76.76 mW, of which clock trees 18.92 mW and SRAMs 7.78 mW
+     - release-candidate run of commit 9810223
    * - Static IR drop, fed at the supply pads, limit 3%
-     - VDD 0.287%, VSS 0.304% (3.65 mV)
-     - release run of commit f4d439a
+     - VDD 0.268%, VSS 0.322% (3.87 mV)
+     - release-candidate run of commit 9810223
    * - Pad supply current in operation (typical corner)
      - 3.74 mA at 3.3 V
-     - ``scripts/io_supply.py`` on the pad list of the release run
+     - ``scripts/io_supply.py`` on the pad list of the release-candidate run
    * - Pad supply current in scan shift (typical corner)
      - 20.39 mA at 3.3 V
      - ``scripts/io_supply.py``
@@ -573,7 +573,7 @@ views read back").
      - over the technology LEF: class BLOCK, 2,440 x 2,440 um, 58 signal pins and four supply pins
    * - ``acr_chip.v``
      - all
-     - linked over the kit's Liberty and LEF at each corner, 182,759 instances, none unlinked
+     - linked over the kit's Liberty and LEF at each corner, 183,776 instances, none unlinked
    * - ``acr_chip_slow_1p08V_125C.lib``, ``acr_chip_typ_1p20V_25C.lib``, ``acr_chip_fast_1p32V_m40C.lib``
      - one corner each, func
      - alone: one cell, 24 inputs, 34 outputs, 235 arcs
@@ -601,36 +601,60 @@ What the views do not hold:
   30 pF.
 - The three SPEFs carry the same parasitics, because the kit has one set of
   extraction rules. The bond pads' pins are inner nodes of their nets.
-- ``make signoff`` writes every view but does not copy the GDS into the
-  hand-off folder, which only ``make handoff`` does.
 
 Open items
 ----------
 
-These stand open at commit f4d439a:
+These stand open at commit 9810223, in the same words as the README:
 
 - The routing check's top-layer item, a ``tool:`` row, with the floorplan
   check standing in.
-- Sign-off's equivalence of the final netlist with the RTL rests on random
-  cycles at 103 of 29,401 compare points, and holds the test controls at 0.
-- The ECO stage (``make eco``) ran to the flow's GDS on the release build,
-  but with no violation to repair, and its GDS did not go through sign-off.
-- The core skew with SRAM latency is 0.592 ns against 0.6 ns.
-- Nets into the bond pads and output pads are not antenna-checked, because
-  their LEF gives no gate area, and the kit's stricter antenna deck has not
-  been run on nets across the SRAM edges.
-- IOVDD and IOVSS reach only the pad ring, and their drop is not analysed.
+- Sign-off's rtl check leaves compare points to 64 random runs of 20,000
+  cycles: 91 of 29,401 in the release-candidate run, whose prover gave no
+  output on a machine loaded with the DRC decks, and 49 to 67 where it
+  finishes. Those are bits of ``pacc`` and ``s_acc`` in ``delay_calc``, the
+  cones of its two 32 by 8 products, on which the prover stops at its limit of
+  3,000 conflicts, because the check's own reference multiplier and the
+  synthesized one share few inner points; a limit of 100,000 proved only 4 of
+  67 (``runs/rtl_check_points.rst``). The points are closed another way: the
+  equiv check proves the final netlist equal to the synthesized one at all
+  8,955 registers, and the project's own equivalence check proves the
+  synthesized netlist equal to the RTL. Both proofs hold the test controls
+  at 0.
+- Setup slack at the slow corner fell from +0.572 ns (release run of
+  f4d439a) to +0.248 ns when the clock branches were balanced with buffers
+  and inverters in place of delay cells. The branches now match at the slow
+  corner but part at the fast one, and the hold cells that this needs sit on
+  slow-corner paths (``u_arr_fifo.rd_pointer[1]`` to ``u_delay_calc.m_work[8]``
+  carries 1.3 ns of them). Hold cells rose from 1.14% to 1.88% of the
+  standard-cell area.
+- The SRAM lead of 0.40 ns was chosen from layout runs, not derived, and the
+  two core skew figures move by about 0.06 ns from run to run, because each
+  balance round after routing sets the SRAM target before it pads the flop
+  branches.
+- Sign-off's antenna check cannot see the 34 output pads' core-side pins and
+  the 58 bond pads, whose LEF gives no gate area. The pad cells protect them
+  inside (``runs/pad_antennas.rst``), and the kit's stricter antenna deck,
+  which sees them, runs apart from sign-off. The diffusion that protects the
+  output pads' inputs is not in the kit's netlist of the pad, so LVS would not
+  notice its loss.
+- IOVDD and IOVSS reach only the pad ring. The project's own estimate
+  (``scripts/io_supply.py``) gives under 0.1 mV of average drop, but 260 to
+  390 mA peaks when a side's 16 playout clocks switch together, and package
+  inductance is not analysed.
+- The specified windows of ``ring_out`` and ``ring_in`` leave no budget for
+  board delay or ``ring_clk`` skew; only the layout's margins do.
+- The hand-off timing models cover the func mode only, carry no power, and
+  give the output pads a capacitance limit below the 10 pF board load. The
+  LEF's VDD and VSS pins are not on the bond pads.
+- The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` drive nets with no load.
 - A ring access to the loop SRAM can wait longer than one frame under a burst
   of init or holdover jobs (the host polls ``MEM_CMD[0]``).
-- The three testbenches repeat the chip's port list, and three layout scripts
-  repeat the code that loads the Liberty files.
-
-The read-back and the pad supply estimate add these:
-
-- The pad ring's drop has only the project's own estimate above. The
-  simultaneous switching of a side's 16 playout clocks through one IOVDD and
-  one IOVSS pad depends on package inductance, which has not been analysed.
-- The specified windows of ``ring_out`` and ``ring_in`` leave no budget for
-  board delay or ``ring_clk`` skew. Only the layout's margins do.
-- The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` drive nets with no load.
-- The abstract's VDD and VSS pins are not on the bond pads.
+- Mutant survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw) are
+  judged unreachable from the RTL, not by proof.
+- The bench holds 12 runs, sign-off's maximum, so a new check must join an
+  existing run.
+- The design is 48% above the estimate of about 30,000 cells at K = 2.
+- Every stage records all the flow's files, so an edit of any of them redoes
+  the layout from the floorplan, and the thread count is not recorded, so a
+  build folder that mixes thread counts redoes nothing.

@@ -10,6 +10,21 @@ The first read of the release run's views failed. The views were then written
 again by ``scripts/write_views.tcl`` alone, from the same final database, and
 the second read passed.
 
+In the release run
+------------------
+
+``make signoff`` now runs both targets after the sign-off command. In the
+release-candidate run of commit 9810223 (``runs/signoff_release.rst``) all
+14 reads passed, and the SPEF with ``arr_clk`` taken out failed, as it must::
+
+    READ-BACK PASS: 14 reads, 0 failures
+    gds                          top acr_chip 2440.000 x 2440.000 um, 57 layers, seal ring cell 1, 764802 fill shapes on 9 layers
+    timing_slow_1p08V_125C_func  183776 instances, 0 unlinked, 60182 nets, 0 unannotated with loads, 17 driving no load
+    readback_spef: failed, as it must
+
+The sections below record the first read-back, on the release run of commit
+f4d439a, which found the faults that the view writer now avoids.
+
 What failed and why
 -------------------
 
@@ -167,9 +182,9 @@ What the read-back leaves open
   lists them and does not fail on them.
 - VDD and VSS have their abstract pins at the core-side feeds of the supply
   pads, not on the bond pads as every other pin is.
-- ``make signoff`` writes the views but does not copy the GDS into the
-  hand-off folder, which only ``make handoff`` does, so the read-back reads
-  the GDS in ``build/acr_chip/final``.
+- ``make signoff`` wrote the views but did not copy the GDS into the
+  hand-off folder until commit 8c1b6b9, so the release-candidate read-back
+  read the GDS in ``build/acr_chip/final``.
 - Two warnings are accepted with their reasons: the minimum output delay of
   ``play_clk`` and ``irq`` lies above the maximum, which the constraints
   mean, and the kit's pad LEF ends without its closing statement.

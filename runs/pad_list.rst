@@ -1,9 +1,8 @@
 Pad list
 ========
 
-Copied from the release run's hand-off folder, where ``scripts/pad_list.tcl``
-(``make pad-list``) writes it.
-
+Copied from the hand-off folder of the release run (``runs/signoff_release.rst``),
+where ``scripts/pad_list.tcl`` (``make pad-list``) writes it.
 
 Pad cells of 6_final.odb, clockwise from the south-west corner. Positions are the centres of the pad cells in um, with the origin at the die's lower left corner.
 

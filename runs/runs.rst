@@ -147,3 +147,23 @@ One row per run that decided something. Setup figures are at the slow corner
      - 0
      - 1,058,403 (placed standard cells)
      - ``signoff_release.rst``
+   * - clock branches of buffers and inverters, ECO stage in the chain
+     - 191ddaa, 111db34
+     - GDS with seal ring and fill, sign-off timing
+     - +0.274
+     - 0.00
+     - +0.091
+     - none
+     - not run
+     - not read
+     - ``signoff_release.rst`` (electrical failed: one clock-gate net of fanout 16)
+   * - release candidate from a clean checkout
+     - 191ddaa, 9810223
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row only)
+     - +0.248
+     - 0.00
+     - +0.078
+     - none
+     - 0
+     - 1,055,304 (placed standard cells)
+     - ``signoff_release.rst``

@@ -1,15 +1,16 @@
 Release sign-off run
 ====================
 
-``make signoff`` ran in a clean clone of commit f4d439a, with an empty
-home folder and an empty build folder, on 8 threads. It synthesized the
-frozen RTL (commit 191ddaa), built the layout, streamed the GDS with seal ring
-and fill, wrote the hand-off views, and ran ``signoff run
-signoff/acr_chip.toml --record`` whole and then the project's own checks.
-The sign-off command took 49 minutes. An earlier clean run of
-commit a0a3584 gave the same layout, byte for byte, and the same figures; its
-floorplan check and bad-input cases stopped for want of the placed DEF, which
-commit f4d439a builds first.
+``make signoff`` ran in a clean clone of commit 9810223, with an empty home
+folder and an empty build folder, on 8 threads. It synthesized the frozen RTL
+(commit 191ddaa), built the layout through routing and the ECO stage, streamed
+the GDS with seal ring and fill from the ECO stage's database, wrote the
+hand-off views, and ran ``signoff run signoff/acr_chip.toml --record`` whole
+and then the project's own checks. The sign-off command took 53 minutes and
+the whole target 71. The final DEF equals, byte for byte, that of the
+integration build of the same commit in the project's own folder. This is the
+release candidate: the commits after it up to the release change no input of
+the layout.
 
 Verdict
 -------
@@ -20,7 +21,7 @@ for the routing check's top layer. Nothing failed.
 ::
 
     PASS  bench        17 of 17 items passed
-    PASS  coverage     3 of 3 items passed
+    PASS  coverage     5 of 5 items passed
     PASS  mutants      2 of 2 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  equiv        6 of 6 items passed
@@ -32,67 +33,139 @@ for the routing check's top layer. Nothing failed.
     PASS  ir           2 of 2 items passed
     PASS  lvs          22 of 22 items passed
     PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
     OPEN  routing      5 of 6 items passed
             fail top_layer: 58 nets above Metal5: arr_clk on TopMetal2 at 105.000 1175.000 um, ...
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     figures: bench_arrival_cycles=4 synth_cells=46370 die_area_um2=5.9536e+06 core_area_um2=2.9547e+06
-             cell_area_um2=1.0584e+06 wire_length_um=4.7016e+06 power_mw=77.819 period_ns=7.5
-             setup_slack_ns=0.57186 hold_slack_ns=0.088916
+             cell_area_um2=1.0553e+06 wire_length_um=4.7239e+06 power_mw=76.762 period_ns=7.5
+             setup_slack_ns=0.24775 hold_slack_ns=0.078124
     SIGNOFF OPEN acr_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The other passing checks are design, size, structure, antenna, placement,
-crossings, parasitics, corners, grid, constrained, exceptions, sdc, macros
-and goals.
+crossings, parasitics, corners, grid, constrained, exceptions, sdc and macros.
+Some lines from the reports::
+
+    ir     drop/VDD : 0.26833 % (at most 3), 3.22 mV at _072115_ (1148.16, 1289.47)
+    ir     drop/VSS : 0.32217 % (at most 3), 3.87 mV at core_clk_branch_sram (734.64, 1149.51)
+    power  total : 76.76 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    goals  die_area_um2 : 5.9536e+06 (at most 5.9536e+06)
+    size   cells : 44522 cells (at most 90000), buffers and ties aside; 60000 planned
+    mutants  all : 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+    mutants  control : 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    coverage lines : 100 % (at least 90), 1131 of 1131 covered
+    coverage branches : 100 % (at least 90), 430 of 430 covered
+    lvs    top/acr_chip : compared 183944 instances, 60186 nets and 62 ports
+    drc    deck : ran 863 KLayout rules, density
+    antenna  nets : 0 nets break an antenna rule
+
+Against the previous run
+------------------------
+
+The previous release run was of commit f4d439a. The record check wrote the
+new figures and compared none, so the moves are given here.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Setup slack, worst of func, shift and capture (slow corner)
-     - +0.572 ns (``bundle_addr[2]`` to ``reply_data[1]`` in the register file)
-   * - Hold slack, worst mode (fast corner, shift and capture)
-     - +0.089 ns
-   * - Power on the workload (typical corner)
-     - 77.82 mW, of which clock 19.71 mW and SRAMs 7.78 mW
-   * - Static IR drop, fed at the supply pads
-     - VDD 0.287%, VSS 0.304% (3.65 mV)
-   * - Standard cells placed, cell area
-     - 59,455 cells, 1,058,403 um2
-   * - Signal wire length
-     - 4,701,554 um on Metal2 to Metal5, 493,632 vias, 0 router markers
-   * - DRC
-     - 0 markers from 863 rules and density; 996 markers inside the kit's pad cells where a bond pad meets its I/O cell (Pad.fR) are not counted by the command
-   * - Lines and branches covered
-     - 99.65% and 99.54%
-   * - Mutants caught
-     - 26 of 30 (86.7%), control logic 18 of 20 (90%)
+     - f4d439a
+     - 9810223
+     - Move
+   * - Setup slack, slow corner (ns)
+     - +0.572
+     - +0.248
+     - -0.324 ns, over 2% of the period
+   * - Hold slack, fast corner (ns)
+     - +0.089
+     - +0.078
+     - -0.011 ns
+   * - Power on the workload (mW)
+     - 77.82
+     - 76.76
+     - -1.4%
+   * - Placed standard-cell area (um2)
+     - 1,058,403
+     - 1,055,300
+     - -0.3%
+   * - Wire length (um)
+     - 4,701,550
+     - 4,723,940
+     - +0.5%
+   * - Core insertion / skew by pin / skew with SRAM latency (ns)
+     - 2.519 / 0.544 / 0.592
+     - 2.419 / 0.529 / 0.553
+     - 0.039 ns more margin on skew
+   * - Hold cells (share of standard-cell area)
+     - 1.14%
+     - 1.88%
+     - +0.74 points
+
+Setup slack moved because the clock branches are now balanced with buffers
+and inverter pairs in place of delay cells. The branches meet at the slow
+corner but part at the fast one, where the hold repair then pads paths that
+are also the slow corner's longest. The worst setup path,
+``u_arr_fifo.rd_pointer[1]`` to ``u_delay_calc.m_work[8]`` in func, is
+launched from the west tap 0.15 ns after its capture on the column tap and
+carries 1.3 ns of hold cells::
+
+    hold17197/X (sg13g2_dlygate4sd2_1)   0.4014
+    hold17198/X (sg13g2_dlygate4sd2_1)   0.3281
+    hold17199/X (sg13g2_dlygate4sd2_1)   0.3293
+                                  0.2478   slack (MET)
+
+Before the run
+--------------
+
+The first integration build of the new clock trees (commit 111db34) passed
+timing but failed the electrical check: the tree builder left the net of the
+north band's 16 clock gates unbuffered, a fanout of 16 against the Liberty
+limit of 8, where the earlier run had buffered it. Commit 8fe4234 splits each
+band's gates over buffers of at most eight, so the limit no longer rests on
+the tree builder. Commit 9810223 set the clock-path slew limit to 0.38 ns,
+the SRAM clock pin's characterized top at the fast corner, since one
+constraint file serves every corner.
 
 What the run did not settle
 ---------------------------
 
 - lock: N/A, because the clone had no locked files beside it. From the
-  project's own folder ``signoff run --only lock`` passes (2 of 2 items).
-- record: the run wrote ``runs/signoff.csv`` and compared nothing. The next
-  run compares its figures with that file.
-- rtl: the final netlist matches the RTL by proof at all but 103 of 29,401
-  compare points (arrival stamp bits of ``arr_capture``), which rest on
-  20,000 random cycles. The proof holds ``scan_en`` and ``test_mode`` at 0.
+  project's own folder ``signoff run --only lock,goals`` passes, with the new
+  die area goal (5,953,600 um2 at most).
+- record: the run wrote ``runs/signoff.csv`` and compared nothing; the moves
+  are under `Against the previous run`_.
+- rtl: the check passed with 91 of 29,401 compare points left to 20,000
+  random cycles, among them 4 arrival stamp bits of ``arr_capture``. Its
+  prover gave no output in this run, which shared the machine with the DRC
+  decks and the strict antenna deck; where it finishes, the open points are
+  the bits of ``delay_calc``'s two products, which stop at its conflict limit
+  (``runs/rtl_check_points.rst``). The proof holds ``scan_en`` and
+  ``test_mode`` at 0.
 - antenna: the inputs of the bond pads and of the 30 mA output pads have no
-  gate area in their LEF, so nets into them are not checked.
-- ir: IOVDD and IOVSS feed no core cell and were not analysed.
-- coverage: four lines and two branches stayed uncovered. In ``delay_calc``
-  (line 111) the age of a stamp saturates at 0xFFFF when it is over 2^16
-  ticks old, which a descriptor can't reach while the FIFO holds eight
-  entries. In ``loop_engine`` (line 255) the lock counter stops at 255, which
-  only ``LOCK_N`` = 0 and 255 in-lock updates of one flow reach, more than any
-  bench run gives. After this run both were listed under
-  ``[[coverage.exclude]]`` with these reasons, and ``signoff run --only
-  coverage`` passed again with them left out (5 of 5 items).
+  gate area in their LEF, so the check does not see them. The pad cells
+  protect them (``runs/pad_antennas.rst``), and the kit's stricter antenna
+  deck, run on this GDS with ``make antenna-strict``, found 0 markers in
+  1,991 s.
+- ir: IOVDD and IOVSS feed no core cell and were not analysed by the
+  command; ``doc/integration.rst`` gives the project's own estimate.
 - mutants: survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw)
   change nothing at the pins in legal use, for the reasons given under
   `Surviving mutants`_. The command's own proof gave no answer within its
   time limit for any of them, so the reasons rest on the RTL, not on a proof.
+
+ECO stage
+---------
+
+The ECO stage ran in the chain, on extracted wires, and found nothing to
+repair::
+
+    ECO: before setup 0.392 ns (TNS 0.000 ns), hold 0.103 ns (TNS 0.000 ns) on extracted wires
+    ECO: nothing to repair, setup and hold slack above their margins (0.05 and 0.05 ns)
+    ECO: 0 cells added, 0 removed, 0 resized, 0 moved
+    ECO: 1 nets routed again, 0 nets on other wires than before
+    ECO: after  setup 0.392 ns (TNS 0.000 ns), hold 0.103 ns (TNS 0.000 ns) on extracted wires
+
+Its database is the one signed off, and the one that a later ECO starts from.
 
 Surviving mutants
 -----------------
@@ -161,46 +234,34 @@ value it holds during the core cycle in which the phase reads p.
 The project's own checks
 ------------------------
 
-``make signoff`` ran them after the command, on the same build:
+``make signoff`` ran them after the command, on the same build::
 
-::
-
-    worst-paths      pass
-    picture          pass
-    clock-report     pass
-    clock-slew       pass
-    pad-list         pass
-    tm2-spacing      pass
-    floorplan-final  pass
-    scan-final       pass
-    cases            pass
-    xcheck           pass
+    check            result     time
+    signoff-run      pass    3170 s
+    worst-paths      pass       1 s
+    picture          pass      15 s
+    clock-report     pass       4 s
+    clock-slew       pass       8 s
+    pad-list         pass       1 s
+    tm2-spacing      pass       4 s
+    floorplan-final  pass     132 s
+    scan-final       pass       4 s
+    cases            pass     147 s
+    xcheck           pass       1 s
+    readback         pass      12 s
+    readback-case    pass      16 s
 
 The floorplan check of the final layout stands in for the open routing item:
 no signal or clock wire lies above Metal5, and all 58 port pins above Metal5
 lie on bond pads. The clock report (``runs/clock_report.rst``) gives core
-insertion 2.519 ns with skew 0.544 ns by pin arrival and 0.592 ns with the
-SRAMs' latency, arrival insertion 1.220 ns with skew 0.035 ns, and hold cells
-at 1.14% of the standard-cell area. The clock-slew check found no limit in
-the constraints to judge. The scan shift passed through all 17 chains of the
-final netlist. Each bad input of ``tests/cases`` made its check fail. The
-worst paths of each mode and corner are in ``runs/worst_paths.rst``, the pad
-list in ``runs/pad_list.rst``, and the picture in ``runs/routed_chip.png``.
-
-ECO stage
----------
-
-``make eco`` then ran on the release build: timing repair on the routed
-database with extracted wires, an incremental route of what changed, and the
-flow's finishing stages and GDS as a variant of their own. With no violation
-to repair it inserted and resized no cell, and rerouted 32 nets whose wires
-the hold step had taken off. The flow's own timing read the same before and
-after::
-
-    ECO: after
-    worst slack max 0.65
-    worst slack min 0.10
-    tns max 0.00
-
-Its GDS was not taken through the seal ring and fill stage or sign-off.
-
+insertion 2.419 ns with skew 0.529 ns by pin arrival and 0.553 ns with the
+SRAMs' latency, against a bound of 0.526 ns on the worse of the two from a
+flop spread of 0.136 ns and an SRAM latency of 0.916 ns; arrival insertion
+1.378 ns with skew 0.020 ns; and hold cells at 1.88% of the standard-cell area.
+No clock tree holds a delay cell. The clock-slew check found every tree pin
+within the 0.38 ns limit at every corner and mode, the worst 0.224 ns at the
+slow corner. The scan shift passed through all 17 chains of the final
+netlist, every hand-off view read back, and each bad input of ``tests/cases``
+made its check fail, the outline growth case among them. The worst paths of
+each mode and corner are in ``runs/worst_paths.rst``, the pad list in
+``runs/pad_list.rst``, and the picture in ``runs/routed_chip.png``.
