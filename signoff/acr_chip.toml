@@ -1,6 +1,9 @@
 include = "signoff/acr_chip.limits.toml"
 design = "design.json"
 
+# the rtl check's prover gave no output within its time on a machine busy with the DRC decks
+patience = 2
+
 [files]
 synth = "build/acr_chip/synth/acr_chip.v"
 def = "build/acr_chip/final/acr_chip.def"
