@@ -10,9 +10,11 @@ hold. The behaviour at the pads and registers is specified in the Rovereto-ACR
 interface specification, and these notes refer to its sections rather than
 repeat them.
 
-Every figure below names the run that gave it. Today that is the release-candidate run of commit 9810223
-(run record "Release sign-off run"), whose hand-off views were read back on
-the same build (run record "Hand-off views read back"). The tables hold the figures, so that you can refresh them from a later
+Every figure below names the run that gave it. Today that is the
+release-candidate run of commit 9810223 (run record "Release sign-off run"),
+whose hand-off views were read back on the same build (run record "Hand-off
+views read back"). The release 1.0 run of commit 25e151a gave the same layout,
+byte for byte, and the same figures. The tables hold the figures, so that you can refresh them from a later
 run.
 
 Package and pads
@@ -605,14 +607,13 @@ What the views do not hold:
 Open items
 ----------
 
-These stand open at commit 9810223, in the same words as the README:
+These stand open at release 1.0 (commit 25e151a), in the same words as the README:
 
 - The routing check's top-layer item, a ``tool:`` row, with the floorplan
   check standing in.
 - Sign-off's rtl check leaves compare points to 64 random runs of 20,000
-  cycles: 91 of 29,401 in the release-candidate run, whose prover gave no
-  output on a machine loaded with the DRC decks, and 49 to 67 where it
-  finishes. Those are bits of ``pacc`` and ``s_acc`` in ``delay_calc``, the
+  cycles: 62 of 29,401 in the release run, and 91 in the release-candidate
+  run, whose prover gave no output on a machine loaded with the DRC decks. Those are bits of ``pacc`` and ``s_acc`` in ``delay_calc``, the
   cones of its two 32 by 8 products, on which the prover stops at its limit of
   3,000 conflicts, because the check's own reference multiplier and the
   synthesized one share few inner points; a limit of 100,000 proved only 4 of

@@ -3,6 +3,7 @@ Runs
 
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
+Release 1.0 is commit 25e151a, in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +168,13 @@ One row per run that decided something. Setup figures are at the slow corner
      - 0
      - 1,055,304 (placed standard cells)
      - ``signoff_release.rst``
+   * - release 1.0 from a clean checkout, record compared
+     - 191ddaa, 25e151a
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row only)
+     - +0.248
+     - 0.00
+     - +0.078
+     - none
+     - 0
+     - 1,055,304 (placed standard cells)
+     - ``signoff_release.rst`` (release 1.0)

@@ -1,6 +1,36 @@
 Release sign-off run
 ====================
 
+Release 1.0 is commit 25e151a. ``make signoff SIGNOFF_FLAGS=`` ran in a
+clean clone of it, with an empty home folder and an empty build folder, on 8
+threads, so that the record check compared the run's figures with
+``runs/signoff.csv`` of the release-candidate run below instead of writing
+them. The sign-off command took 58 minutes.
+
+::
+
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 62 of 29401 compare points rest on 20000 random cycles (u_core.u_delay_calc.pacc[10], ...)
+    OPEN  routing      5 of 6 items passed
+    PASS  lvs          22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    figures: bench_arrival_cycles=4 synth_cells=46370 die_area_um2=5.9536e+06 core_area_um2=2.9547e+06
+             cell_area_um2=1.0553e+06 wire_length_um=4.7239e+06 power_mw=76.762 period_ns=7.5
+             setup_slack_ns=0.24775 hold_slack_ns=0.078124
+    SIGNOFF OPEN acr_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed as in the release-candidate run, and all 13 of the
+project's own checks passed. The final DEF, the worst paths, the clock report,
+the pad list and the pictures equal those of the release-candidate run, byte
+for byte, so every figure below holds for release 1.0 too. With twice the
+tools' time (``patience = 2``) the rtl check's prover finished, and the open
+compare points are the 62 bits of ``delay_calc``'s products.
+
+Release-candidate run
+---------------------
+
 ``make signoff`` ran in a clean clone of commit 9810223, with an empty home
 folder and an empty build folder, on 8 threads. It synthesized the frozen RTL
 (commit 191ddaa), built the layout through routing and the ECO stage, streamed
