@@ -613,8 +613,10 @@ These stand open at release 1.0 (commit 25e151a), in the same words as the READM
   check standing in.
 - Sign-off's rtl check leaves compare points to 64 random runs of 20,000
   cycles: 62 of 29,401 in the release run, and 91 in the release-candidate
-  run, whose prover gave no output on a machine loaded with the DRC decks. Those are bits of ``pacc`` and ``s_acc`` in ``delay_calc``, the
-  cones of its two 32 by 8 products, on which the prover stops at its limit of
+  run, whose prover gave no output on a machine loaded with the DRC decks.
+  In the release run they are bits of ``pacc`` and ``s_acc`` in
+  ``delay_calc``, the cones of its two 32 by 8 products, on which the prover
+  stops at its limit of
   3,000 conflicts, because the check's own reference multiplier and the
   synthesized one share few inner points; a limit of 100,000 proved only 4 of
   67 (``runs/rtl_check_points.rst``). The points are closed another way: the
