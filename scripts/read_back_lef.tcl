@@ -1,9 +1,6 @@
 # Hand-off abstract read back
 
-proc fail_now { message } {
-  puts "FAIL: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] session.tcl]
 
 proc require_file { name } {
   if { ![info exists ::env($name)] || $::env($name) == "" } {

@@ -1,18 +1,10 @@
 # Hand-off timing model read back
 
-proc fail_now { message } {
-  puts "FAIL: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] session.tcl]
 
 set design acr_chip
-foreach name {READBACK_LIBERTY READBACK_REPORT} {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    fail_now "$name is not set"
-  }
-}
-set lib_file [file normalize $::env(READBACK_LIBERTY)]
-set report_file [file normalize $::env(READBACK_REPORT)]
+set lib_file [file normalize [require_env READBACK_LIBERTY]]
+set report_file [file normalize [require_env READBACK_REPORT]]
 if { ![file exists $lib_file] } {
   fail_now "no file $lib_file"
 }

@@ -1,31 +1,13 @@
 # Hand-off netlist, SPEF and SDC read back
 
-set corners {
-  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
-  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
-  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
-}
+source [file join [file dirname [info script]] session.tcl]
+
 set design acr_chip
-set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
-
-proc fail_now { message } {
-  puts "FAIL: $message"
-  exit 1
-}
-
-foreach name {READBACK_CORNER READBACK_MODE READBACK_VIEWS READBACK_REPORT} {
-  if { ![info exists ::env($name)] || $::env($name) == "" } {
-    fail_now "$name is not set"
-  }
-}
-set corner $::env(READBACK_CORNER)
-set mode $::env(READBACK_MODE)
-if { ![dict exists $corners $corner] } {
-  fail_now "unknown corner $corner"
-}
-set views [dict get $corners $corner]
-set view_dir [file normalize $::env(READBACK_VIEWS)]
-set report_file [file normalize $::env(READBACK_REPORT)]
+set corner [require_env READBACK_CORNER]
+set mode [require_env READBACK_MODE]
+corner_views $corner
+set view_dir [file normalize [require_env READBACK_VIEWS]]
+set report_file [file normalize [require_env READBACK_REPORT]]
 set netlist $view_dir/$design.v
 set spef $view_dir/${design}_$corner.spef
 set sdc $view_dir/${design}_$mode.sdc
@@ -34,22 +16,14 @@ foreach input [list $netlist $spef $sdc] {
     fail_now "no file $input"
   }
 }
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tag "Read-back, $corner $mode"
 
 # Read the kit's views of the corner
 puts "$tag: reading the kit's LEF and Liberty"
 foreach lef [list sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef $sram_master.lef] {
-  read_lef $platform/lef/$lef
+  read_lef [platform_dir]/lef/$lef
 }
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib \
-  $kit/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib \
-  $kit/sg13g2_sram/lib/${sram_master}_[dict get $views sram].lib]
-foreach library $libraries {
-  read_liberty $library
-}
+set libraries [read_corner_liberty $corner]
 
 # Link the netlist and find every instance without a library cell
 puts "$tag: linking [file tail $netlist]"

@@ -51,11 +51,15 @@ proc sram_liberty { corner } {
   return [kit_ref]/sg13g2_sram/lib/${::sram_master}_[dict get [corner_views $corner] sram].lib
 }
 
+# Read the corner's standard cell, pad and SRAM Liberty, and return the files
 proc read_corner_liberty { corner } {
   set views [corner_views $corner]
-  read_liberty [kit_ref]/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib
-  read_liberty [kit_ref]/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib
-  read_liberty [sram_liberty $corner]
+  set libraries [list [kit_ref]/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views stdcell].lib \
+    [kit_ref]/sg13g2_io/lib/sg13g2_io_[dict get $views io].lib [sram_liberty $corner]]
+  foreach library $libraries {
+    read_liberty $library
+  }
+  return $libraries
 }
 
 proc read_layout { file } {
