@@ -108,12 +108,16 @@ foreach pin [lsort -real -index 1 $pins] {
     lappend channels [list $pin]
   }
 }
-proc channel_y { channel } {
+proc mean { values } {
   set sum 0.0
-  foreach pin $channel {
-    set sum [expr { $sum + [lindex $pin 1] }]
+  foreach value $values {
+    set sum [expr { $sum + $value }]
   }
-  return [expr { $sum / [llength $channel] }]
+  return [expr { $sum / [llength $values] }]
+}
+
+proc channel_y { channel } {
+  return [mean [lmap pin $channel { lindex $pin 1 }]]
 }
 
 # Place the hub and the taps. The column tap stands in the channel nearest
@@ -207,14 +211,6 @@ proc gate_groups { gates } {
     lappend groups [lrange $sorted $first [expr { $first + $size - 1 }]]
   }
   return $groups
-}
-
-proc mean { values } {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr { $sum + $value }]
-  }
-  return [expr { $sum / [llength $values] }]
 }
 
 # Build a branch to each tap: a buffer halfway and one at the tap, which
