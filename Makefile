@@ -210,14 +210,10 @@ expect_failure = if $(2) > $(CASES_DIR)/$(1).log 2>&1; then echo "$(1): the chec
 cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(DESIGN).def
 	rm -rf $(CASES_DIR)
 	mkdir -p $(CASES_DIR)
-# ---- Outline growth case: the floorplan step alone, on a netlist grown past the frozen core
 	python3 tests/cases/outline_growth/make_case.py $(NETLIST) $(CASES_DIR)/outline_growth.v
 	@$(call expect_failure,outline_growth,$(LAYOUT_MAKE) WORK_HOME=$(abspath $(CASES_DIR)/outline_growth) \
-	  SYNTH_NETLIST_FILES=$(abspath $(CASES_DIR)/outline_growth.v) do-yosys do-1_synth do-2_1_floorplan)
+	  SYNTH_NETLIST_FILES=$(abspath $(CASES_DIR)/outline_growth.v) do-yosys do-1_synth do-2_1_floorplan,Outline: netlist at .* more than)
 	@grep -h "^Outline: " $(CASES_DIR)/outline_growth.log
-	@grep -q "Outline: netlist at .* more than" $(CASES_DIR)/outline_growth.log || \
-	  { echo "outline_growth: the floorplan failed for another reason"; exit 1; }
-# ---- End of the outline growth case
 	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/pad_swap.def \
 	  openroad -no_init -exit tests/cases/pad_swap/make_case.tcl
 	@$(call expect_failure,pad_swap_floorplan,$(call check_floorplan,$(CASES_DIR)/pad_swap.def,placed))
@@ -301,7 +297,7 @@ floorplan_check: placed
 clean:
 	rm -rf $(BUILD)
 
-# ---- Hand-off views read back ------------------------------------------------------------------
+# Hand-off views read back
 # Each view is read in a fresh session, as integration would read it, and the summary cross-checks
 # them. READBACK_VIEWS may name another folder of views, which is how the bad-input case runs.
 READBACK_VIEWS ?= $(HANDOFF_DIR)
@@ -345,9 +341,8 @@ readback-case:
 io-supply:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/io_supply.py | tee $(CHECKS_DIR)/io_supply.txt; test $${PIPESTATUS[0]} -eq 0
-# ---- End of the read-back block ----------------------------------------------------------------
 
-# ---- Strict antenna deck ------------------------------------------------------------------------
+# Strict antenna deck
 # The kit's antenna deck passes a gate as soon as any diffusion shares its net, even where only a
 # higher metal joins the two. This copy counts a layer's metal only while no diffusion is joined at
 # that layer, and takes over half an hour on the chip, so it runs apart from sign-off.
@@ -388,4 +383,3 @@ antenna-strict-case: $(STRICT_DIR)/strict.drc
 	  echo "pad_antenna: the inverter alone was flagged"; else echo "pad_antenna: wrong nets flagged"; exit 1; fi
 
 .PHONY: antenna-strict antenna-strict-case
-# ---- End of the strict antenna deck --------------------------------------------------------------
