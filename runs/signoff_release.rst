@@ -28,6 +28,13 @@ for byte, so every figure below holds for release 1.0 too. With twice the
 tools' time (``patience = 2``) the rtl check's prover finished, and the open
 compare points are the 62 bits of ``delay_calc``'s products.
 
+After the release, commits 8ba07a6 to 43d82c3 reworked scripts only: the
+read-back takes its set-up from ``scripts/session.tcl``, the clock tree
+script shares one mean, and the outline case uses the cases' own reason check.
+The layout rebuilt at commit 458392b gave the release's final DEF byte for
+byte, and the read-back, clock report, clock slew, pad list and bad-input
+cases gave the same results.
+
 Release-candidate run
 ---------------------
 
