@@ -383,3 +383,28 @@ antenna-strict-case: $(STRICT_DIR)/strict.drc
 	  echo "pad_antenna: the inverter alone was flagged"; else echo "pad_antenna: wrong nets flagged"; exit 1; fi
 
 .PHONY: antenna-strict antenna-strict-case
+
+# ECO 1: ring access to the loop SRAM
+# The release's sources stay as they are. The ECO's RTL, model and bench changes are patches in
+# eco/, applied to a copy, and a patch that does not apply exactly stops the build.
+ECO_NAME = acr_chip_eco1
+ECO_BUILD = build/$(ECO_NAME)
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_CONFIG = signoff/$(ECO_NAME).toml
+BENCH_FILES = model/acr_model.sv $(sort $(wildcard tb/*.sv tb/*.svh))
+
+.PHONY: eco-source
+$(eval $(call record,eco_source,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py))
+$(ECO_SOURCE)/design.json: $(RECORDS)/eco_source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  if ! patch -d $(ECO_SOURCE) -p1 -F0 --batch --no-backup-if-mismatch < $$patch; then \
+	    echo "$$patch does not apply to the release's sources"; rm -rf $(ECO_SOURCE); exit 1; fi; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
+
+eco-source: $(ECO_SOURCE)/design.json
