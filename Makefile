@@ -11,13 +11,33 @@ LAYOUT_HOME = $(BUILD)/layout
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco
 PLACED_DIR = $(BUILD)/placed
-FINAL_DIR = $(BUILD)/final
 RECORDS = $(BUILD)/inputs
+
+# The layout that the final stages, views and checks work on: release 1.0's by default, and
+# ECO 1's with CONFIG=eco1
+CONFIG ?= release
+ifeq ($(CONFIG),release)
+CONFIG_BUILD = $(BUILD)
+CONFIG_SUFFIX =
+FINAL_VARIANT = eco
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+else ifeq ($(CONFIG),eco1)
+CONFIG_BUILD = build/$(DESIGN)_eco1
+CONFIG_SUFFIX = _eco1
+FINAL_VARIANT = eco1
+SIGNOFF_CONFIG = signoff/$(DESIGN)_eco1.toml
+RTL_ROOT = $(ECO_SOURCE)
+else
+$(error CONFIG is release or eco1)
+endif
+SIGNOFF_NAME = $(DESIGN)$(CONFIG_SUFFIX)
+XCHECK_DIR = $(CONFIG_BUILD)/checks/xcheck
+FINAL_DIR = $(CONFIG_BUILD)/final
+FINAL_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES = $(filter-out flow/finish.py,$(sort $(wildcard flow/*))) tools/flow.mk
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -25,7 +45,8 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths picture
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths picture \
+        signoff-config handoff-1.0 handoff-views
 .DELETE_ON_ERROR:
 
 all: final
@@ -109,11 +130,11 @@ $(ECO_RESULTS)/5_route.odb: $(RECORDS)/eco.sha256
 eco: $(ECO_RESULTS)/5_route.odb
 
 # Final layout and DEF, from the ECO stage
-$(eval $(call record,final,$(ECO_RESULTS)/5_route.odb $(FLOW_FILES)))
-$(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final.sha256
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-finish do-gds
+$(eval $(call record,final$(CONFIG_SUFFIX),$(FINAL_RESULTS)/5_route.odb $(FLOW_FILES)))
+$(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final$(CONFIG_SUFFIX).sha256
+	$(LAYOUT_MAKE) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
 
 final: $(FINAL_DIR)/$(DESIGN).def
 
@@ -121,10 +142,10 @@ final: $(FINAL_DIR)/$(DESIGN).def
 # scripts draw the seal ring and the TopMetal fill, and flow/finish.py the rest of the fill.
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
-FLOW_GDS = $(ECO_RESULTS)/6_final.gds
-FINISH_DIR = $(BUILD)/finish
-$(eval $(call record,gds,$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
-$(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds.sha256
+FLOW_GDS = $(FINAL_RESULTS)/6_final.gds
+FINISH_DIR = $(CONFIG_BUILD)/finish
+$(eval $(call record,gds$(CONFIG_SUFFIX),$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
+$(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds$(CONFIG_SUFFIX).sha256
 	mkdir -p $(FINISH_DIR)
 	read left bottom width height < <(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
 	  $(FINAL_DIR)/$(DESIGN).def); \
@@ -137,20 +158,20 @@ $(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds.sha256
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
 # Hand-off views, from sessions of one corner or mode each
-HANDOFF_DIR = $(BUILD)/handoff
-FINAL_DB = $(ECO_RESULTS)/6_final.odb
+HANDOFF_DIR = $(CONFIG_BUILD)/handoff
+FINAL_DB = $(FINAL_RESULTS)/6_final.odb
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLOW_CORNER = slow_1p08V_125C
 view_session = VIEW_CORNER=$(1) VIEW_MODE=$$(basename $(2) .sdc) LAYOUT_SDC=$(2) VIEW_DIR=$(HANDOFF_DIR) \
   LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/write_views.tcl
-$(eval $(call record,views,$(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl))
-$(HANDOFF_DIR)/$(DESIGN).lef: $(RECORDS)/views.sha256
+$(eval $(call record,views$(CONFIG_SUFFIX),$(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl))
+$(HANDOFF_DIR)/$(DESIGN).lef: $(RECORDS)/views$(CONFIG_SUFFIX).sha256
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(VIEW_CORNERS); do $(call view_session,$$corner,constraints/func.sdc) || exit 1; done
 	for sdc in $(filter-out constraints/func.sdc,$(CONSTRAINTS)); do $(call view_session,$(SLOW_CORNER),$$sdc) || exit 1; done
 
 # Checks of the final layout, each a target of its own
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(CONFIG_BUILD)/checks
 SPEF_OF = $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
 LAYOUT_SPEFS = LAYOUT_SPEF_SLOW=$(call SPEF_OF,slow_1p08V_125C) LAYOUT_SPEF_TYP=$(call SPEF_OF,typ_1p20V_25C) \
   LAYOUT_SPEF_FAST=$(call SPEF_OF,fast_1p32V_m40C)
@@ -182,7 +203,14 @@ scan-final:
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	cp $< $@
 
-handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds
+# Release 1.1's views come from ECO 1's layout, and handoff-1.0 writes release 1.0's
+handoff:
+	$(MAKE) --no-print-directory CONFIG=eco1 handoff-views
+
+handoff-1.0:
+	$(MAKE) --no-print-directory CONFIG=release handoff-views
+
+handoff-views: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
 
@@ -197,7 +225,7 @@ picture:
 
 # Worst setup and hold path of each mode and corner, from the sign-off run's reports
 worst-paths:
-	python3 scripts/worst_paths.py build/signoff/$(DESIGN)/timing --run "the sign-off run" -o $(CHECKS_DIR)/worst_paths.rst
+	python3 scripts/worst_paths.py build/signoff/$(SIGNOFF_NAME)/timing --run "the sign-off run" -o $(CHECKS_DIR)/worst_paths.rst
 
 # Bad inputs: each of the project's own checks must fail on its case: $(1) case, $(2) check, and
 # $(3) a pattern that the log must hold, where the check can fail for more than one reason
@@ -254,15 +282,24 @@ early: $(PLACED_DIR)/$(DESIGN).def
 # Floorplan and scan targets of a layout: $(1) DEF, $(2) placed or final
 check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Full sign-off, then the project's own checks of the final layout. Every check runs, and the
-# target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases \
-  $(if $(wildcard tools/sim.mk),xcheck)
+# Full sign-off of release 1.0 and of ECO 1, each followed by the project's own checks of its final
+# layout. Every check runs, and the target fails if any of them does.
+SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
+  $(if $(wildcard tools/sim.mk),xcheck) readback
+RELEASE_CHECKS = cases readback-case
+ECO_CHECKS = eco-cases
 
-signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory CONFIG=release signoff-config || status=1; \
+	$(MAKE) --no-print-directory CONFIG=eco1 signoff-config || status=1; \
+	for config in $(BUILD) build/$(DESIGN)_eco1; do echo "== $$config"; cat $$config/checks/summary.txt; done; \
+	exit $$status
+
+signoff-config: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(if $(CONFIG_SUFFIX),$(ECO_NETLIST))
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/summary.txt
-	@for check in $(SIGNOFF_CHECKS); do \
+	@for check in $(SIGNOFF_CHECKS) $(if $(CONFIG_SUFFIX),$(ECO_CHECKS),$(RELEASE_CHECKS)); do \
 	  echo "== $$check"; start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; fi; \
 	  printf '%-16s %-5s %6d s\n' $$check $$result $$((SECONDS - start)) >> $(CHECKS_DIR)/summary.txt; \
@@ -309,7 +346,6 @@ readback_step = echo "== read-back: $(1)"; if $(2) > $(READBACK_DIR)/$(1).log 2>
   else echo "$(1) FAIL" >> $(READBACK_DIR)/status.txt; echo "$(1): FAILED"; tail -3 $(READBACK_DIR)/$(1).log; fi
 
 .PHONY: readback readback-case io-supply
-SIGNOFF_CHECKS += readback readback-case
 
 readback:
 	@rm -rf $(READBACK_DIR)
@@ -394,7 +430,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_CONFIG = signoff/$(ECO_NAME).toml
 BENCH_FILES = model/acr_model.sv $(sort $(wildcard tb/*.sv tb/*.svh))
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth
 $(eval $(call record,eco_source,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py))
 $(ECO_SOURCE)/design.json: $(RECORDS)/eco_source.sha256
 	rm -rf $(ECO_SOURCE)
@@ -408,3 +444,70 @@ $(ECO_SOURCE)/design.json: $(RECORDS)/eco_source.sha256
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
 
 eco-source: $(ECO_SOURCE)/design.json
+
+# Synthesis of the patched copy, which the ECO's equivalence check takes as its reference netlist
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+$(eval $(call record,eco_synth,$(ECO_SOURCE)/design.json constraints/func.sdc tools/synth.tcl tools/flow.mk))
+$(ECO_NETLIST): NETLIST = $(ECO_NETLIST)
+$(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(RECORDS)/eco_synth.sha256
+	$(synthesize)
+	python3 scripts/cell_counts.py $(ECO_NETLIST) $(SLOW_LIBS) > $(ECO_SYNTH_DIR)/counts.txt
+
+eco-synth: $(ECO_NETLIST)
+	cat $(ECO_SYNTH_DIR)/counts.txt
+
+# The ECO's edit on release 1.0's signed-off database. The nets that it starts from are found in
+# that database's netlist by their function, and the edited netlist must match the patched
+# synthesis register by register before the timing ECO stage and the finishing stages follow.
+ECO_EDIT_DIR = $(ECO_BUILD)/edit
+ECO_EDIT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco1_edit
+ECO1_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco1
+ECO_LIBERTY = $(addprefix --liberty ,$(SLOW_LIBS))
+
+$(eval $(call record,eco_plan,$(ECO_RESULTS)/5_route.odb scripts/eco_nets.py scripts/write_layout.tcl))
+$(ECO_EDIT_DIR)/plan.tcl: $(RECORDS)/eco_plan.sha256
+	mkdir -p $(ECO_EDIT_DIR)
+	LAYOUT_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(ECO_RESULTS)/5_route.odb LAYOUT_DEF=$(ECO_EDIT_DIR)/start.def \
+	  LAYOUT_NETLIST=$(ECO_EDIT_DIR)/start.v $(LAYOUT_SCRIPT) scripts/write_layout.tcl
+	python3 scripts/eco_nets.py $(ECO_EDIT_DIR)/start.v $(ECO_LIBERTY) --plan $@
+
+$(eval $(call record,eco_edit,$(ECO_EDIT_DIR)/plan.tcl $(ECO_NETLIST) eco/ring_access.tcl flow/route_change.tcl \
+  flow/config.mk scripts/eco_nets.py))
+$(ECO_EDIT_RESULTS)/5_route.odb: $(RECORDS)/eco_edit.sha256
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco1_edit ECO_FROM=$(abspath $(ECO_RESULTS)) ECO_PLAN=$(abspath $(ECO_EDIT_DIR)/plan.tcl) \
+	  RUN_SCRIPT=$(CURDIR)/eco/ring_access.tcl RUN_LOG_NAME_STEM=5_5_ring_access run
+	python3 scripts/eco_nets.py $(ECO_EDIT_RESULTS)/5_route.v $(ECO_LIBERTY) --reference $(ECO_NETLIST) \
+	  | tee $(ECO_EDIT_DIR)/compare.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The timing ECO stage on the edited layout, which the finishing stages of CONFIG=eco1 take
+$(eval $(call record,eco1_timing,$(ECO_EDIT_RESULTS)/5_route.odb $(FLOW_FILES)))
+$(ECO1_RESULTS)/5_route.odb: $(RECORDS)/eco1_timing.sha256
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco1 ECO_FROM=$(abspath $(ECO_EDIT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	cat $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/eco1/eco.rpt
+
+.PHONY: eco-plan eco-edit eco1
+eco-plan: $(ECO_EDIT_DIR)/plan.tcl
+eco-edit: $(ECO_EDIT_RESULTS)/5_route.odb
+	cat $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/eco1_edit/ring_access.rpt
+eco1: $(ECO1_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory CONFIG=eco1 gds
+
+# Bad inputs of the ECO's own checks: a patch that no longer fits the release's sources, and the
+# unedited release netlist against the patched synthesis
+ECO_CASES_DIR = $(ECO_BUILD)/cases
+.PHONY: eco-cases
+eco-cases: CASES_DIR = $(ECO_CASES_DIR)
+eco-cases: $(ECO_EDIT_DIR)/plan.tcl $(ECO_NETLIST)
+	rm -rf $(ECO_CASES_DIR)
+	mkdir -p $(ECO_CASES_DIR)
+	sed '0,/^-  /s/^-\(  .*\)$$/-\1 moved/' eco/ring_access_rtl.patch > $(ECO_CASES_DIR)/stale.patch
+	@$(call expect_failure,eco_stale_patch,$(MAKE) --no-print-directory eco-source ECO_PATCHES=$(ECO_CASES_DIR)/stale.patch \
+	  ECO_SOURCE=$(ECO_CASES_DIR)/source RECORDS=$(ECO_CASES_DIR)/records,does not apply)
+	@$(call expect_failure,eco_unedited,python3 scripts/eco_nets.py $(ECO_EDIT_DIR)/start.v $(ECO_LIBERTY) \
+	  --reference $(ECO_NETLIST),next state differs)

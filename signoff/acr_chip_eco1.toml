@@ -11,3 +11,11 @@ gds = "build/acr_chip_eco1/final/acr_chip.gds"
 [[goal]]
 figure = "bench_ring_read_frames"
 max = 1
+
+# Release 1.0's signed-off layout is the start. The edit adds the ring_waited flop as a sink of
+# the core clock's tree and places its gates in free sites; fill is placed again around them.
+[frozen]
+start = "build/acr_chip/final/acr_chip.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core.u_loop_engine.ring_waited$_DFFE_PN0P_"]
+reason = "ECO 1 adds the ring_waited flop, a sink of an ungated leaf of the core clock's tree on the arbitration flops' tap."
