@@ -315,11 +315,14 @@ signoff-run:
 
 # Checks of every landing
 CI_FUNCTION = lock,design,bench,coverage,mutants
+CI_ECO_FUNCTION = lock,design,bench
 ci:
 	@passed=0; failed=0; \
 	step() { echo "== $$1"; if "$${@:2}"; then passed=$$((passed + 1)); echo "== $$1: passed"; \
 	  else failed=$$((failed + 1)); echo "== $$1: FAILED"; return 1; fi; }; \
 	step "function" signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION); \
+	step "ECO 1 sources" $(MAKE) --no-print-directory eco-source && \
+	  step "ECO 1 function" signoff run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) --out $(ECO_BUILD)/signoff_ci; \
 	step "synthesis" $(MAKE) --no-print-directory synth; \
 	if step "placement" $(MAKE) --no-print-directory placed; then \
 	  step "equivalence" $(MAKE) --no-print-directory equivalence_placed; \

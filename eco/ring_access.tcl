@@ -102,30 +102,68 @@ set hold_before [worst_slack -min]
 set request_gate [existing_inst [dict get $plan request_slot_driver]]
 set flop_place [center $request_gate]
 set waited [add_net "u_core.u_loop_engine.ring_waited"]
-set waited_next [add_net eco1_ring_waited_next]
+set waited_next [add_net eco1_net_ring_waited_next]
 set flop [add_gate sg13g2_sdfrbpq_1 "u_core.u_loop_engine.ring_waited\$_DFFE_PN0P_" $flop_place \
   [list Q $waited D $waited_next]]
 
-# Hold back initialisations: !init_start becomes !init_start | ring_waited
+# Hold back initialisations: !init_start becomes !init_start | ring_waited. Every input of its OR
+# gate is late, so a wider OR of the same inputs and ring_waited takes over the gate's loads, and
+# the old gate keeps !init_start for the request's slot below.
 set init_net [existing_net [dict get $plan init_start]]
-set init_new [add_net eco1_init_start_n]
-set init_place [center [existing_inst [dict get $plan init_start_driver]]]
-set gate [add_gate sg13g2_or2_1 eco1_init_hold $init_place [list A $init_net B $waited X $init_new]]
-puts "ECO: [move_loads $init_net $init_new $gate] loads of [$init_net getName] moved to [$init_new getName]"
+set init_driver [existing_inst [dict get $plan init_start_driver]]
+set init_master [[$init_driver getMaster] getName]
+if { ![regexp {^sg13g2_or([23])_[0-9]+$} $init_master -> width] } {
+  error "ECO: !init_start comes from $init_master, not from an OR gate"
+}
+set init_pins [list]
+foreach pin [lrange {A B C} 0 [expr { $width - 1 }]] {
+  lappend init_pins $pin [[$init_driver findITerm $pin] getNet]
+}
+lappend init_pins [lindex {- - C D} $width] $waited
+set init_new [add_net eco1_net_init_start_n]
+set init_place [center $init_driver]
+set gate [add_gate sg13g2_or[expr { $width + 1 }]_1 eco1_init_hold $init_place \
+  [concat $init_pins [list X $init_new]]]
+set moved 0
+foreach iterm [input_loads $init_net] {
+  $iterm disconnect
+  $iterm connect $init_new
+  incr moved
+}
+puts "ECO: $moved loads of [$init_net getName] moved to [$init_new getName]"
 
-# Hold back holdover reads: hold_start becomes hold_start & !ring_waited
+# Hold back holdover reads: hold_start becomes hold_start & !ring_waited, gated on the input of its
+# AND gate that has the most setup slack
 set hold_net [existing_net [dict get $plan hold_start]]
-set hold_new [add_net eco1_hold_start]
-set gate [add_gate sg13g2_nor2b_2 eco1_hold_hold [center [existing_inst [dict get $plan hold_start_driver]]] \
-  [list A $waited B_N $hold_net Y $hold_new]]
-puts "ECO: [move_loads $hold_net $hold_new $gate] loads of [$hold_net getName] moved to [$hold_new getName]"
+set hold_driver [existing_inst [dict get $plan hold_start_driver]]
+if { ![regexp {^sg13g2_and[234]_[0-9]+$} [[$hold_driver getMaster] getName]] } {
+  error "ECO: hold_start comes from [[$hold_driver getMaster] getName], not from an AND gate"
+}
+set hold_pin ""
+foreach iterm [$hold_driver getITerms] {
+  if { [$iterm getIoType] != "INPUT" || [$iterm getNet] == "NULL" || [[$iterm getNet] isSpecial] } {
+    continue
+  }
+  set slack [get_property [get_pins [$hold_driver getName]/[[$iterm getMTerm] getName]] slack_max]
+  if { $hold_pin == "" || $slack > $hold_slack } {
+    set hold_pin $iterm
+    set hold_slack $slack
+  }
+}
+set hold_input [$hold_pin getNet]
+set hold_new [add_net eco1_net_hold_input]
+add_gate sg13g2_nor2b_1 eco1_hold_hold [center $hold_driver] [list A $waited B_N $hold_input Y $hold_new]
+$hold_pin disconnect
+$hold_pin connect $hold_new
+puts [format "ECO: hold_start gated on [$hold_driver getName]/[[$hold_pin getMTerm] getName], %.3f ns of setup slack" \
+  $hold_slack]
 
 # Give a waited request the slot that an initialisation would take: the request's gate takes
 # slot_after_init | (ring_waited & init_start) instead of slot_after_init. The gate that takes
 # init_start sits by its driver, whose slot path is the arbitration's longest.
 set slot_net [existing_net [dict get $plan slot_after_init]]
-set init_waited [add_net eco1_init_waited]
-set slot_new [add_net eco1_slot_after_init]
+set init_waited [add_net eco1_net_init_waited]
+set slot_new [add_net eco1_net_slot_after_init]
 add_gate sg13g2_nor2b_2 eco1_init_waited $init_place [list A $init_net B_N $waited Y $init_waited]
 add_gate sg13g2_or2_1 eco1_slot_after_init $flop_place [list A $slot_net B $init_waited X $slot_new]
 set request_pin [$request_gate findITerm [dict get $plan request_slot_pin]]
@@ -138,8 +176,8 @@ $request_pin connect $slot_new
 # Select the ring's address and data in the slot too: !no_job becomes
 # !no_job & !(ring_waited & slot)
 set no_job_net [existing_net [dict get $plan no_job]]
-set waited_slot [add_net eco1_waited_slot]
-set no_job_new [add_net eco1_no_job_n]
+set waited_slot [add_net eco1_net_waited_slot]
+set no_job_new [add_net eco1_net_no_job_n]
 add_gate sg13g2_and2_2 eco1_waited_slot $flop_place [list A $waited B $slot_new X $waited_slot]
 set gate [add_gate sg13g2_nor2b_2 eco1_no_job [center [existing_inst [dict get $plan no_job_driver]]] \
   [list A $waited_slot B_N $no_job_net Y $no_job_new]]
@@ -157,7 +195,7 @@ foreach name [dict get $plan phase_2] {
 }
 set grant_net [existing_net [dict get $plan ring_grant]]
 set request_net [existing_net [dict get $plan ring_req]]
-set waited_keep [add_net eco1_ring_waited_keep]
+set waited_keep [add_net eco1_net_ring_waited_keep]
 add_gate sg13g2_o21ai_1 eco1_waited_keep $flop_place \
   [list A1 $phase_net A2 $waited B1 $grant_net Y $waited_keep]
 add_gate sg13g2_nor2_1 eco1_waited_next $flop_place [list A $request_net B $waited_keep Y $waited_next]
