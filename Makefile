@@ -291,7 +291,7 @@ ECO_CHECKS = eco-cases
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory CONFIG=release signoff-config || status=1; \
+	$(MAKE) --no-print-directory CONFIG=release SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)" signoff-config || status=1; \
 	$(MAKE) --no-print-directory CONFIG=eco1 signoff-config || status=1; \
 	for config in $(BUILD) build/$(DESIGN)_eco1; do echo "== $$config"; cat $$config/checks/summary.txt; done; \
 	exit $$status
@@ -308,8 +308,10 @@ signoff-config: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(if $
 	echo; printf '%-16s %-5s %8s\n' check result time; cat $(CHECKS_DIR)/summary.txt; \
 	! grep -q FAIL $(CHECKS_DIR)/summary.txt
 
-# Write the run's figures to runs/signoff.csv, to be committed with the run's record
+# Write the run's figures to runs/signoff.csv, to be committed with the run's record. With
+# RELEASE_SIGNOFF_FLAGS empty, release 1.0's figures are compared with their record instead.
 SIGNOFF_FLAGS ?= --record
+RELEASE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
