@@ -408,3 +408,29 @@ $(ECO_SOURCE)/design.json: $(RECORDS)/eco_source.sha256
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
 
 eco-source: $(ECO_SOURCE)/design.json
+
+# The ECO's bench on the release RTL, which must fail in the holdover run's ring read at the tick: once
+# at the bench's stale read check, with the model and bench patches, and once at the access bound's
+# assertion, with every patch but the RTL one. $(1) case, $(2) patches, $(3) what the run must print
+ECO_RELEASE = $(ECO_BUILD)/release
+define eco_release_case
+	rm -rf $(ECO_RELEASE)/$(1)
+	mkdir -p $(ECO_RELEASE)/$(1)/src
+	cp -r rtl model tb $(ECO_RELEASE)/$(1)/src/
+	for patch in $(2); do patch -d $(ECO_RELEASE)/$(1)/src -p1 -F0 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_RELEASE)/$(1)/src > $(ECO_RELEASE)/$(1)/src/design.json
+	printf '%s\n' 'include = ["signoff/acr_chip.limits.toml", "signoff/acr_chip_common.toml"]' \
+	  'design = "$(ECO_RELEASE)/$(1)/src/design.json"' > $(ECO_RELEASE)/$(1)/signoff.toml
+	@echo "$(1): the ECO's bench on the release RTL, which must fail"
+	@if signoff run $(ECO_RELEASE)/$(1)/signoff.toml --only design,bench --out $(abspath $(ECO_RELEASE)/$(1)/signoff) \
+	  > $(ECO_RELEASE)/$(1)/signoff.log 2>&1; then echo "$(1): the release RTL passed the ECO's bench"; exit 1; fi
+	@grep -h -e 'FAIL' -e 'fail ' $(ECO_RELEASE)/$(1)/signoff.log
+	@grep -h -e 'FIGURE' -e 'ERROR' -e 'Assertion failed' '$(ECO_RELEASE)/$(1)/signoff/bench/run.test=holdover.log'
+	@if grep -q -e '$(3)' '$(ECO_RELEASE)/$(1)/signoff/bench/run.test=holdover.log'; then \
+	  echo "$(1): failed on the release RTL, as it must"; else echo "$(1): failed for another reason than '$(3)'"; exit 1; fi
+endef
+
+.PHONY: eco-release-case
+eco-release-case:
+	$(call eco_release_case,bench,$(filter-out eco/ring_access_rtl.patch eco/ring_access_assert.patch,$(ECO_PATCHES)),returned the previous word)
+	$(call eco_release_case,assert,$(filter-out eco/ring_access_rtl.patch,$(ECO_PATCHES)),access_bound)
