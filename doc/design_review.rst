@@ -1,7 +1,7 @@
 Rovereto-ACR design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. The fixes are part of the Rovereto-ACR plan and interface specification.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. The fixes are part of the Rovereto-ACR plan and interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,23 @@ The plan was reviewed against the requirements before design work began, by work
      - medium
      - A capture mode (``test_mode`` = 1, ``scan_en`` = 0, ``core_clk`` at 40 ns, no crossing exceptions) in which hold is repaired and signed off.
      - sign-off ``slack`` in the capture mode at the fast corner (met on the routed K = 2 layout, run record of the routed chip)
+   * - ECO1-1
+     - All 32 flows enter holdover on one tick. A ring read of loop word 31 is refused in slot 5 by flow 2's holdover read, waits for that job's write-back and is granted in slot 7, ahead of flow 31's job in slot 63, so it returns the word before the holdover word, while the model writes the holdover word at the tick. One core cycle of the ring's crossing into the core moves the request across a slot, so the read has no single result.
+     - medium
+     - A ring read of a word whose holdover job or initialisation is pending returns the word before or after the job, in an order that is free. The model accepts both, and the bench demands the new word only where nothing pending writes it.
+     - bench run ``holdover`` (ring read at the holdover tick) with the model's tolerance, and the interface's Ordering table
+   * - ECO1-2
+     - The planned bench case wrote ``FLOW_EN`` and ``MEM_CMD`` in separate frames, at least 261 core cycles apart, and 32 initialisations take 128, so none stood in front of the access. Holdover alone (64 slots) made the release's read stale only in one 4-cycle window per frame, so the case did not fail on the release RTL.
+     - high
+     - The flows age into holdover with no base, and at the tick 32 first arrivals come back to back (one sample each, below K) while the ``MEM_CMD`` write lands in the same frame: 96 slots of wait on the release, 34 refusals on the ECO.
+     - bench run ``holdover`` (ring read at the holdover tick), which gives ``ring_read_frames`` 1 on the ECO and fails with 2 on the release RTL (``make eco-release-case``)
+   * - ECO1-3
+     - The bench sees ``MEM_CMD[0]`` once per frame, so a wait of 40 core cycles and one of 250 look alike, and probing ``loop_engine`` would break the netlist runs of the same bench. Counted from the ``MEM_CMD`` write with the request entering in p3, busy clears after 146 core cycles, not 136.
+     - medium
+     - A figure at the pads in frames (``bench_ring_read_frames``, goal 1) and the 146-cycle bound asserted in ``reg_file`` in the RTL runs.
+     - the ECO configuration's goal, and the assertion ``access_bound``, which fails on the release RTL (``make eco-release-case``)
+   * - ECO1-4
+     - 864 of 1,201 clock leaf nets, 900 of 1,281 ``scan_en`` nets and 126 of 309 reset nets into ``loop_engine`` already drive 8 loads, the fanout limit. The nearest ones beside ``ring_active`` and ``sram_en`` have 8, are dont_touch or frozen, and the new flop is ungated, so its clock-gate group names nothing.
+     - medium
+     - Each pin of the new flop joins the nearest driver with 7 loads or fewer, for the clock an ungated leaf on the same tap (such as ``clkbuf_leaf_104`` with 7), with slew and skew checked after. The added clock sink is listed under the ``[frozen]`` clock-tree exceptions.
+     - sign-off ``electrical`` and ``frozen`` checks and the clock report on the ECO database

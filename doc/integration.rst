@@ -367,8 +367,8 @@ To start a flow f, in this order:
 #. Set holdover in ``HOLD_CFG`` (``TICK_DIV`` and ``HOLD_AGE``), or leave either
    at 0 to disable it.
 #. Write the setpoint into loop SRAM word 32 + f (``MEM_ADDR`` memory 8,
-   setpoint in bits 31:16 of ``MEM_WDATA_LO``, ``MEM_CMD`` = 2). Poll
-   ``MEM_CMD[0]`` until it reads 0, and check that ``MEM_CMD[1]`` is 0.
+   setpoint in bits 31:16 of ``MEM_WDATA_LO``, ``MEM_CMD`` = 2). Read
+   ``MEM_CMD`` in the next frame and check that ``MEM_CMD[1]`` is 0.
 #. Set ``IRQ_ENABLE`` for the events you want on ``irq``.
 #. Set bit f of ``FLOW_EN``, then wait 1 us before you send the flow's
    traffic. Arrivals before its initialisation has run are dropped and
@@ -379,12 +379,13 @@ holdover, and clear ``IRQ_STATUS`` bits by writing 1.
 
 These limits apply:
 
-- A ring access to the loop SRAM waits one slot (4 core cycles) for each
-  pending base write or initialisation and two slots for each holdover job.
-  Enabling all 32 flows in one write can delay it by 128 core cycles, and 32
-  flows entering holdover on one tick by 256, which can add up to more than
-  one frame. Always poll ``MEM_CMD[0]`` before you read ``MEM_RDATA`` or start
-  the next access.
+- A memory access ends within 146 core cycles of its ``MEM_CMD`` write,
+  well inside a frame, so you need not poll ``MEM_CMD[0]``. Read
+  ``MEM_RDATA`` in the frame after the ``MEM_CMD`` write, and start the next
+  access in any later frame. A release 1.0 die can take longer than a frame
+  when many flows enter holdover at once, so poll ``MEM_CMD[0]`` there.
+- A read of a flow's loop word while its holdover job or initialisation is
+  pending returns the word before or after the job, in an order that is free.
 - A write to loop SRAM word f or 32 + f while flow f is enabled is refused and
   flagged in ``MEM_CMD[1]`` and ``IRQ_STATUS[1]``. Disable the flow first.
 - Core-space commands are not executed while the core is in reset, and come

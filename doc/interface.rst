@@ -492,7 +492,7 @@ Every counter wraps. ``CNT_PROCESSED`` and ``CNT_DROP_DISABLED`` are 32-bit coun
 Window and loop memories
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-You reach the nine SRAMs through ``MEM_ADDR``, ``MEM_WDATA``, ``MEM_CMD`` and ``MEM_RDATA``. Set the address and write data, then write 1 (read) or 2 (write) to ``MEM_CMD``. The access starts at once and runs in the background while ``MEM_CMD[0]`` (busy) reads 1. When it ends, a read's word is in ``MEM_RDATA``. A window access takes 5 to 8 core cycles. A loop SRAM access takes as long when its edge is free, and waits one slot (4 core cycles) for each pending base write or initialisation and two slots for each holdover job. Enabling all 32 flows in one write can delay it by 128 core cycles, and 32 flows entering holdover on one tick by 256, which can add up to more than a frame. Poll ``MEM_CMD[0]`` before you read ``MEM_RDATA`` or start the next access. A write to ``MEM_CMD`` while it is busy, or of any value other than 1 or 2, is ignored. Memory numbers 9 to 15 complete in the next core cycle without an access: a read gives 0 and a write clears ``MEM_CMD[1]``.
+You reach the nine SRAMs through ``MEM_ADDR``, ``MEM_WDATA``, ``MEM_CMD`` and ``MEM_RDATA``. Set the address and write data, then write 1 (read) or 2 (write) to ``MEM_CMD``. The access starts at once and runs in the background while ``MEM_CMD[0]`` (busy) reads 1. When it ends, a read's word is in ``MEM_RDATA``. A window access takes 5 to 8 core cycles. A loop SRAM access takes as long when its edge is free. Once it has been refused an edge, it goes ahead of initialisations and holdover reads, and waits only for the base writes of first arrivals (at most 32 in a row) and one holdover job's write-back, so it is refused at most 34 times. ``MEM_CMD[0]`` is therefore low again within 146 core cycles (1.1 us) of the core cycle in which the ``MEM_CMD`` write takes effect, long before a command of the next frame reaches the core, at least 260 core cycles later. A ``MEM_RDATA`` read in the frame after the ``MEM_CMD`` write always returns the new word, and a ``MEM_CMD`` write in that frame always starts an access, so you need not poll ``MEM_CMD[0]``. In release 1.0 the ring access came after every pending job and could wait 96 slots (384 core cycles) when 32 flows entered holdover while 32 first arrivals came in, so a read in the next frame could return the previous word, and the host had to poll ``MEM_CMD[0]``. A write to ``MEM_CMD`` while it is busy, or of any value other than 1 or 2, is ignored. Memory numbers 9 to 15 complete in the next core cycle without an access: a read gives 0 and a write clears ``MEM_CMD[1]``.
 
 The loop SRAM (memory 8) holds, for flow f:
 
@@ -529,7 +529,7 @@ Each flow has a numerically controlled oscillator that adds the flow's 32-bit fr
 Operation
 ~~~~~~~~~
 
-To start a flow you set its class and the class's registers, write its setpoint into the loop SRAM and then set its ``FLOW_EN`` bit. The rising bit queues an initialisation, which writes the flow's loop word with integrator 0 and frequency ``CLASS_NOM[class]``, loads the same word into its oscillator, empties its window and sets its mode to acquisition. Initialisations run one per slot, lowest flow number first, behind any pending base write. ``play_clk[f]`` runs at the nominal frequency from then until the first update. Arrivals of the flow are dropped from the ``FLOW_EN`` write until the initialisation has run, and ``FLOW_MODE`` reads 3 meanwhile. When many flows are enabled at once and first arrivals of other flows are queueing base writes, the last initialisation can wait up to 32 slots, so you should allow 1 us after a ``FLOW_EN`` write before you send the flow's traffic.
+To start a flow you set its class and the class's registers, write its setpoint into the loop SRAM and then set its ``FLOW_EN`` bit. The rising bit queues an initialisation, which writes the flow's loop word with integrator 0 and frequency ``CLASS_NOM[class]``, loads the same word into its oscillator, empties its window and sets its mode to acquisition. Initialisations run one per slot, lowest flow number first, behind any pending base write and behind a loop SRAM access of the ring that has already been refused once. ``play_clk[f]`` runs at the nominal frequency from then until the first update. Arrivals of the flow are dropped from the ``FLOW_EN`` write until the initialisation has run, and ``FLOW_MODE`` reads 3 meanwhile. When many flows are enabled at once and first arrivals of other flows are queueing base writes, the last initialisation can wait up to 33 slots (990 ns) with a ring access among them, so you should allow 1 us after a ``FLOW_EN`` write before you send the flow's traffic.
 
 The first arrival of the flow sets the base so that its own sample equals the setpoint. Every arrival, the first included, adds its sample to the window and is counted in ``CNT_PROCESSED``. Once the window holds K samples, each arrival gives an average of the K lowest samples, and that average drives a loop update. An arrival without an average changes neither the loop nor the mode.
 
@@ -606,7 +606,7 @@ The core datapath gives every SRAM edge of its 4-cycle slot to one owner, and th
    * - Ring access and arrivals on the window SRAMs
      - The ring has its own edge in every slot. It never waits for arrivals and is never refused. A ring read returns the word as it stood at that edge. A ring write to an enabled flow's rows lands between two arrivals, in an order that is free, and the window holds the written value until arrivals overwrite it. Write window words only while the flow is disabled.
    * - Ring access and arrivals on the loop SRAM
-     - The ring shares one edge per slot and comes last, after a pending base write, a holdover job's write-back, an initialisation and a holdover job's read, in that order. A ring read of word f returns the state at its edge, which includes every update whose write-back came before it. A base that has been computed but not yet written is not seen.
+     - The ring shares one edge per slot. A pending base write and a holdover job's write-back always go first. An initialisation and a holdover job's read go first until the ring access has been refused once, and after that they wait for it. A ring read of word f returns the state at its edge, which includes every update whose write-back came before it. A base that has been computed but not yet written is not seen.
    * - Ring write to an enabled flow's words f or 32 + f
      - Refused and flagged (``MEM_CMD[1]``, ``IRQ_STATUS[1]``). ``FLOW_EN`` is checked when the access gets its edge. Writes to a disabled flow's words go through.
    * - Two arrivals of one flow back to back
@@ -618,13 +618,13 @@ The core datapath gives every SRAM edge of its 4-cycle slot to one owner, and th
    * - Initialisation and arrivals of the same flow
      - Arrivals are dropped and counted in ``CNT_DROP_DISABLED`` from the ``FLOW_EN`` write until the initialisation has run.
    * - Initialisation and the ring
-     - The initialisation goes first on the loop SRAM. A ring write to the flow's words is refused because the flow is enabled.
+     - The order is free, because one core cycle of the ring's crossing into the core can move an access across a slot. A ring read of the flow's loop word while its initialisation is pending returns the word before or after the initialisation. A ring write to the flow's words is refused because the flow is enabled.
    * - Holdover job and an arrival update of the same flow
      - The update wins. A job that has not started is dropped, and a running one is cancelled. If the job's oscillator load was already done, the update's own load and write-back follow it. The loop word and the oscillator always hold the last update's or the last completed job's word.
    * - Holdover job and base writes
      - The base write goes first, and the job waits for a free edge.
    * - Holdover job and the ring
-     - The job goes first.
+     - The order is free, as for an initialisation. A ring read of word f while the flow's holdover job is pending returns the word before or after the job. A job loses at most one slot to a ring access, and the ring brings at most one access per frame.
    * - ``FLOW_EN`` bit cleared while the flow's arrivals are in the core
      - An arrival whose sample has not yet entered the window is discarded without a count. An update whose write-back has not yet been issued is discarded, and so is a pending base write. Pending jobs of the flow are dropped.
    * - A core-space command while the device's previous one is in progress

@@ -86,6 +86,38 @@ An edge pX is the rising edge that ends the cycle of phase X. Every SRAM input c
 #. the read of a holdover job, lowest flow number first, when no job is running (word f)
 #. the ring (read, or write of all bits)
 
+A ring access that has been refused once goes ahead of items 3 and 4. The loop engine's flop ``ring_waited`` is set in p2 when ``ring_req`` is not granted, cleared when it is granted or when ``ring_req`` falls, and it holds back ``init_start`` and ``hold_start``. The order of a ring read and a queued job is therefore free, since one core cycle of the ring's crossing into the core can move the request across a slot, and a read returns the word before or after the job.
+
+Ring access bound
+~~~~~~~~~~~~~~~~~
+
+The bound is counted in core cycles from cycle 0, the cycle in which ``reg_file`` takes the ``MEM_CMD`` write and sets busy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 0, 1
+     - ``reg_file`` pulses ``mem_req``, and ``acr_core`` holds it as the loop engine's ``ring_req`` from cycle 2.
+   * - 2 to 5
+     - In the worst phase cycle 2 is a p3, so the first arbitration is the p2 of cycle 5.
+   * - 5 to 137
+     - 34 refusals, one per slot.
+   * - 141
+     - Grant in p2.
+   * - 142 to 145
+     - SRAM edge at the end of p3, read register at the end of p0, ``ring_done`` at the end of p1, and ``reg_file`` clears busy and loads ``MEM_RDATA`` at the end of cycle 145.
+   * - 146
+     - ``MEM_CMD[0]`` reads 0.
+
+The first p2 can refuse the access for any of the four jobs. After that ``ring_waited`` holds back initialisations and holdover reads, so only base writes and job write-backs come first. No holdover job starts while the access waits, so one write-back at most is left, that of the job read at the first refusal or before it. A base write follows a flow's first arrival, once per flow after its initialisation, and no initialisation runs while the access waits, so at most 32 come in a row. The longest wait is a holdover read at the first refusal, then 32 base writes and that job's write-back, 34 refusals in all. With 2 cycles of crossing, 3 of phase and 5 from grant to busy, the access ends within 2 + 3 + 34 x 4 + 5 = 146 core cycles.
+
+A command of the next frame reaches the core at least 260 core cycles after the ``MEM_CMD`` write (49 ring cycles are 261.3 core cycles, less one cycle of synchronizer uncertainty), so a ``MEM_RDATA`` read in the next frame has 114 core cycles of margin. Jobs lose at most one slot to each ring access, and the ring brings at most one access per frame. In release 1.0 the ring came last, behind 64 slots of holdover jobs and 32 base writes, 96 slots (384 core cycles) in all.
+
+The bound is asserted in ``reg_file`` in the RTL runs (``access_bound``): busy must be low 146 core cycles after every access starts. It is asserted rather than proved, because the run of 32 base writes rests on the arrival pipeline and its per-flow base flags, which a proof would have to take in with the rest of the core. A netlist run has no internal scopes to probe, and synthesis ignores the assertion. The holdover run's ring read at the tick reaches the core just ahead of the 32 base writes. With the clock phases of seed 2 its access is refused 34 times and clears busy in cycle 146, and a bound of 145 fails there. On the release RTL the assertion fails in the same run.
+
 Arrival pipeline
 ----------------
 
