@@ -34,11 +34,11 @@
 +      mem_rdata_older.delete();
        last_tick_cycle = cycle;
        foreach (flows[flow]) begin
-+        drop_jobs(flow);
++        drop_jobs(flow, cycle);
          flows[flow].mode = MODE_OFF;
          flows[flow].lock_count = 0;
          flows[flow].age = 0;
-@@ -378,6 +393,46 @@
+@@ -378,6 +393,45 @@
        irq_status[bit_index] = 1'b1;
      endfunction
  
@@ -51,26 +51,25 @@
 +      job_until[flow].push_back(cycle + longint'(JOB_CYCLES));
 +    endfunction
 +
-+    // A dropped job may have run or not, so its word stays possible until the next write of the word
-+    function void drop_jobs(int flow);
-+      foreach (job_until[flow][index]) job_until[flow][index] = NEVER;
-+    endfunction
-+
-+    function void forget_jobs(int flow);
-+      job_before[flow].delete();
-+      job_until[flow].delete();
-+    endfunction
-+
-+    // Words before the jobs of a flow that may still be queued at a cycle
-+    function void older_words(int flow, longint cycle, ref bit [63:0] words[$]);
-+      words.delete();
++    // Forget the jobs of a flow that have run by a cycle
++    function void prune_jobs(int flow, longint cycle);
 +      for (int index = job_until[flow].size() - 1; index >= 0; index--) begin
 +        if (job_until[flow][index] <= cycle) begin
 +          job_before[flow].delete(index);
 +          job_until[flow].delete(index);
 +        end
 +      end
-+      foreach (job_before[flow][index]) words.push_back(job_before[flow][index]);
++    endfunction
++
++    // A dropped job may have run or not, so its word stays possible until the next write of the word
++    function void drop_jobs(int flow, longint cycle);
++      prune_jobs(flow, cycle);
++      foreach (job_until[flow][index]) job_until[flow][index] = NEVER;
++    endfunction
++
++    function void forget_jobs(int flow);
++      job_before[flow].delete();
++      job_until[flow].delete();
 +    endfunction
 +
 +    // Whether a ring read's result, under a mask, is the word read or a word before a job queued at the read
@@ -85,7 +84,7 @@
      // Register write from the ring
      function void write_register(bit [7:0] addr, bit [31:0] data, longint cycle);
        bit [31:0] value;
-@@ -419,12 +474,14 @@
+@@ -419,12 +473,14 @@
            state.mode = MODE_ACQUIRE;
            state.lock_count = 0;
            state.age = 0;
@@ -96,20 +95,23 @@
          end
          if (!value[flow] && flow_enable[flow]) begin
            flows[flow].mode = MODE_OFF;
-+          drop_jobs(flow);
++          drop_jobs(flow, cycle);
            end
        end
        flow_enable = value;
-@@ -438,6 +495,8 @@
+@@ -438,6 +494,11 @@
        word = int'(mem_addr[5:0]);
        if (command[1:0] == 2'd1) begin
          mem_rdata = (select == MEM_LOOP) ? loop_mem[word] : 64'h0;
 +        mem_rdata_older.delete();
-+        if (select == MEM_LOOP && word < FLOWS) older_words(word, cycle, mem_rdata_older);
++        if (select == MEM_LOOP && word < FLOWS) begin
++          prune_jobs(word, cycle);
++          mem_rdata_older = job_before[word];
++        end
        end else if (command[1:0] == 2'd2) begin
          mem_refused = 1'b0;
          if (select == MEM_LOOP) begin
-@@ -446,6 +505,7 @@
+@@ -446,6 +507,7 @@
              raise(IRQ_REFUSED);
            end else begin
              loop_mem[word] = mem_wdata;
@@ -117,7 +119,7 @@
            end
          end
        end
-@@ -513,6 +573,7 @@
+@@ -513,6 +575,7 @@
        bit [31:0] freq;
        flows[flow].mode = MODE_HOLD;
        raise(IRQ_HOLDOVER);
