@@ -287,7 +287,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
   $(if $(wildcard tools/sim.mk),xcheck) readback
 RELEASE_CHECKS = cases readback-case
-ECO_CHECKS = eco-cases
+ECO_CHECKS = eco-cases eco-release-case
 
 signoff:
 	@status=0; \
@@ -455,7 +455,8 @@ ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 
-$(eval $(call record,eco_synth,$(ECO_SOURCE)/design.json constraints/func.sdc tools/synth.tcl tools/flow.mk))
+$(eval $(call record,eco_synth,$(ECO_SOURCE)/design.json $(RTL_FILES) $(ECO_PATCHES) constraints/func.sdc tools/synth.tcl \
+  tools/flow.mk))
 $(ECO_NETLIST): NETLIST = $(ECO_NETLIST)
 $(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
