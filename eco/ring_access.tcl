@@ -250,7 +250,9 @@ set reset_net [nearest_net [dict values $reset_nets] $flop_place reset]
 [$flop findITerm CLK] connect $clock_net
 [$flop findITerm SCE] connect $scan_net
 [$flop findITerm RESET_B] connect $reset_net
-puts "ECO: clock [$clock_net getName], scan enable [$scan_net getName], reset [$reset_net getName]"
+foreach { what net } [list clock $clock_net "scan enable" $scan_net reset $reset_net] {
+  puts "ECO: $what [$net getName], [llength [input_loads $net]] loads with the new flop"
+}
 
 # Stitch the flop into the chain before the nearest loop engine scan flop
 set next_flop ""
