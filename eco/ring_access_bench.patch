@@ -17,7 +17,7 @@
    endtask
  
    task automatic expect_base_word(int flow, string what);
-@@ -1161,6 +1164,87 @@
+@@ -1161,6 +1164,86 @@
  
    // Run: holdover entry and exit
  
@@ -101,11 +101,10 @@
 +    expect_loop_word(31, "after the holdover tick");
 +  endtask
 +
-+
    task automatic run_holdover();
      bit [31:0] value;
      bit [63:0] word;
-@@ -1243,6 +1327,7 @@
+@@ -1243,6 +1326,7 @@
      reg_expect(REG_FLOW_MODE_LO, 32'hFFFF_FFFF, "flow modes 0..15 after an arrival below K samples");
      reg_expect(REG_FLOW_MODE_HI, 32'hFFFF_FFFF, "flow modes 16..31 after an arrival below K samples");
      reg_expect(REG_IRQ_STATUS, 32'hF, "interrupt status");
