@@ -529,7 +529,7 @@ Each flow has a numerically controlled oscillator that adds the flow's 32-bit fr
 Operation
 ~~~~~~~~~
 
-To start a flow you set its class and the class's registers, write its setpoint into the loop SRAM and then set its ``FLOW_EN`` bit. The rising bit queues an initialisation, which writes the flow's loop word with integrator 0 and frequency ``CLASS_NOM[class]``, loads the same word into its oscillator, empties its window and sets its mode to acquisition. Initialisations run one per slot, lowest flow number first, behind any pending base write and behind a loop SRAM access of the ring that has already been refused once. ``play_clk[f]`` runs at the nominal frequency from then until the first update. Arrivals of the flow are dropped from the ``FLOW_EN`` write until the initialisation has run, and ``FLOW_MODE`` reads 3 meanwhile. When many flows are enabled at once and first arrivals of other flows are queueing base writes, the last initialisation can wait up to 33 slots (990 ns) with a ring access among them, so you should allow 1 us after a ``FLOW_EN`` write before you send the flow's traffic.
+To start a flow you set its class and the class's registers, write its setpoint into the loop SRAM and then set its ``FLOW_EN`` bit. The rising bit queues an initialisation, which writes the flow's loop word with integrator 0 and frequency ``CLASS_NOM[class]``, loads the same word into its oscillator, empties its window and sets its mode to acquisition. Initialisations run one per slot, lowest flow number first, behind any pending base write and behind a loop SRAM access of the ring that has already been refused once. ``play_clk[f]`` runs at the nominal frequency from then until the first update. Arrivals of the flow are dropped from the ``FLOW_EN`` write until the initialisation has run, and ``FLOW_MODE`` reads 3 meanwhile. When many flows are enabled at once and first arrivals of other flows are queueing base writes, the last initialisation can wait up to 32 slots, so you should allow 1 us after a ``FLOW_EN`` write before you send the flow's traffic.
 
 The first arrival of the flow sets the base so that its own sample equals the setpoint. Every arrival, the first included, adds its sample to the window and is counted in ``CNT_PROCESSED``. Once the window holds K samples, each arrival gives an average of the K lowest samples, and that average drives a loop update. An arrival without an average changes neither the loop nor the mode.
 
