@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
-Release 1.0 is commit 25e151a, in the last row.
+Release 1.0 is commit 25e151a, in the row so marked.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,13 @@ Release 1.0 is commit 25e151a, in the last row.
      - 0
      - 1,055,304 (placed standard cells)
      - ``signoff_release.rst`` (release 1.0)
+   * - ECO 1 bench, coverage and mutants, patched RTL
+     - 191ddaa, 9c08513 (``eco/``)
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - ``eco1_function.rst``
