@@ -17,6 +17,13 @@ views read back"). The release 1.0 run of commit 25e151a gave the same layout,
 byte for byte, and the same figures. The tables hold the figures, so that you can refresh them from a later
 run.
 
+Release 1.1 is release 1.0 with ECO 1, and ``make handoff`` writes its views
+from ECO 1's layout. The ECO adds nine cells inside the loop engine and
+changes no pad, port, clock tree branch or supply, and its clock report, pad
+list and the read-back of its views give the figures of the tables below
+(run record "ECO 1 layout"). What it changes for the host is in the host
+programming section.
+
 Package and pads
 ----------------
 
@@ -608,7 +615,7 @@ What the views do not hold:
 Open items
 ----------
 
-These stand open at release 1.0 (commit 25e151a), in the same words as the README:
+These stand open at release 1.1 (commit 7a3f337), in the same words as the README:
 
 - The routing check's top-layer item, a ``tool:`` row, with the floorplan
   check standing in.
@@ -652,8 +659,17 @@ These stand open at release 1.0 (commit 25e151a), in the same words as the READM
   give the output pads a capacitance limit below the 10 pF board load. The
   LEF's VDD and VSS pins are not on the bond pads.
 - The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` drive nets with no load.
-- A ring access to the loop SRAM can wait longer than one frame under a burst
-  of init or holdover jobs (the host polls ``MEM_CMD[0]``).
+- ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
+  RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
+  its bench case reaches it only with the clock phases of one seed.
+- ECO 1 cost 0.098 ns of setup slack at the slow corner, on the path through
+  the OR gate that now holds back initialisations.
+- ``eco/ring_access.tcl`` fits its gates to the structure of release 1.0's
+  netlist and stops on any other; the comparison of the edited netlist with
+  the patched synthesis rests on random states, and sign-off's equiv check
+  is the proof.
+- Release 1.0 dies keep the old rule: a ring access to the loop SRAM can wait
+  longer than a frame there, and the host must poll ``MEM_CMD[0]``.
 - Mutant survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw) are
   judged unreachable from the RTL, not by proof.
 - The bench holds 12 runs, sign-off's maximum, so a new check must join an
