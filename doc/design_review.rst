@@ -105,5 +105,5 @@ The plan was reviewed against the requirements before design work began, by work
    * - ECO1-4
      - 864 of 1,201 clock leaf nets, 900 of 1,281 ``scan_en`` nets and 126 of 309 reset nets into ``loop_engine`` already drive 8 loads, the fanout limit. The nearest ones beside ``ring_active`` and ``sram_en`` have 8, are dont_touch or frozen, and the new flop is ungated, so its clock-gate group names nothing.
      - medium
-     - Each pin of the new flop joins the nearest driver with 7 loads or fewer, for the clock an ungated leaf on the same tap (such as ``clkbuf_leaf_104`` with 7), with slew and skew checked after. The added clock sink is listed under the ``[frozen]`` clock-tree exceptions.
-     - sign-off ``electrical`` and ``frozen`` checks and the clock report on the ECO database
+     - Each pin of the new flop joins the nearest driver with 7 loads or fewer, for the clock an ungated leaf on the same tap, with slew and skew checked after. The edit took ``clknet_leaf_108_core_clk_tap_east_mouth_net``, ``scan_en_0_248`` and ``net7297``. The added clock sink is listed under the ``[frozen]`` clock-tree exceptions.
+     - sign-off ``electrical``, ``clocks`` and ``frozen`` checks, the clock report and the clock-slew check on the ECO database (run record "ECO 1 layout")
