@@ -188,3 +188,33 @@ Release 1.0 is commit 25e151a, in the row so marked.
      - not run
      - not run
      - ``eco1_function.rst``
+   * - ECO 1 edit, first placement of its gates (all beside the ring request's gate)
+     - before 60d8c2d, not committed
+     - routed ECO edit
+     - -0.206 (flow's extraction)
+     - not read
+     - +0.103 (flow's extraction)
+     - none
+     - 0 (router)
+     - not read
+     - ``eco1.rst`` (a 450 um wire on the root of ``init_start``)
+   * - ECO 1 with its gates by the roots' drivers, 2-input OR behind the OR3
+     - 60d8c2d with the nets renamed, not committed
+     - GDS with seal ring and fill, sign-off's fast checks
+     - +0.061
+     - 0.00
+     - +0.078
+     - none
+     - 0 (router)
+     - not read
+     - ``eco1.rst``
+   * - ECO 1 with a wider OR and ``hold_start`` gated on its early input
+     - eacfa70
+     - GDS with seal ring and fill, sign-off's fast checks
+     - +0.150
+     - 0.00
+     - +0.078
+     - none
+     - 0 (router)
+     - 1,055,431 (clock report)
+     - ``eco1.rst``
