@@ -287,7 +287,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
   $(if $(wildcard tools/sim.mk),xcheck) readback
 RELEASE_CHECKS = cases readback-case
-ECO_CHECKS = eco-cases eco-release-case
+ECO_CHECKS = eco-cases eco-release-case eco-equivalence eco-equivalence-case
 
 signoff:
 	@status=0; \
@@ -543,3 +543,20 @@ endef
 eco-release-case:
 	$(call eco_release_case,bench,$(filter-out eco/ring_access_rtl.patch eco/ring_access_assert.patch,$(ECO_PATCHES)),returned the previous word)
 	$(call eco_release_case,assert,$(filter-out eco/ring_access_rtl.patch,$(ECO_PATCHES)),access_bound)
+
+# Equivalence of ECO 1's synthesized netlist with the patched RTL, and of release 1.0's netlist with
+# it, which must fail
+.PHONY: eco-equivalence eco-equivalence-case eco-equivalence-run
+eco-equivalence: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco-equivalence-run EQUIV_NAME=eco1_synth EQUIV_NETLIST=$(ECO_NETLIST)
+
+eco-equivalence-case: CASES_DIR = $(ECO_CASES_DIR)
+eco-equivalence-case: $(ECO_NETLIST) $(NETLIST)
+	mkdir -p $(ECO_CASES_DIR)
+	@$(call expect_failure,eco_equivalence_release,$(MAKE) --no-print-directory eco-equivalence-run \
+	  EQUIV_NAME=eco1_release EQUIV_NETLIST=$(NETLIST))
+
+eco-equivalence-run: RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence-run: SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equivalence-run:
+	$(call equivalence,$(EQUIV_NAME),$(EQUIV_NETLIST))

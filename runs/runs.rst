@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
-Release 1.0 is commit 25e151a, in the row so marked.
+Release 1.0 is commit 25e151a and release 1.1 commit 7a3f337, in the rows so
+marked.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,23 @@ Release 1.0 is commit 25e151a, in the row so marked.
      - 0 (router)
      - 1,055,431 (clock report)
      - ``eco1.rst``
+   * - release 1.1 from a clean checkout: release 1.0 rebuilt, record compared
+     - 191ddaa, 7a3f337
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row only), final DEF byte for byte release 1.0's
+     - +0.248
+     - 0.00
+     - +0.078
+     - none
+     - 0
+     - 1,055,304 (placed standard cells)
+     - ``eco1.rst`` (release 1.1)
+   * - release 1.1 from a clean checkout: ECO 1 on release 1.0's database, record written
+     - 191ddaa, 7a3f337 (``eco/``)
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row only)
+     - +0.150
+     - 0.00
+     - +0.078
+     - none
+     - 0
+     - 1,055,453 (placed standard cells)
+     - ``eco1.rst`` (release 1.1)
