@@ -524,10 +524,8 @@ eco-cases: $(ECO_EDIT_DIR)/plan.tcl $(ECO_NETLIST)
 ECO_RELEASE = $(ECO_BUILD)/release
 define eco_release_case
 	rm -rf $(ECO_RELEASE)/$(1)
-	mkdir -p $(ECO_RELEASE)/$(1)/src
-	cp -r rtl model tb $(ECO_RELEASE)/$(1)/src/
-	for patch in $(2); do patch -d $(ECO_RELEASE)/$(1)/src -p1 -F0 --batch --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_RELEASE)/$(1)/src > $(ECO_RELEASE)/$(1)/src/design.json
+	$(MAKE) --no-print-directory eco-source ECO_PATCHES="$(2)" ECO_SOURCE=$(ECO_RELEASE)/$(1)/src \
+	  RECORDS=$(ECO_RELEASE)/$(1)/records
 	printf '%s\n' 'include = ["signoff/acr_chip.limits.toml", "signoff/acr_chip_common.toml"]' \
 	  'design = "$(ECO_RELEASE)/$(1)/src/design.json"' > $(ECO_RELEASE)/$(1)/signoff.toml
 	@echo "$(1): the ECO's bench on the release RTL, which must fail"

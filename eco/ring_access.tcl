@@ -124,17 +124,10 @@ set init_new [add_net eco1_net_init_start_n]
 set init_place [center $init_driver]
 set gate [add_gate sg13g2_or[expr { $width + 1 }]_1 eco1_init_hold $init_place \
   [concat $init_pins [list X $init_new]]]
-set moved 0
-foreach iterm [input_loads $init_net] {
-  $iterm disconnect
-  $iterm connect $init_new
-  incr moved
-}
-puts "ECO: $moved loads of [$init_net getName] moved to [$init_new getName]"
+puts "ECO: [move_loads $init_net $init_new $gate] loads of [$init_net getName] moved to [$init_new getName]"
 
 # Hold back holdover reads: hold_start becomes hold_start & !ring_waited, gated on the input of its
 # AND gate that has the most setup slack
-set hold_net [existing_net [dict get $plan hold_start]]
 set hold_driver [existing_inst [dict get $plan hold_start_driver]]
 if { ![regexp {^sg13g2_and[234]_[0-9]+$} [[$hold_driver getMaster] getName]] } {
   error "ECO: hold_start comes from [[$hold_driver getMaster] getName], not from an AND gate"
@@ -283,7 +276,7 @@ puts "ECO: stitched between [[[$chain_net getFirstOutput] getInst] getName] and 
 
 # Remove the gates that the edit left without loads
 set removed 0
-foreach net [list $init_net $hold_net $slot_net $no_job_net] {
+foreach net [list $init_net $hold_input $slot_net $no_job_net] {
   if { [llength [input_loads $net]] == 0 } {
     set driver [$net getFirstOutput]
     puts "ECO: [[$driver getInst] getName] has no loads left and is removed"
