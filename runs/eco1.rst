@@ -9,6 +9,13 @@ functional checks of the patched RTL are in the run record "ECO 1 bench,
 coverage and mutants". This record holds the edit of release 1.0's
 signed-off layout and its sign-off.
 
+.. image:: eco1_small.png
+   :width: 360
+
+ECO 1's routed chip from the release run below, drawn by ``make CONFIG=eco1
+picture``. Its nine added cells sit in the loop engine's area north of the
+window SRAMs and are too small to show at this scale.
+
 Release run
 -----------
 
