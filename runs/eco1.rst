@@ -13,8 +13,9 @@ signed-off layout and its sign-off.
    :width: 360
 
 ECO 1's routed chip from the release run below, drawn by ``make CONFIG=eco1
-picture``. Its nine added cells sit in the loop engine's area north of the
-window SRAMs and are too small to show at this scale.
+picture``. Its nine added cells sit near (1,305, 928) um and (1,600, 790) um
+(the ECO report's places, in nm there) and are too small to show at this
+scale.
 
 Release run
 -----------
