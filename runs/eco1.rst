@@ -13,8 +13,8 @@ signed-off layout and its sign-off.
    :width: 360
 
 ECO 1's routed chip from the release run below, drawn by ``make CONFIG=eco1
-picture``. Its nine added cells sit near (1,305, 928) um and (1,600, 790) um
-(the ECO report's places, in nm there) and are too small to show at this
+picture``. Its nine added cells sit near (1,305, 928), (1,568, 922) and
+(1,607, 784) um (the ECO report's places, in nm there) and are too small to show at this
 scale.
 
 Release run
