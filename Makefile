@@ -13,24 +13,11 @@ ECO_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco
 PLACED_DIR = $(BUILD)/placed
 RECORDS = $(BUILD)/inputs
 
-# The layout that the final stages, views and checks work on: release 1.0's by default, and
-# ECO 1's with CONFIG=eco1
-CONFIG ?= release
-ifeq ($(CONFIG),release)
+# The layout that the final stages, views and checks work on
 CONFIG_BUILD = $(BUILD)
-CONFIG_SUFFIX =
 FINAL_VARIANT = eco
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-else ifeq ($(CONFIG),eco1)
-CONFIG_BUILD = build/$(DESIGN)_eco1
-CONFIG_SUFFIX = _eco1
-FINAL_VARIANT = eco1
-SIGNOFF_CONFIG = signoff/$(DESIGN)_eco1.toml
-RTL_ROOT = $(ECO_SOURCE)
-else
-$(error CONFIG is release or eco1)
-endif
-SIGNOFF_NAME = $(DESIGN)$(CONFIG_SUFFIX)
+SIGNOFF_NAME = $(DESIGN)
 XCHECK_DIR = $(CONFIG_BUILD)/checks/xcheck
 FINAL_DIR = $(CONFIG_BUILD)/final
 FINAL_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
@@ -46,7 +33,7 @@ include tools/flow.mk
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
         signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths picture \
-        signoff-config handoff-1.0 handoff-views
+
 .DELETE_ON_ERROR:
 
 all: final
@@ -130,8 +117,8 @@ $(ECO_RESULTS)/5_route.odb: $(RECORDS)/eco.sha256
 eco: $(ECO_RESULTS)/5_route.odb
 
 # Final layout and DEF, from the ECO stage
-$(eval $(call record,final$(CONFIG_SUFFIX),$(FINAL_RESULTS)/5_route.odb $(FLOW_FILES)))
-$(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final$(CONFIG_SUFFIX).sha256
+$(eval $(call record,final,$(FINAL_RESULTS)/5_route.odb $(FLOW_FILES)))
+$(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final.sha256
 	$(LAYOUT_MAKE) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
@@ -144,8 +131,8 @@ KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 FLOW_GDS = $(FINAL_RESULTS)/6_final.gds
 FINISH_DIR = $(CONFIG_BUILD)/finish
-$(eval $(call record,gds$(CONFIG_SUFFIX),$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
-$(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds$(CONFIG_SUFFIX).sha256
+$(eval $(call record,gds,$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
+$(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds.sha256
 	mkdir -p $(FINISH_DIR)
 	read left bottom width height < <(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
 	  $(FINAL_DIR)/$(DESIGN).def); \
@@ -164,8 +151,8 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLOW_CORNER = slow_1p08V_125C
 view_session = VIEW_CORNER=$(1) VIEW_MODE=$$(basename $(2) .sdc) LAYOUT_SDC=$(2) VIEW_DIR=$(HANDOFF_DIR) \
   LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/write_views.tcl
-$(eval $(call record,views$(CONFIG_SUFFIX),$(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl))
-$(HANDOFF_DIR)/$(DESIGN).lef: $(RECORDS)/views$(CONFIG_SUFFIX).sha256
+$(eval $(call record,views,$(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl))
+$(HANDOFF_DIR)/$(DESIGN).lef: $(RECORDS)/views.sha256
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(VIEW_CORNERS); do $(call view_session,$$corner,constraints/func.sdc) || exit 1; done
 	for sdc in $(filter-out constraints/func.sdc,$(CONSTRAINTS)); do $(call view_session,$(SLOW_CORNER),$$sdc) || exit 1; done
@@ -203,14 +190,7 @@ scan-final:
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	cp $< $@
 
-# Release 1.1's views come from ECO 1's layout, and handoff-1.0 writes release 1.0's
-handoff:
-	$(MAKE) --no-print-directory CONFIG=eco1 handoff-views
-
-handoff-1.0:
-	$(MAKE) --no-print-directory CONFIG=release handoff-views
-
-handoff-views: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds
+handoff: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).gds
 	$(MAKE) --no-print-directory pad-list
 	$(MAKE) --no-print-directory clock-report
 
@@ -282,24 +262,15 @@ early: $(PLACED_DIR)/$(DESIGN).def
 # Floorplan and scan targets of a layout: $(1) DEF, $(2) placed or final
 check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Full sign-off of release 1.0 and of ECO 1, each followed by the project's own checks of its final
-# layout. Every check runs, and the target fails if any of them does.
+# Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
+# runs, and the target fails if any of them does.
 SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
-  $(if $(wildcard tools/sim.mk),xcheck) readback
-RELEASE_CHECKS = cases readback-case
-ECO_CHECKS = eco-cases eco-release-case eco-equivalence eco-equivalence-case
+  $(if $(wildcard tools/sim.mk),xcheck) readback cases readback-case
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory CONFIG=release SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)" signoff-config || status=1; \
-	$(MAKE) --no-print-directory CONFIG=eco1 signoff-config || status=1; \
-	for config in $(BUILD) build/$(DESIGN)_eco1; do echo "== $$config"; cat $$config/checks/summary.txt; done; \
-	exit $$status
-
-signoff-config: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(if $(CONFIG_SUFFIX),$(ECO_NETLIST))
+signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/summary.txt
-	@for check in $(SIGNOFF_CHECKS) $(if $(CONFIG_SUFFIX),$(ECO_CHECKS),$(RELEASE_CHECKS)); do \
+	@for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; fi; \
 	  printf '%-16s %-5s %6d s\n' $$check $$result $$((SECONDS - start)) >> $(CHECKS_DIR)/summary.txt; \
@@ -309,22 +280,18 @@ signoff-config: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(if $
 	! grep -q FAIL $(CHECKS_DIR)/summary.txt
 
 # Write the run's figures to runs/signoff.csv, to be committed with the run's record. With
-# RELEASE_SIGNOFF_FLAGS empty, release 1.0's figures are compared with their record instead.
+# SIGNOFF_FLAGS empty, they are compared with their record instead.
 SIGNOFF_FLAGS ?= --record
-RELEASE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # Checks of every landing
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_ECO_FUNCTION = lock,design,bench
 ci:
 	@passed=0; failed=0; \
 	step() { echo "== $$1"; if "$${@:2}"; then passed=$$((passed + 1)); echo "== $$1: passed"; \
 	  else failed=$$((failed + 1)); echo "== $$1: FAILED"; return 1; fi; }; \
 	step "function" signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION); \
-	step "ECO 1 sources" $(MAKE) --no-print-directory eco-source && \
-	  step "ECO 1 function" signoff run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) --out $(ECO_BUILD)/signoff_ci; \
 	step "synthesis" $(MAKE) --no-print-directory synth; \
 	if step "placement" $(MAKE) --no-print-directory placed; then \
 	  step "equivalence" $(MAKE) --no-print-directory equivalence_placed; \
@@ -425,136 +392,19 @@ antenna-strict-case: $(STRICT_DIR)/strict.drc
 
 .PHONY: antenna-strict antenna-strict-case
 
-# ECO 1: ring access to the loop SRAM
-# The release's sources stay as they are. The ECO's RTL, model and bench changes are patches in
-# eco/, applied to a copy, and a patch that does not apply exactly stops the build.
-ECO_NAME = acr_chip_eco1
-ECO_BUILD = build/$(ECO_NAME)
-ECO_SOURCE = $(ECO_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_CONFIG = signoff/$(ECO_NAME).toml
-BENCH_FILES = model/acr_model.sv $(sort $(wildcard tb/*.sv tb/*.svh))
-
-.PHONY: eco-source eco-synth
-$(eval $(call record,eco_source,design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) scripts/eco_design.py))
-$(ECO_SOURCE)/design.json: $(RECORDS)/eco_source.sha256
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl model tb $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "Applying $$patch"; \
-	  if ! patch -d $(ECO_SOURCE) -p1 -F0 --batch --no-backup-if-mismatch < $$patch; then \
-	    echo "$$patch does not apply to the release's sources"; rm -rf $(ECO_SOURCE); exit 1; fi; \
-	done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
-
-eco-source: $(ECO_SOURCE)/design.json
-
-# Synthesis of the patched copy, which the ECO's equivalence check takes as its reference netlist
-ECO_SYNTH_DIR = $(ECO_BUILD)/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-
-$(eval $(call record,eco_synth,$(ECO_SOURCE)/design.json $(RTL_FILES) $(ECO_PATCHES) constraints/func.sdc tools/synth.tcl \
-  tools/flow.mk))
-$(ECO_NETLIST): NETLIST = $(ECO_NETLIST)
-$(ECO_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(RECORDS)/eco_synth.sha256
-	$(synthesize)
-	python3 scripts/cell_counts.py $(ECO_NETLIST) $(SLOW_LIBS) > $(ECO_SYNTH_DIR)/counts.txt
-
-eco-synth: $(ECO_NETLIST)
-	cat $(ECO_SYNTH_DIR)/counts.txt
-
-# The ECO's edit on release 1.0's signed-off database. The nets that it starts from are found in
-# that database's netlist by their function, and the edited netlist must match the patched
-# synthesis register by register before the timing ECO stage and the finishing stages follow.
-ECO_EDIT_DIR = $(ECO_BUILD)/edit
-ECO_EDIT_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco1_edit
-ECO1_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/eco1
-ECO_LIBERTY = $(addprefix --liberty ,$(SLOW_LIBS))
-
-$(eval $(call record,eco_plan,$(ECO_RESULTS)/5_route.odb scripts/eco_nets.py scripts/write_layout.tcl))
-$(ECO_EDIT_DIR)/plan.tcl: $(RECORDS)/eco_plan.sha256
-	mkdir -p $(ECO_EDIT_DIR)
-	LAYOUT_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(ECO_RESULTS)/5_route.odb LAYOUT_DEF=$(ECO_EDIT_DIR)/start.def \
-	  LAYOUT_NETLIST=$(ECO_EDIT_DIR)/start.v $(LAYOUT_SCRIPT) scripts/write_layout.tcl
-	python3 scripts/eco_nets.py $(ECO_EDIT_DIR)/start.v $(ECO_LIBERTY) --plan $@
-
-$(eval $(call record,eco_edit,$(ECO_EDIT_DIR)/plan.tcl $(ECO_NETLIST) eco/ring_access.tcl flow/route_change.tcl \
-  flow/config.mk scripts/eco_nets.py))
-$(ECO_EDIT_RESULTS)/5_route.odb: $(RECORDS)/eco_edit.sha256
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco1_edit ECO_FROM=$(abspath $(ECO_RESULTS)) ECO_PLAN=$(abspath $(ECO_EDIT_DIR)/plan.tcl) \
-	  RUN_SCRIPT=$(CURDIR)/eco/ring_access.tcl RUN_LOG_NAME_STEM=5_5_ring_access run
-	python3 scripts/eco_nets.py $(ECO_EDIT_RESULTS)/5_route.v $(ECO_LIBERTY) --reference $(ECO_NETLIST) \
-	  | tee $(ECO_EDIT_DIR)/compare.txt; test $${PIPESTATUS[0]} -eq 0
-
-# The timing ECO stage on the edited layout, which the finishing stages of CONFIG=eco1 take
-$(eval $(call record,eco1_timing,$(ECO_EDIT_RESULTS)/5_route.odb $(FLOW_FILES)))
-$(ECO1_RESULTS)/5_route.odb: $(RECORDS)/eco1_timing.sha256
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco1 ECO_FROM=$(abspath $(ECO_EDIT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco run
-	cat $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/eco1/eco.rpt
-
-.PHONY: eco-plan eco-edit eco1
-eco-plan: $(ECO_EDIT_DIR)/plan.tcl
-eco-edit: $(ECO_EDIT_RESULTS)/5_route.odb
-	cat $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/eco1_edit/ring_access.rpt
-eco1: $(ECO1_RESULTS)/5_route.odb
-	$(MAKE) --no-print-directory CONFIG=eco1 gds
-
-# Bad inputs of the ECO's own checks: a patch that no longer fits the release's sources, and the
-# unedited release netlist against the patched synthesis
-ECO_CASES_DIR = $(ECO_BUILD)/cases
-.PHONY: eco-cases
-eco-cases: CASES_DIR = $(ECO_CASES_DIR)
-eco-cases: $(ECO_EDIT_DIR)/plan.tcl $(ECO_NETLIST)
-	rm -rf $(ECO_CASES_DIR)
-	mkdir -p $(ECO_CASES_DIR)
-	sed '0,/^-  /s/^-\(  .*\)$$/-\1 moved/' eco/ring_access_rtl.patch > $(ECO_CASES_DIR)/stale.patch
-	@$(call expect_failure,eco_stale_patch,$(MAKE) --no-print-directory eco-source ECO_PATCHES=$(ECO_CASES_DIR)/stale.patch \
-	  ECO_SOURCE=$(ECO_CASES_DIR)/source RECORDS=$(ECO_CASES_DIR)/records,does not apply)
-	@$(call expect_failure,eco_unedited,python3 scripts/eco_nets.py $(ECO_EDIT_DIR)/start.v $(ECO_LIBERTY) \
-	  --reference $(ECO_NETLIST),next state differs)
-
-# The ECO's bench on the release RTL, which must fail in the holdover run's ring read at the tick: once
-# at the bench's stale read check, with the model and bench patches, and once at the access bound's
-# assertion, with every patch but the RTL one. $(1) case, $(2) patches, $(3) what the run must print
-ECO_RELEASE = $(ECO_BUILD)/release
-define eco_release_case
-	rm -rf $(ECO_RELEASE)/$(1)
-	$(MAKE) --no-print-directory eco-source ECO_PATCHES="$(2)" ECO_SOURCE=$(ECO_RELEASE)/$(1)/src \
-	  RECORDS=$(ECO_RELEASE)/$(1)/records
-	printf '%s\n' 'include = ["signoff/acr_chip.limits.toml", "signoff/acr_chip_common.toml"]' \
-	  'design = "$(ECO_RELEASE)/$(1)/src/design.json"' > $(ECO_RELEASE)/$(1)/signoff.toml
-	@echo "$(1): the ECO's bench on the release RTL, which must fail"
-	@if signoff run $(ECO_RELEASE)/$(1)/signoff.toml --only design,bench --out $(abspath $(ECO_RELEASE)/$(1)/signoff) \
-	  > $(ECO_RELEASE)/$(1)/signoff.log 2>&1; then echo "$(1): the release RTL passed the ECO's bench"; exit 1; fi
-	@grep -h -e 'FAIL' -e 'fail ' $(ECO_RELEASE)/$(1)/signoff.log
-	@grep -h -e 'FIGURE' -e 'ERROR' -e 'Assertion failed' '$(ECO_RELEASE)/$(1)/signoff/bench/run.test=holdover.log'
-	@if grep -q -e '$(3)' '$(ECO_RELEASE)/$(1)/signoff/bench/run.test=holdover.log'; then \
-	  echo "$(1): failed on the release RTL, as it must"; else echo "$(1): failed for another reason than '$(3)'"; exit 1; fi
-endef
-
-.PHONY: eco-release-case
-eco-release-case:
-	$(call eco_release_case,bench,$(filter-out eco/ring_access_rtl.patch eco/ring_access_assert.patch,$(ECO_PATCHES)),returned the previous word)
-	$(call eco_release_case,assert,$(filter-out eco/ring_access_rtl.patch,$(ECO_PATCHES)),access_bound)
-
-# Equivalence of ECO 1's synthesized netlist with the patched RTL, and of release 1.0's netlist with
-# it, which must fail
-.PHONY: eco-equivalence eco-equivalence-case eco-equivalence-run
-eco-equivalence: $(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco-equivalence-run EQUIV_NAME=eco1_synth EQUIV_NETLIST=$(ECO_NETLIST)
-
-eco-equivalence-case: CASES_DIR = $(ECO_CASES_DIR)
-eco-equivalence-case: $(ECO_NETLIST) $(NETLIST)
-	mkdir -p $(ECO_CASES_DIR)
-	@$(call expect_failure,eco_equivalence_release,$(MAKE) --no-print-directory eco-equivalence-run \
-	  EQUIV_NAME=eco1_release EQUIV_NETLIST=$(NETLIST))
-
-eco-equivalence-run: RTL_FILES = $(ECO_RTL_FILES)
-eco-equivalence-run: SYNTH_DIR = $(ECO_SYNTH_DIR)
-eco-equivalence-run:
-	$(call equivalence,$(EQUIV_NAME),$(EQUIV_NETLIST))
+# Rebuild an earlier release from its own commit: export the commit into the build folder and
+# run that commit's own `make signoff` there, comparing its figures with the commit's record.
+# Release 1.1's line ends at e51ba3a, commit 7a3f337 with its clean run's record and the ECO
+# script's tidy-up that left its final DEF unchanged; its `make signoff` rebuilds release 1.0 first.
+RELEASE ?= 1.1
+RELEASE_COMMIT_1.0 = 25e151a
+RELEASE_COMMIT_1.1 = e51ba3a
+REBUILD_DIR = build/rebuild-$(RELEASE)
+rebuild-release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "no commit for release $(RELEASE)"; exit 1; }
+	rm -rf $(REBUILD_DIR) && mkdir -p $(REBUILD_DIR)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(REBUILD_DIR)
+	@status=0; $(MAKE) -C $(REBUILD_DIR) signoff SIGNOFF_FLAGS= THREADS=$(THREADS) > $(REBUILD_DIR)/signoff.log 2>&1 || status=$$?; \
+	echo "release $(RELEASE) sign-off exit $$status (log $(REBUILD_DIR)/signoff.log)"; \
+	find $(REBUILD_DIR)/build -path '*/final/*.def' -exec sha256sum {} + | sed 's|$(REBUILD_DIR)/||' | tee $(REBUILD_DIR)/final_def.sha256
+.PHONY: rebuild-release

@@ -1,111 +1,0 @@
-# Sign-off settings shared by release 1.0 and its ECOs
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# bond pads on the pad cells, from the flow's platform
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
-model = ["views/bondpad_70x70.v"]
-
-# the kit's views with the pad ring's cells added
-[platform]
-lef = [
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-]
-
-# pad cells' timing views
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# scan capture at the shift rate, every domain on the core clock pad
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.2]
-
-# scan capture: ports as in shift
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-load_ff = 10000.0
-
-# output pads drive the board
-[[timing.macro_pin]]
-name = ["u_pad_play_clk_*/pad", "u_pad_ring_out/pad", "u_pad_irq/pad"]
-reason = "Every output drives a 10 pF board load. That is above the 30 mA pad's Liberty max_capacitance (2.6 pF at the slow corner) but inside its delay tables, which reach 30 pF."
-
-# SRAM read data
-[[timing.macro_pin]]
-name = ["u_core.*.u_macro/A_DOUT*"]
-reason = "The flow platform's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip that no wire can meet. The kit's own view of the same SRAM gives 0.064 pF, and its delay tables reach 0.064 pF. Each bit drives a single read register in the channel beside the SRAM."
-
-# scan chains
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["arr_data*", "arr_valid"]
-stage = "layout"
-reason = "Flops are swapped to scan flops after the floorplan and stitched after global placement. The chains start at the arrival inputs and end at the test-mode muxes of play_clk[16:0], so the functional mode holds test_mode and scan_en at 0."
-
-# clock domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_time_base.now_gray", "u_core.u_arr_fifo.wr_gray", "u_core.u_arr_fifo.rd_gray", "u_core.u_arr_capture.cnt_flowid_gray", "u_core.u_arr_capture.cnt_partial_gray", "u_core.u_arr_fifo.cnt_full_gray", "u_core.u_reg_file.request", "u_core.u_reg_file.request_taken"]
-reason = "The Gray-coded time stamp, FIFO pointers and drop counters, and the toggles of the register command handshake, each enter a two-flop synchronizer."
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "u_core.u_reg_file.arr_soft_reset", "u_core.u_reg_file.core_soft_reset", "u_core.u_clock_reset.core_up", "u_core.u_clock_reset.fifo_rd_up", "u_core.u_clock_reset.fifo_wr_up"]
-modes = ["func"]
-reason = "The pad reset, the soft resets and the FIFO reset handshake assert domain resets asynchronously, and each domain releases them through its own reset synchronizer."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_arr_fifo.storage", "u_core.u_reg_file.bundle_addr", "u_core.u_reg_file.bundle_wdata", "u_core.u_reg_file.bundle_write", "u_core.u_reg_file.reply_data"]
-reason = "FIFO entries are read only after the Gray write pointer has passed its synchronizer, and the register command and reply are held stable behind their synchronized toggles."
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["capture"]
-reason = "In test mode the reset synchronizers are bypassed, so the pad reset drives the reset pins of every domain directly. The tester holds it steady through shift and capture."
-
-# coverage
-[[coverage.exclude]]
-module = "delay_calc"
-text = ["if (age_full[23:16] != 8'd0) begin"]
-reason = "A stamp is read within a few dozen core cycles of its capture, since the FIFO holds eight descriptors and the core takes one every four cycles, so its age never reaches 2^16 ticks and the saturation to 0xFFFF is a guard only."
-
-[[coverage.exclude]]
-module = "loop_engine"
-text = ["if (cur_cnt == 8'hFF) begin"]
-reason = "The lock counter saturates only with LOCK_N = 0, after 255 updates of one flow inside the lock threshold. No bench run is that long, and any other LOCK_N moves the flow to tracking first."
