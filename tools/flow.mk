@@ -9,7 +9,7 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 define synthesize
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages \
+	SYNTH_THREADS=$(THREADS) $(1) gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages \
 	  constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 endef
 
