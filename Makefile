@@ -24,7 +24,6 @@ FINAL_RESULTS = $(LAYOUT_HOME)/results/ihp-sg13g2/$(DESIGN)/$(FINAL_VARIANT)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES = $(filter-out flow/finish.py,$(sort $(wildcard flow/*))) tools/flow.mk
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -38,20 +37,31 @@ include tools/flow.mk
 
 all: final
 
-# Record the content of a stage's inputs. The record is rewritten, and the stage redone, only when
-# that content changes, so neither dates nor a fresh checkout start a stage again.
+# Record the content of a stage's inputs: the files named with the stage, every project file that
+# its session opened for reading in its last run, and the thread count. The record is rewritten,
+# and the stage redone, only when that content changes, so neither dates nor a fresh checkout
+# start a stage again. A stage's commands run under a trace of the files they open, and the
+# stage ends by listing those files and recording them.
+STAGE_INPUTS = python3 scripts/stage_inputs.py
 define record
 $(RECORDS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
+	@$(STAGE_INPUTS) record $(1) --records $(RECORDS) --threads $(THREADS) $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
+traced = strace -f -qq --seccomp-bpf -e trace=open,openat,openat2 -e status=successful -e signal=none -A \
+  -o $(abspath $(RECORDS))/$(1).trace
+stage_start = $(STAGE_INPUTS) start $(1) --records $(RECORDS) --threads $(THREADS)
+stage_finish = $(STAGE_INPUTS) finish $(1) --records $(RECORDS) --threads $(THREADS) $(2) && touch $@
 
 # Synthesis
-$(eval $(call record,synth,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk))
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk
+$(eval $(call record,synth,$(SYNTH_INPUTS)))
 $(NETLIST): $(RECORDS)/synth.sha256
-	$(synthesize)
+	@$(call stage_start,synth)
+	$(call synthesize,$(call traced,synth))
 	python3 scripts/cell_counts.py $(NETLIST) $(SLOW_LIBS) > $(SYNTH_DIR)/counts.txt
+	@$(call stage_finish,synth,$(SYNTH_INPUTS))
 
 synth: $(NETLIST)
 	cat $(SYNTH_DIR)/counts.txt
@@ -60,68 +70,92 @@ counts: synth
 
 # Floorplan, with the netlist read into the layout database and held to the
 # frozen outline at the floorplan check's utilization
-$(eval $(call record,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) scripts/check_floorplan.tcl))
+FLOORPLAN_INPUTS = $(NETLIST) $(CONSTRAINTS) flow/config.mk tools/flow.mk scripts/check_floorplan.tcl
+$(eval $(call record,floorplan,$(FLOORPLAN_INPUTS)))
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(RECORDS)/floorplan.sha256
-	$(LAYOUT_MAKE) do-yosys do-1_synth do-floorplan
+	@$(call stage_start,floorplan)
+	$(call traced,floorplan) $(LAYOUT_MAKE) do-yosys do-1_synth do-floorplan
+	@$(call stage_finish,floorplan,$(FLOORPLAN_INPUTS))
 
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 
 # Global placement, with the scan chains stitched after its first pass
-$(eval $(call record,global_place,$(LAYOUT_RESULTS)/2_floorplan.odb $(FLOW_FILES)))
+GLOBAL_PLACE_INPUTS = $(LAYOUT_RESULTS)/2_floorplan.odb flow/config.mk tools/flow.mk
+$(eval $(call record,global_place,$(GLOBAL_PLACE_INPUTS)))
 $(LAYOUT_RESULTS)/3_3_place_gp.odb: $(RECORDS)/global_place.sha256
-	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@$(call stage_start,global_place)
+	$(call traced,global_place) $(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@$(call stage_finish,global_place,$(GLOBAL_PLACE_INPUTS))
 
 global_place: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
 # Placed views and checks
-$(eval $(call record,placed,$(LAYOUT_RESULTS)/3_3_place_gp.odb constraints/func.sdc scripts/write_layout.tcl scripts/check_placement.tcl))
+PLACED_INPUTS = $(LAYOUT_RESULTS)/3_3_place_gp.odb constraints/func.sdc scripts/write_layout.tcl scripts/check_placement.tcl
+$(eval $(call record,placed,$(PLACED_INPUTS)))
 $(PLACED_DIR)/$(DESIGN).def: $(RECORDS)/placed.sha256
+	@$(call stage_start,placed)
 	mkdir -p $(PLACED_DIR)
 	LAYOUT_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DIR)/$(DESIGN).def \
-	  LAYOUT_NETLIST=$(PLACED_DIR)/$(DESIGN).v $(LAYOUT_SCRIPT) scripts/write_layout.tcl
+	  LAYOUT_NETLIST=$(PLACED_DIR)/$(DESIGN).v $(call traced,placed) $(LAYOUT_SCRIPT) scripts/write_layout.tcl
 	TEST_CONTROLS_FREE=1 LAYOUT_LIBS="$(SLOW_LIBS)" LAYOUT_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb \
-	  LAYOUT_SDC=constraints/func.sdc LAYOUT_REPORTS=$(PLACED_DIR) $(LAYOUT_SCRIPT) scripts/check_placement.tcl
+	  LAYOUT_SDC=constraints/func.sdc LAYOUT_REPORTS=$(PLACED_DIR) $(call traced,placed) $(LAYOUT_SCRIPT) scripts/check_placement.tcl
+	@$(call stage_finish,placed,$(PLACED_INPUTS))
 
 placed: $(PLACED_DIR)/$(DESIGN).def
 
 # Detailed placement
-$(eval $(call record,place,$(LAYOUT_RESULTS)/3_3_place_gp.odb $(FLOW_FILES)))
+PLACE_INPUTS = $(LAYOUT_RESULTS)/3_3_place_gp.odb flow/config.mk tools/flow.mk
+$(eval $(call record,place,$(PLACE_INPUTS)))
 $(LAYOUT_RESULTS)/3_place.odb: $(RECORDS)/place.sha256
-	$(LAYOUT_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(call stage_start,place)
+	$(call traced,place) $(LAYOUT_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(call stage_finish,place,$(PLACE_INPUTS))
 
 place: $(LAYOUT_RESULTS)/3_place.odb
 
 # Clock tree
-$(eval $(call record,cts,$(LAYOUT_RESULTS)/3_place.odb $(FLOW_FILES)))
+CTS_INPUTS = $(LAYOUT_RESULTS)/3_place.odb flow/config.mk tools/flow.mk
+$(eval $(call record,cts,$(CTS_INPUTS)))
 $(LAYOUT_RESULTS)/4_cts.odb: $(RECORDS)/cts.sha256
-	$(LAYOUT_MAKE) do-cts
+	@$(call stage_start,cts)
+	$(call traced,cts) $(LAYOUT_MAKE) do-cts
+	@$(call stage_finish,cts,$(CTS_INPUTS))
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
 # Routing
-$(eval $(call record,route,$(LAYOUT_RESULTS)/4_cts.odb $(FLOW_FILES)))
+ROUTE_INPUTS = $(LAYOUT_RESULTS)/4_cts.odb flow/config.mk tools/flow.mk
+$(eval $(call record,route,$(ROUTE_INPUTS)))
 $(LAYOUT_RESULTS)/5_route.odb: $(RECORDS)/route.sha256
-	$(LAYOUT_MAKE) do-route
+	@$(call stage_start,route)
+	$(call traced,route) $(LAYOUT_MAKE) do-route
+	@$(call stage_finish,route,$(ROUTE_INPUTS))
 
 route: $(LAYOUT_RESULTS)/5_route.odb
 
 # Timing ECO on the routed layout, as a flow variant of its own. Its routed
 # layout is the one that the chip is finished and signed off from, so that a
 # later ECO starts from the signed-off database.
-$(eval $(call record,eco,$(LAYOUT_RESULTS)/5_route.odb $(FLOW_FILES)))
+ECO_INPUTS = $(LAYOUT_RESULTS)/5_route.odb flow/config.mk tools/flow.mk
+$(eval $(call record,eco,$(ECO_INPUTS)))
 $(ECO_RESULTS)/5_route.odb: $(RECORDS)/eco.sha256
-	$(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_FROM=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	@$(call stage_start,eco)
+	$(call traced,eco) $(LAYOUT_MAKE) FLOW_VARIANT=eco ECO_FROM=$(abspath $(LAYOUT_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	cat $(LAYOUT_HOME)/reports/ihp-sg13g2/$(DESIGN)/eco/eco.rpt
+	@$(call stage_finish,eco,$(ECO_INPUTS))
 
 eco: $(ECO_RESULTS)/5_route.odb
 
 # Final layout and DEF, from the ECO stage
-$(eval $(call record,final,$(FINAL_RESULTS)/5_route.odb $(FLOW_FILES)))
+FINAL_INPUTS = $(FINAL_RESULTS)/5_route.odb flow/config.mk tools/flow.mk
+$(eval $(call record,final,$(FINAL_INPUTS)))
 $(FINAL_DIR)/$(DESIGN).def: $(RECORDS)/final.sha256
-	$(LAYOUT_MAKE) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds
+	@$(call stage_start,final)
+	$(call traced,final) $(LAYOUT_MAKE) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds
 	mkdir -p $(FINAL_DIR)
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	@$(call stage_finish,final,$(FINAL_INPUTS))
 
 final: $(FINAL_DIR)/$(DESIGN).def
 
@@ -131,16 +165,19 @@ KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 FLOW_GDS = $(FINAL_RESULTS)/6_final.gds
 FINISH_DIR = $(CONFIG_BUILD)/finish
-$(eval $(call record,gds,$(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py))
+GDS_INPUTS = $(FINAL_DIR)/$(DESIGN).def $(FLOW_GDS) flow/finish.py
+$(eval $(call record,gds,$(GDS_INPUTS)))
 $(FINAL_DIR)/$(DESIGN).gds: $(RECORDS)/gds.sha256
+	@$(call stage_start,gds)
 	mkdir -p $(FINISH_DIR)
 	read left bottom width height < <(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit }' \
 	  $(FINAL_DIR)/$(DESIGN).def); \
-	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
+	$(call traced,gds) $(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
 	  -rd offset_x=$$left -rd offset_y=$$bottom -rd input=$(abspath $(FLOW_GDS)) -rd output=$(abspath $(FINISH_DIR)/sealed.gds)
-	python3 flow/finish.py $(FINISH_DIR)/sealed.gds $(FINISH_DIR)/filled.gds --threads $(THREADS)
-	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
+	$(call traced,gds) python3 flow/finish.py $(FINISH_DIR)/sealed.gds $(FINISH_DIR)/filled.gds --threads $(THREADS)
+	$(call traced,gds) $(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
 	  $(abspath $(FINISH_DIR)/filled.gds)
+	@$(call stage_finish,gds,$(GDS_INPUTS))
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -150,12 +187,15 @@ FINAL_DB = $(FINAL_RESULTS)/6_final.odb
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SLOW_CORNER = slow_1p08V_125C
 view_session = VIEW_CORNER=$(1) VIEW_MODE=$$(basename $(2) .sdc) LAYOUT_SDC=$(2) VIEW_DIR=$(HANDOFF_DIR) \
-  LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/write_views.tcl
-$(eval $(call record,views,$(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl))
+  LAYOUT_DB=$(FINAL_DB) $(call traced,views) $(LAYOUT_SCRIPT) scripts/write_views.tcl
+VIEWS_INPUTS = $(FINAL_DIR)/$(DESIGN).def $(CONSTRAINTS) scripts/write_views.tcl
+$(eval $(call record,views,$(VIEWS_INPUTS)))
 $(HANDOFF_DIR)/$(DESIGN).lef: $(RECORDS)/views.sha256
+	@$(call stage_start,views)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(VIEW_CORNERS); do $(call view_session,$$corner,constraints/func.sdc) || exit 1; done
 	for sdc in $(filter-out constraints/func.sdc,$(CONSTRAINTS)); do $(call view_session,$(SLOW_CORNER),$$sdc) || exit 1; done
+	@$(call stage_finish,views,$(VIEWS_INPUTS))
 
 # Checks of the final layout, each a target of its own
 CHECKS_DIR = $(CONFIG_BUILD)/checks
