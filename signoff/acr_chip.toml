@@ -14,6 +14,15 @@ gds = "build/acr_chip/final/acr_chip.gds"
 figure = "bench_ring_read_frames"
 max = 1
 
+# release 1.2's timing and power recovery
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.45
+
+[[goal]]
+figure = "power_mw"
+max = 67.5
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
