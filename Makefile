@@ -207,6 +207,31 @@ picture:
 worst-paths:
 	python3 scripts/worst_paths.py build/signoff/$(SIGNOFF_NAME)/timing --run "the sign-off run" -o $(CHECKS_DIR)/worst_paths.rst
 
+# Timing correlation: the flow's timing of the final layout under each mode's constraints against
+# sign-off's reports, and the gap split into its parts. It fails where a report or figure it needs
+# is missing, and where the gap exceeds the tolerance on func setup at the slow corner or on hold at
+# the fast one.
+CORRELATION_DB ?= $(FINAL_DB)
+CORRELATION_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
+CORRELATION_DIR ?= $(CHECKS_DIR)/correlation
+CORRELATION_FLAGS ?=
+flow_setting = $$($(LAYOUT_MAKE) print-$(1) | sed -n 's/^$(1): //p')
+correlation:
+	PLATFORM_DIR=$(call flow_setting,PLATFORM_DIR) RCX_RULES=$(call flow_setting,RCX_RULES) \
+	python3 scripts/timing_correlation.py --config $(SIGNOFF_CONFIG) --signoff $(CORRELATION_SIGNOFF) \
+	  --db $(CORRELATION_DB) --slow-libs "$(call flow_setting,SLOW_LIB_FILES)" \
+	  --fast-libs "$(call flow_setting,FAST_LIB_FILES)" --timer "$(LAYOUT_SCRIPT)" --out $(CORRELATION_DIR) \
+	  $(CORRELATION_FLAGS)
+
+# A sign-off report without its worst setup line must stop the correlation
+correlation-case:
+	mkdir -p $(CASES_DIR)
+	tests/cases/correlation_report/make_case.sh $(CORRELATION_SIGNOFF) $(CASES_DIR)/correlation_report/signoff
+	@$(call expect_failure,correlation_report,$(MAKE) --no-print-directory correlation \
+	  CORRELATION_SIGNOFF=$(CASES_DIR)/correlation_report/signoff CORRELATION_DIR=$(CASES_DIR)/correlation_report/out,no worst setup slack)
+
+.PHONY: correlation correlation-case
+
 # Bad inputs: each of the project's own checks must fail on its case: $(1) case, $(2) check, and
 # $(3) a pattern that the log must hold, where the check can fail for more than one reason
 CASES_DIR = $(BUILD)/cases
@@ -264,7 +289,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
+SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
   $(if $(wildcard tools/sim.mk),xcheck) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
