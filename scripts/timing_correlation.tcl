@@ -69,6 +69,18 @@ proc read_wires { spef } {
   read_spef $spef
 }
 
+# Note the worst slack of each side and the endpoint that holds it
+proc worst { side } {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    fail "no $side path to time"
+  }
+  set path [lindex $paths 0]
+  set slack [worst_slack -$side]
+  return [list [format %.4f $slack] [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]]]
+}
+
 # Write the slack of every endpoint within the limit of each side
 proc endpoints { step } {
   set out [open $::env(CORRELATION_WORK)/$step.endpoints.tsv w]
