@@ -9,3 +9,125 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   set_layer_rc -via $layer -resistance [expr { $ohms / 1000.0 }]
 }
+
+# Read extracted wires at each corner
+# Sign-off extracts the layout once, times its slow corner with that
+# capacitance scaled up and its fast corner with it scaled down, and leaves
+# the nets from the ports to their pad cells without parasitics, since the
+# SDC's input transition and load stand for the board there. The flow's
+# extraction reads 4.5% more capacitance than sign-off's on a typical net,
+# and on the double-width trunk wires 37% less resistance and 9% more
+# capacitance again. Each corner therefore reads a copy of the flow's SPEF
+# without the port nets, with its capacitance scaled by the corner's factor
+# below and the trunk nets' values by their own. The timing correlation
+# measures all of these against sign-off's extraction.
+set ::corner_capacitance [dict create slow 1.074 fast 0.84]
+set ::trunk_rule clock_trunk
+set ::trunk_resistance 1.37
+set ::trunk_capacitance 0.92
+
+# Scale the values of one net's section
+proc scale_net { section resistance capacitance } {
+  set lines {}
+  set part ""
+  foreach line [split $section \n] {
+    set words [split [string trim $line]]
+    if { [string match {\*D_NET *} $line] } {
+      set line "[lindex $words 0] [lindex $words 1] [expr { [lindex $words 2] * $capacitance }]"
+    } elseif { [string match {\**} $line] } {
+      set part [lindex $words 0]
+    } elseif { $part == "*CAP" && [llength $words] >= 3 } {
+      set line [join [lreplace $words end end [expr { [lindex $words end] * $capacitance }]]]
+    } elseif { $part == "*RES" && [llength $words] == 4 } {
+      set line [join [lreplace $words end end [expr { [lindex $words end] * $resistance }]]]
+    }
+    lappend lines $line
+  }
+  return [join $lines \n]
+}
+
+proc corner_wires { spef factor copy } {
+  set in [open $spef]
+  set text [read $in]
+  close $in
+
+  # Scale the capacitance unit
+  if { ![regexp -indices -line {^\*C_UNIT\s+(\S+)\s+(\S+)$} $text -> value_at unit_at] } {
+    error "$spef has no C_UNIT line"
+  }
+  set unit [expr { [string range $text {*}$value_at] * $factor }]
+
+  # Find the port nets, which are left out, and the trunk nets
+  set ports [dict create]
+  set trunks [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if { [llength [$net getBTerms]] > 0 } {
+      dict set ports [$net getName] 1
+    } elseif { $rule != "NULL" && [$rule getName] == $::trunk_rule } {
+      dict set trunks [$net getName] 1
+    }
+  }
+  set edits {}
+  set counts [dict create ports 0 trunks 0]
+  foreach {match index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
+    set name [string map {\\ {}} $name]
+    if { [dict exists $ports $name] } {
+      set kind ports
+    } elseif { [dict exists $trunks $name] } {
+      set kind trunks
+    } else {
+      continue
+    }
+    set start [string first "\n*D_NET *$index " $text]
+    if { $start < 0 } {
+      continue
+    }
+    incr start
+    set end [string first "\n*END" $text $start]
+    if { $end < 0 } {
+      error "$spef: net $name has no end"
+    }
+    set end [expr { $end + 4 }]
+    if { $kind == "ports" } {
+      lappend edits [list $start [expr { $end + 1 }] ""]
+    } else {
+      lappend edits [list $start $end \
+        [scale_net [string range $text $start $end] $::trunk_resistance $::trunk_capacitance]]
+    }
+    dict incr counts $kind
+  }
+
+  # Write the copy
+  set out [open $copy w]
+  puts -nonewline $out [string range $text 0 [expr { [lindex $value_at 0] - 1 }]]
+  puts -nonewline $out $unit
+  set from [expr { [lindex $value_at 1] + 1 }]
+  foreach edit [lsort -integer -index 0 $edits] {
+    lassign $edit start end replacement
+    puts -nonewline $out [string range $text $from [expr { $start - 1 }]]
+    puts -nonewline $out $replacement
+    set from [expr { $end + 1 }]
+  }
+  puts -nonewline $out [string range $text $from end]
+  close $out
+  return $counts
+}
+
+proc read_corner_wires { spef { folder "" } } {
+  if { $folder == "" } {
+    set folder [file dirname $spef]
+  }
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    if { ![dict exists $::corner_capacitance $name] } {
+      error "no capacitance factor for corner $name"
+    }
+    set factor [dict get $::corner_capacitance $name]
+    set copy [file join $folder "[file rootname [file tail $spef]]_$name.spef"]
+    set counts [corner_wires $spef $factor $copy]
+    puts [format "Wires at corner %s: capacitance times %s, %d port nets left out, %d trunk nets scaled" \
+      $name $factor [dict get $counts ports] [dict get $counts trunks]]
+    read_spef -corner $name $copy
+  }
+}

@@ -6,7 +6,7 @@ define_process_corner -ext_model_index 0 X
 proc extract_wires { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  read_corner_wires $spef
 }
 
 # Note each instance's master and place, to find the nets that a change
