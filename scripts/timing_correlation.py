@@ -186,7 +186,7 @@ def session_environment(mode, corner, libs, sdc, merged, steps, worst=(0.0, 0.0)
         "CORRELATION_MODE": mode, "CORRELATION_CORNER": corner["name"], "CORRELATION_ROLE": corner["role"],
         "CORRELATION_FLOW_CORNER": corner["role"], "CORRELATION_LIBS": " ".join(libs), "CORRELATION_SDC": sdc,
         "CORRELATION_MERGED": "1" if merged else "0", "CORRELATION_STEPS": " ".join(steps),
-        "CORRELATION_ENDPOINTS": "flow spef", "CORRELATION_SETUP_LIMIT": str(worst[0] + SETUP_WINDOW + 0.5),
+        "CORRELATION_ENDPOINTS": "flow spef estimate", "CORRELATION_SETUP_LIMIT": str(worst[0] + SETUP_WINDOW + 0.5),
         "CORRELATION_HOLD_LIMIT": str(worst[1] + HOLD_WINDOW + 0.2),
     }
 
@@ -284,7 +284,8 @@ def main():
             flow_libs_here = flow_libs[corner["role"]]
             rows = run_session(args, f"{name}_flow", session_environment(
                 mode, corner, flow_libs_here, files[0], False,
-                [flow_step(args), "no_crpr:crpr=0", "crpr_again:crpr=1", "no_derates:derate=early:all:1.0,late:all:1.0"], worst))
+                [flow_step(args), "no_crpr:crpr=0", "crpr_again:crpr=1", "no_derates:derate=early:all:1.0,late:all:1.0",
+                 f"derates_again:derate={settings['derates']}", "estimate:estimate"], worst))
             signoff_steps = [f"spef:spef={report['spef']}", f"derates:derate={settings['derates']}", "crpr:crpr=1",
                              f"uncertainty:uncertainty={settings['uncertainty']}"]
             rows.update(run_session(args, f"{name}_signoff", session_environment(
@@ -294,7 +295,8 @@ def main():
             ladder[mode, corner["name"]] = rows
             gaps[mode, corner["name"]] = {
                 "flow": endpoint_gaps(args, f"{name}_flow", "flow", report["endpoints"], worst),
-                "spef": endpoint_gaps(args, f"{name}_signoff", "spef", report["endpoints"], worst)}
+                "spef": endpoint_gaps(args, f"{name}_signoff", "spef", report["endpoints"], worst),
+                "estimate": endpoint_gaps(args, f"{name}_flow", "estimate", report["endpoints"], worst)}
 
     # Time the flow's merged constraint set at each corner
     merged = {}
@@ -316,10 +318,13 @@ def write_tables(args, modes, corners, reports, ladder, merged, gaps):
         signoff = reports[mode, corner]["slacks"]
         flow = steps["flow"]
         rows.append([mode, corner, ns(flow["setup"]), ns(signoff["setup"][0]), ns(flow["setup"] - signoff["setup"][0]),
-                     ns(flow["hold"]), ns(signoff["hold"][0]), ns(flow["hold"] - signoff["hold"][0])])
-    text = [f"Timing correlation of {args.title}\n", "Worst slack in ns, the flow's timing under each mode's constraints "
-            "against sign-off's, and the gap (flow minus sign-off).\n",
-            rst_table(["Mode", "Corner", "Flow setup", "Sign-off setup", "Gap", "Flow hold", "Sign-off hold", "Gap"], rows)]
+                     ns(flow["hold"]), ns(signoff["hold"][0]), ns(flow["hold"] - signoff["hold"][0]),
+                     ns(steps["estimate"]["setup"]), ns(steps["estimate"]["hold"])])
+    text = [f"Timing correlation of {args.title}\n", "Worst slack in ns, the flow's timing on extracted wires under each "
+            "mode's constraints against sign-off's, the gap (flow minus sign-off), and the flow's timing on wires estimated "
+            "from the placement.\n",
+            rst_table(["Mode", "Corner", "Flow setup", "Sign-off setup", "Gap", "Flow hold", "Sign-off hold", "Gap",
+                       "Estimated setup", "Estimated hold"], rows)]
 
     # The gap split into its parts
     labels = [("flow", "the flow's timing"), ("spef", "sign-off's SPEF"), ("derates", "sign-off's derates"),
@@ -346,14 +351,15 @@ def write_tables(args, modes, corners, reports, ladder, merged, gaps):
     # Endpoint by endpoint
     rows = []
     for (mode, corner), sides in gaps.items():
-        for step, label in (("flow", "the flow's timing"), ("spef", "sign-off's SPEF")):
+        for step, label in (("flow", "the flow's timing"), ("spef", "sign-off's SPEF"),
+                            ("estimate", "the flow's placement estimate")):
             for side, check in (("max", "setup"), ("min", "hold")):
                 figures = sides[step][side]
                 rows.append([mode, corner, label, check, figures["count"], ns(figures["least"]), ns(figures["median"]),
                              ns(figures["high"]), ns(figures["most"])])
     text.append(f"\nThe flow's slack minus sign-off's at every endpoint within {SETUP_WINDOW} ns of sign-off's worst setup "
-                f"slack or {HOLD_WINDOW} ns of its worst hold slack, on the flow's wires and with sign-off's SPEF in the "
-                "flow's timer.\n")
+                f"slack or {HOLD_WINDOW} ns of its worst hold slack: on the flow's extracted wires, with sign-off's SPEF "
+                "in the flow's timer, and on the wires that the flow estimates from the placement before routing.\n")
     text.append(rst_table(["Mode", "Corner", "Wires", "Check", "Endpoints", "Least", "Median", "99%", "Most"], rows))
 
     # Merged constraint set against the mode constraints

@@ -122,6 +122,11 @@ foreach step [require CORRELATION_STEPS] {
     extract {
       flow_wires
     }
+    estimate {
+      # Estimate the wires from the placement as the flow's repair before routing does
+      source $::env(LAYER_PARASITICS_FILE)
+      estimate_parasitics -placement
+    }
     derate {
       # Set design derates, each "early|late:cell|net|all:factor"
       foreach entry [split $value ,] {
