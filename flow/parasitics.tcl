@@ -1,7 +1,39 @@
 # Wire parasitics
 
+# Capacitance of each corner, and of the clock trunk's wires
+# Sign-off extracts the layout once and times its slow corner with that
+# capacitance scaled up by 12% and its fast corner with it scaled down by 12%.
+# The flow's extraction reads 4.5% more capacitance than sign-off's on a
+# typical net, and on the double-width trunk wires 37% less resistance and
+# 9% more capacitance again. The timing correlation measures these factors
+# against sign-off's extraction.
+set ::corner_capacitance [dict create slow 1.074 fast 0.84]
+set ::trunk_rule clock_trunk
+set ::trunk_resistance 1.37
+set ::trunk_capacitance 0.92
+
 # Estimate wires by the platform's layer values
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scale the estimates at each corner by its capacitance factor
+proc scale_estimates { } {
+  set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $platform_rc] \n]
+  close $platform_rc
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    if { ![dict exists $::corner_capacitance $name] } {
+      error "no capacitance factor for corner $name"
+    }
+    set factor [dict get $::corner_capacitance $name]
+    foreach line $lines {
+      if { [regexp {^(set_(?:layer|wire)_rc) (.*)-capacitance (\S+)(.*)$} $line -> command head capacitance tail] } {
+        $command -corner $name {*}$head -capacitance [expr { $capacitance * $factor }] {*}$tail
+      }
+    }
+  }
+}
+scale_estimates
 
 # Give every via its resistance per cut from the technology LEF, as sign-off's
 # extraction does. The platform sets 2 ohms, which makes the clock trees'
@@ -11,20 +43,10 @@ foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia
 }
 
 # Read extracted wires at each corner
-# Sign-off extracts the layout once, times its slow corner with that
-# capacitance scaled up and its fast corner with it scaled down, and leaves
-# the nets from the ports to their pad cells without parasitics, since the
-# SDC's input transition and load stand for the board there. The flow's
-# extraction reads 4.5% more capacitance than sign-off's on a typical net,
-# and on the double-width trunk wires 37% less resistance and 9% more
-# capacitance again. Each corner therefore reads a copy of the flow's SPEF
-# without the port nets, with its capacitance scaled by the corner's factor
-# below and the trunk nets' values by their own. The timing correlation
-# measures all of these against sign-off's extraction.
-set ::corner_capacitance [dict create slow 1.074 fast 0.84]
-set ::trunk_rule clock_trunk
-set ::trunk_resistance 1.37
-set ::trunk_capacitance 0.92
+# Each corner reads a copy of the flow's SPEF with its capacitance scaled by
+# the corner's factor and the trunk nets' values by their own. The copy also
+# leaves out the nets from the ports to their pad cells, as sign-off does,
+# since the SDC's input transition and load stand for the board there.
 
 # Scale the values of one net's section
 proc scale_net { section resistance capacitance } {
