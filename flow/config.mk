@@ -47,11 +47,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/pad_feeds.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export SLEW_MARGIN = 70
 export CAP_MARGIN = 50
-export HOLD_SLACK_MARGIN = 0.1
 
-# Repair setup 0.2 ns past zero. Sign-off's extraction read a path 0.12 ns
-# worse than the flow's estimate after routing.
+# Repair margins on estimated wires. On release 1.0's final layout the
+# estimate read setup at most 0.221 ns better than sign-off at 95% of the
+# endpoints within 1 ns of the worst (slow corner), and hold at most
+# 0.072 ns better at 99% of those within 0.3 ns (fast corner).
 export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
 
 # Placement
 export MIN_ROUTING_LAYER = Metal2
@@ -79,8 +81,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export ROUTE_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_CAP_MARGIN = $(CAP_MARGIN)
-export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Hold margin on extracted wires, which read hold at most 0.037 ns better
+# than sign-off at any endpoint of release 1.0's final layout
+export ROUTE_HOLD_MARGIN = 0.05
 
 # Timing ECO on the routed layout
-export ECO_SETUP_MARGIN = 0.05
+# Extracted wires read setup at most 0.132 ns better than sign-off at any
+# endpoint within 1 ns of the worst, in the loop SRAM's write data, and hold
+# at most 0.037 ns better.
+export ECO_SETUP_MARGIN = 0.13
 export ECO_HOLD_MARGIN = 0.05
