@@ -82,12 +82,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export ROUTE_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_CAP_MARGIN = $(CAP_MARGIN)
 # Hold margin on extracted wires, which read hold at most 0.037 ns better
-# than sign-off at any endpoint of release 1.0's final layout
+# than sign-off at the fast corner on release 1.0's final layout
 export ROUTE_HOLD_MARGIN = 0.05
 
 # Timing ECO on the routed layout
 # Extracted wires read setup at most 0.132 ns better than sign-off at any
-# endpoint within 1 ns of the worst, in the loop SRAM's write data, and hold
-# at most 0.037 ns better.
+# endpoint within 1 ns of the worst (the loop SRAM's write data), and hold at
+# the fast corner at most 0.037 ns better.
 export ECO_SETUP_MARGIN = 0.13
 export ECO_HOLD_MARGIN = 0.05
