@@ -239,3 +239,13 @@ marked.
      - 0
      - 1,055,453 (placed standard cells)
      - ``eco1.rst`` (release 1.1)
+   * - timing correlation of release 1.0's final layout, wires read per corner
+     - 25e151a (layout), this record's commit (flow settings)
+     - routed layout re-timed, no new layout
+     - +0.257 (sign-off +0.248)
+     - 0.00
+     - +0.112 (sign-off +0.078)
+     - n/a
+     - not run
+     - n/a
+     - ``timing_correlation.rst``
