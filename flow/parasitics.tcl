@@ -1,16 +1,20 @@
 # Wire parasitics
 
-# Capacitance of each corner, and of the clock trunk's wires
-# Sign-off extracts the layout once and times its slow corner with that
-# capacitance scaled up by 12% and its fast corner with it scaled down by 12%.
-# The flow's extraction reads 4.5% more capacitance than sign-off's on a
-# typical net, and on the double-width trunk wires 37% less resistance and
-# 9% more capacitance again. The timing correlation measures these factors
-# against sign-off's extraction.
-set ::corner_capacitance [dict create slow 1.074 fast 0.84]
+# Capacitance of each corner, of each layer, and of the clock trunk's wires
+# Sign-off extracts the layout once with the platform's rules and times its
+# slow corner with that capacitance scaled up by 12% and its fast corner with
+# it scaled down by 12%. The flow's extraction reads the same rules with
+# other capacitance on each layer (Metal2 11% more than sign-off's, Metal4 3%
+# less), so the flow extracts with a copy of the rules scaled by layer. On
+# the double-width trunk wires sign-off reads 1.37 times the flow's
+# resistance and 0.87 of its capacitance. The slow corner's factor is set a
+# point below sign-off's to centre the endpoint gaps. The timing correlation
+# measures all of these against sign-off's extraction.
+set ::corner_capacitance [dict create slow 1.11 fast 0.88]
+set ::layer_capacitance [dict create Metal1 0.955 Metal2 0.898 Metal3 0.967 Metal4 1.030 Metal5 0.989]
 set ::trunk_rule clock_trunk
 set ::trunk_resistance 1.37
-set ::trunk_capacitance 0.92
+set ::trunk_capacitance 0.87
 
 # Estimate wires by the platform's layer values
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -40,6 +44,43 @@ scale_estimates
 # via stacks look ten times too good and skews the balance between taps.
 foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   set_layer_rc -via $layer -resistance [expr { $ohms / 1000.0 }]
+}
+
+# Write the extraction rules with each layer's capacitance scaled, into the
+# folder given, and return their file
+proc extraction_rules { folder } {
+  set levels [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getRoutingLevel] > 0 } {
+      dict set levels [$layer getRoutingLevel] [$layer getName]
+    }
+  }
+  set in [open $::env(RCX_RULES)]
+  set lines [split [read $in] \n]
+  close $in
+  set factor 1.0
+  set rows 0
+  set out_lines {}
+  foreach line $lines {
+    if { [regexp {^Metal (\d+) (\w+)} $line -> level kind] } {
+      set name [expr { [dict exists $levels $level] ? [dict get $levels $level] : "" }]
+      set factor [expr { $kind != "RESOVER" && [dict exists $::layer_capacitance $name]
+        ? [dict get $::layer_capacitance $name] : 1.0 }]
+    } elseif { [string match "DIST count*" $line] } {
+      set rows 1
+    } elseif { [string match "END DIST*" $line] } {
+      set rows 0
+    } elseif { $rows && $factor != 1.0 && [llength $line] == 4 } {
+      lassign $line distance coupling fringe resistance
+      set line [format "%s %g %g %s" $distance [expr { $coupling * $factor }] [expr { $fringe * $factor }] $resistance]
+    }
+    lappend out_lines $line
+  }
+  set rules [file join $folder [file tail $::env(RCX_RULES)]]
+  set out [open $rules w]
+  puts -nonewline $out [join $out_lines \n]
+  close $out
+  return $rules
 }
 
 # Read extracted wires at each corner

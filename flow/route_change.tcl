@@ -4,7 +4,7 @@
 define_process_corner -ext_model_index 0 X
 
 proc extract_wires { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file [extraction_rules [file dirname $spef]]
   write_spef $spef
   read_corner_wires $spef
 }
