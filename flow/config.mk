@@ -49,9 +49,9 @@ export SLEW_MARGIN = 70
 export CAP_MARGIN = 50
 
 # Repair margins on estimated wires. On release 1.0's final layout the
-# estimate read setup at most 0.221 ns better than sign-off at 95% of the
+# estimate read setup at most 0.175 ns better than sign-off at 95% of the
 # endpoints within 1 ns of the worst (slow corner), and hold at most
-# 0.072 ns better at 99% of those within 0.3 ns (fast corner).
+# 0.082 ns better at 99% of those within 0.3 ns (fast corner).
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
@@ -81,13 +81,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export ROUTE_SLEW_MARGIN = $(SLEW_MARGIN)
 export ROUTE_CAP_MARGIN = $(CAP_MARGIN)
-# Hold margin on extracted wires, which read hold at most 0.037 ns better
+# Hold margin on extracted wires, which read hold at most 0.030 ns better
 # than sign-off at the fast corner on release 1.0's final layout
 export ROUTE_HOLD_MARGIN = 0.05
 
 # Timing ECO on the routed layout
-# Extracted wires read setup at most 0.132 ns better than sign-off at any
+# Extracted wires read setup at most 0.060 ns better than sign-off at any
 # endpoint within 1 ns of the worst (the loop SRAM's write data), and hold at
-# the fast corner at most 0.037 ns better.
-export ECO_SETUP_MARGIN = 0.13
+# the fast corner at most 0.030 ns better.
+export ECO_SETUP_MARGIN = 0.06
 export ECO_HOLD_MARGIN = 0.05
