@@ -242,9 +242,9 @@ marked.
    * - timing correlation of release 1.0's final layout, wires read per corner
      - 25e151a (layout), this record's commit (flow settings)
      - routed layout re-timed, no new layout
-     - +0.257 (sign-off +0.248)
+     - +0.232 (sign-off +0.248)
      - 0.00
-     - +0.112 (sign-off +0.078)
+     - +0.108 (sign-off +0.078)
      - n/a
      - not run
      - n/a

@@ -158,37 +158,69 @@ ports to their pad cells unannotated, where the flow read 1.62 pF of bond-pad
 metal on each, which slowed every input pad (``core_clk``'s ``p2c`` by 45 ps
 at the slow corner).
 
-The two extractions also differ net by net. On nets over 5 fF, sign-off's
-nominal capacitance is 0.97 of the flow's at the median (0.91 to 1.01 from the
-10th to the 90th percentile), with no dependence on the distance to the core
-edge, and the resistance matches within 0.5%. The exception is the eight
-double-width trunk nets of the ``clock_trunk`` rule, where sign-off reads 1.37
-times the flow's resistance and 0.87 of its capacitance::
+The two extractions read the same rules and also differ by layer. On nets of
+more than 2 fF, sign-off's nominal capacitance is 0.955 of the flow's at the
+median. On nets of more than 20 um it is 0.916, 0.959, 1.007 and 0.984 where
+most of the wire lies on Metal2, Metal3, Metal4 and Metal5, with no
+dependence on the distance to the core edge. Resistance matches within
+0.5%, except on the eight double-width trunk nets of the ``clock_trunk``
+rule, where sign-off reads 1.37 times the flow's resistance and 0.87 of its
+capacitance::
 
     core_clk_root_net   R 973 ohm (flow)   1408 ohm (sign-off)
     core_clk_root:X to core_clk_pad_90:A   Elmore 0.079 ns (flow)   0.106 ns (sign-off)
 
+That net feeds the arrival clock mux, whose registers end the worst hold
+path of the fast corner.
+
 Fix
 ---
 
-``flow/parasitics.tcl`` now reads the flow's extraction per corner, as
-``read_corner_wires``, which ``extract_wires`` in ``flow/route_change.tcl``
-calls in place of a plain read. Each corner reads a copy of the SPEF without
-the port nets, with the capacitance unit scaled by 1.074 at the slow corner
-and 0.84 at the fast one, and with the trunk nets' resistance scaled by 1.37
-and their capacitance by 0.92. The corner factors are sign-off's 1.12 and 0.88
-times the measured capacitance ratio of 0.955 (all nets); the slow one was
-then trimmed to 1.074 on the func setup figure. The same corner factors now
-scale the platform's layer values for the estimates before routing.
+``flow/parasitics.tcl`` now holds the flow's reading of its extraction, and
+``extract_wires`` in ``flow/route_change.tcl`` calls it in two places:
 
-The ECO stage run on release 1.0's routed database with these settings read
-the same figures as this table (setup +0.257 ns, hold +0.112 ns, with both
-corners in one session), so the flow's own stages read the copies as the
-correlation does::
+- ``extraction_rules`` writes a copy of the platform's rules with each
+  layer's coupling and fringe capacitance scaled (Metal1 0.955, Metal2 0.898,
+  Metal3 0.967, Metal4 1.030, Metal5 0.989), which the extraction reads. The
+  layer factors came from the medians above and one more round on the
+  scaled extraction; Metal1 carries too little wire to fit and takes the
+  median of all nets. Per net, sign-off's nominal capacitance is then 0.998
+  of the flow's at the median (0.945 to 1.031 from the 10th to the 90th
+  percentile, against 0.886 to 1.009 before).
+- ``read_corner_wires`` reads a copy of the SPEF for each corner, without
+  the port nets, with the capacitance unit scaled by 1.11 at the slow corner
+  and 0.88 at the fast one, and with the trunk nets' resistance scaled by
+  1.37 and their capacitance by 0.87. The fast factor is sign-off's. The
+  slow one is a point below sign-off's 1.12, which brings the median gap of
+  the endpoints near the worst setup from -0.023 to -0.008 ns.
 
-    Wires at corner slow: capacitance times 1.074, 58 port nets left out, 8 trunk nets scaled
-    Wires at corner fast: capacitance times 0.84, 58 port nets left out, 8 trunk nets scaled
-    ECO: before setup 0.257 ns (TNS 0.000 ns), hold 0.112 ns (TNS 0.000 ns) on extracted wires
+The same corner factors scale the platform's layer values for the estimates
+before routing. The hold target took three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires read
+     - func setup gap, slow
+     - Hold gap, fast
+   * - sign-off's corner factors times the median ratio (1.074, 0.84), port nets left out
+     - 0.000
+     - +0.048
+   * - and the trunk nets' resistance and capacitance
+     - +0.009
+     - +0.034
+   * - and the rules scaled by layer, corner factors 1.11 and 0.88
+     - -0.016
+     - +0.030
+
+The ECO stage, run on release 1.0's routed database with these settings,
+read the merged set's figures below with both corners in one session, so the
+flow's own stages read the copies as the correlation does::
+
+    Wires at corner slow: capacitance times 1.11, 58 port nets left out, 8 trunk nets scaled
+    Wires at corner fast: capacitance times 0.88, 58 port nets left out, 8 trunk nets scaled
+    ECO: before setup 0.232 ns (TNS 0.000 ns), hold 0.107 ns (TNS 0.000 ns) on extracted wires
+    ECO: nothing to repair, setup and hold slack above their margins (0.06 and 0.05 ns)
 
 After
 -----
@@ -208,52 +240,54 @@ The same layout, extracted and read as the flow now does:
      - Gap
    * - func
      - slow
-     - +0.257
+     - +0.232
      - +0.248
-     - +0.009
-     - +0.256
+     - -0.016
+     - +0.260
      - +0.255
-     - +0.001
+     - +0.005
    * - func
      - fast
-     - +2.793
+     - +2.785
      - +2.790
-     - +0.002
-     - +0.142
+     - -0.005
+     - +0.143
      - +0.143
      - 0.000
    * - shift
      - slow
-     - +1.351
+     - +1.328
      - +1.321
-     - +0.031
-     - +0.329
+     - +0.007
+     - +0.333
      - +0.326
-     - +0.004
+     - +0.007
    * - shift
      - fast
-     - +5.036
+     - +5.020
      - +5.021
-     - +0.016
-     - +0.112
+     - 0.000
+     - +0.108
      - +0.078
-     - +0.034
+     - +0.030
    * - capture
      - slow
-     - +1.351
+     - +1.328
      - +1.321
-     - +0.031
-     - +0.256
+     - +0.007
+     - +0.260
      - +0.255
-     - +0.001
+     - +0.005
    * - capture
      - fast
-     - +5.036
+     - +5.020
      - +5.021
-     - +0.016
-     - +0.112
+     - 0.000
+     - +0.108
      - +0.078
-     - +0.034
+     - +0.030
+
+Both held figures are within 0.03 ns, the fast hold at the bound itself.
 
 Endpoint by endpoint, the flow's slack minus sign-off's, at endpoints within
 1 ns of the worst setup or 0.3 ns of the worst hold at sign-off:
@@ -264,49 +298,57 @@ Endpoint by endpoint, the flow's slack minus sign-off's, at endpoints within
    * - Check
      - Wires
      - Median
+     - 95%
      - 99%
      - Most
    * - func setup, slow
      - extracted, before
-     - +0.107
+     - +0.106
+     - +0.198
      - +0.328
      - +0.348
    * - func setup, slow
      - extracted, after
-     - +0.005
-     - +0.124
-     - +0.132
+     - -0.008
+     - +0.024
+     - +0.054
+     - +0.060
    * - func setup, slow
      - estimated, before
      - +0.092
+     - +0.326
      - +0.488
      - +0.781
    * - func setup, slow
      - estimated, after
-     - +0.001
-     - +0.411
-     - +0.643
+     - -0.036
+     - +0.175
+     - +0.356
+     - +0.566
    * - shift hold, fast
      - extracted, before
      - +0.005
+     - +0.016
      - +0.037
      - +0.060
    * - shift hold, fast
      - extracted, after
      - 0.000
-     - +0.006
-     - +0.037
+     - +0.003
+     - +0.008
+     - +0.030
    * - func hold, fast
      - estimated, after
-     - -0.001
-     - +0.072
-     - +0.218
+     - 0.000
+     - +0.025
+     - +0.082
+     - +0.231
 
 The estimated rows time the final layout on the wires that the flow estimates
 from its placement, which stands in for the placement that the repair before
-routing sees. The largest setup gaps on extracted wires that remain are at
-``u_loop_engine.sram_wdata`` (+0.13 ns, sign-off slack +0.80 to +0.94 ns).
-Hold at the slow corner reads up to 0.092 ns better than sign-off in shift
+routing sees. The largest setup gap on extracted wires that remains is at
+``u_loop_engine.sram_wdata`` (+0.060 ns, sign-off slack +0.80 ns and more).
+Hold at the slow corner reads up to 0.069 ns better than sign-off in shift
 and capture, where sign-off's worst hold there is +0.255 ns.
 
 Merged constraint set
@@ -324,17 +366,19 @@ flow's wires it reads:
      - Mode constraints
      - Difference
    * - setup, slow corner (func)
-     - +0.257
-     - +0.257
+     - +0.232
+     - +0.232
      - 0.000
    * - hold, fast corner (worst of the three modes)
-     - +0.112
-     - +0.112
+     - +0.107
+     - +0.108
      - -0.001
 
 The merged set's worst hold is the scan-in path to
-``u_arr_capture.data_q[7]``, which shift and capture time against
-``core_clk`` too. It is kept as the flow's repair constraint set.
+``u_arr_capture.data_q[5]``, which shift and capture time against
+``core_clk`` too, and it reads that path 0.001 ns worse than the mode
+constraints. Before the fix the difference was the same (+0.103 against
++0.104 ns). The merged set stays the flow's repair constraint set.
 
 Repair margins
 --------------
@@ -348,12 +392,12 @@ Repair margins
      - Measurement
    * - ``ECO_SETUP_MARGIN``
      - 0.05
-     - 0.13
-     - extracted setup at most 0.132 ns better than sign-off at any endpoint within 1 ns of the worst
+     - 0.06
+     - extracted setup at most 0.060 ns better than sign-off at any endpoint within 1 ns of the worst
    * - ``ECO_HOLD_MARGIN``
      - 0.05
      - 0.05
-     - extracted hold at the fast corner at most 0.037 ns better than sign-off at any endpoint within 0.3 ns of the worst
+     - extracted hold at the fast corner at most 0.030 ns better than sign-off at any endpoint within 0.3 ns of the worst
    * - ``ROUTE_HOLD_MARGIN``
      - 0.1
      - 0.05
@@ -361,11 +405,11 @@ Repair margins
    * - ``SETUP_SLACK_MARGIN``
      - 0.2
      - 0.2
-     - estimated setup at most 0.221 ns better than sign-off at 95% of the endpoints within 1 ns of the worst
+     - estimated setup at most 0.175 ns better than sign-off at 95% of the endpoints within 1 ns of the worst
    * - ``HOLD_SLACK_MARGIN``
      - 0.1
      - 0.1
-     - estimated hold at most 0.072 ns better than sign-off at 99% of the endpoints within 0.3 ns of the worst
+     - estimated hold at the fast corner at most 0.082 ns better than sign-off at 99% of the endpoints within 0.3 ns of the worst
    * - ``ROUTE_SLEW_MARGIN``, ``ROUTE_CAP_MARGIN``
      - 70, 50
      - 70, 50
@@ -374,22 +418,22 @@ Repair margins
 Open
 ----
 
-- Hold at the fast corner stays 0.034 ns from sign-off's, over the 0.03 ns
-  target, although 99% of the endpoints lie within 0.006 ns. The worst is the
-  scan-in path from ``arr_data`` to ``u_arr_capture.data_q``. Its data nets
+- Hold at the fast corner lies 0.030 ns from sign-off's, on the bound,
+  although 99% of the endpoints lie within 0.008 ns. The worst is the scan-in
+  path from ``arr_data`` to ``u_arr_capture.data_q``. Its data nets still
   read more ground capacitance in the flow than at sign-off (the net behind
-  ``load_slew10130``: 0.0376 against 0.0290 pF nominal, with the same 222 ohm),
-  which no corner factor can remove, since a lower factor lifts the bulk of
-  the endpoints off sign-off. Before the fix this figure was within the
-  target at +0.026 ns only because the port nets' capacitance and the nominal
-  corner offset each other. The hold margins above cover it.
+  ``load_slew10130``: 0.0376 against 0.0290 pF nominal before the layer
+  scaling, with the same 222 ohm), which neither a corner nor a layer factor
+  removes. Before the fix this figure was +0.026 ns only because the port
+  nets' capacitance and the nominal corner offset each other. The hold
+  margins on extracted wires cover it.
 - The factors are fitted on release 1.0 alone. Run ``make correlation`` on
   every new layout, and fit them again when the clock trunk or its rule
   changes.
 - No new layout was built with these settings. Only the ECO stage was run on
-  release 1.0's routed database. Its hold repair padded 4 endpoints that met
-  hold narrowly, which the repair does for coupling and variation, and left
-  the worst figures as they were.
+  release 1.0's routed database, and it found nothing to repair. How the
+  scaled estimates and the new margins move placement, the clock tree and
+  the repair is for the next layout run to show.
 - The stock final report of the flow still reads its own extraction once for
   both corners, so its figures are not the flow's timing.
 - The typical corner is not correlated, since the flow has no typical corner.
