@@ -155,6 +155,9 @@ def read_signoff(signoff, modes, corners, root):
 
 
 # Timing sessions
+SESSION_SECONDS = 1800
+
+
 def run_session(args, name, environment):
     work = args.out / name
     work.mkdir(parents=True, exist_ok=True)
@@ -167,7 +170,11 @@ def run_session(args, name, environment):
     command = shlex.split(args.timer) + [str(Path(__file__).with_name("timing_correlation.tcl"))]
     print(f"Correlation: session {name}", flush=True)
     with open(work / "session.log", "w") as log:
-        status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT).returncode
+        try:
+            status = subprocess.run(command, env=env, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=SESSION_SECONDS).returncode
+        except subprocess.TimeoutExpired:
+            raise Unreadable(f"session {name} took over {SESSION_SECONDS} s (log {work / 'session.log'})")
     lines = (work / "session.log").read_text().splitlines()
     for line in lines:
         if line.startswith("Correlation:"):
@@ -178,6 +185,9 @@ def run_session(args, name, environment):
     for line in results.read_text().splitlines():
         mode, corner, step, setup, hold, setup_end, hold_end, setup_start, hold_start = line.split("\t")
         rows[step] = {"setup": float(setup), "hold": float(hold), "setup_end": setup_end, "hold_end": hold_end}
+    wanted = [step.split(":")[0] for step in environment["CORRELATION_STEPS"].split()]
+    if list(rows) != wanted:
+        raise Unreadable(f"session {name} timed {', '.join(rows) or 'nothing'}, not {', '.join(wanted)}")
     return rows
 
 
