@@ -436,6 +436,11 @@ Open
   the repair is for the next layout run to show.
 - The stock final report of the flow still reads its own extraction once for
   both corners, so its figures are not the flow's timing.
+- The hand-off views (``scripts/write_views.tcl``) extract every corner's
+  SPEF and timing model at nominal capacitance, with the kit's rules, and
+  the clock report and clock slew check time those SPEFs. Sign-off scales
+  them by 1.12 and 0.88, so those figures carry the same corner offset as
+  the flow's timing had before this fix.
 - The typical corner is not correlated, since the flow has no typical corner.
 
 Re-running
