@@ -446,11 +446,13 @@ Open
 Re-running
 ----------
 
-On a new layout, after ``make signoff`` or ``signoff run signoff/acr_chip.toml
---only timing`` has written its reports::
+On a new layout, once ``make signoff`` has written sign-off's reports::
 
     make correlation THREADS=2
     make correlation-case THREADS=2
+
+Between layouts, a ``signoff run signoff/acr_chip.toml --only timing --out
+DIR`` serves as well, with ``CORRELATION_SIGNOFF=DIR``.
 
 ``CORRELATION_DB`` (default the final database), ``CORRELATION_SIGNOFF``
 (default ``build/signoff/acr_chip``) and ``CORRELATION_DIR`` (default
