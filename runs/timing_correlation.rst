@@ -452,7 +452,10 @@ On a new layout, once ``make signoff`` has written sign-off's reports::
     make correlation-case THREADS=2
 
 Between layouts, a ``signoff run signoff/acr_chip.toml --only timing --out
-DIR`` serves as well, with ``CORRELATION_SIGNOFF=DIR``.
+DIR`` serves as well, with ``CORRELATION_SIGNOFF=DIR``. Such a run on release
+1.0's DEF from this checkout read the release run's figures again (setup
++0.247752 ns, hold +0.078124 ns), and the correlation on it gave the same
+table and failed on its bad input.
 
 ``CORRELATION_DB`` (default the final database), ``CORRELATION_SIGNOFF``
 (default ``build/signoff/acr_chip``) and ``CORRELATION_DIR`` (default
