@@ -5,12 +5,20 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# Synthesis
+# Synthesis. gatesyn reads the reset block without the soft-reset terms, which would keep it from
+# gating any core register, and gate_netlist.py puts them back, opens every inferred gate in reset
+# and lists the gates. A register named among the ungated that synthesis does not find stops it.
+SYNTH_INPUTS = tools/synth.tcl tools/flow.mk tools/reset_view.py tools/gate_netlist.py
+SYNTH_SOURCES = $(patsubst rtl/clock_reset.sv,$(SYNTH_DIR)/view/clock_reset.sv,$(RTL_FILES))
 define synthesize
-	mkdir -p $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/view
+	python3 tools/reset_view.py rtl/clock_reset.sv $(SYNTH_DIR)/view/clock_reset.sv
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages \
-	  constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages \
+	  constraints/func.sdc $(SYNTH_SOURCES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	! grep 'SEQ-012' $(SYNTH_DIR)/synth.log
+	grep 'SEQ-011' $(SYNTH_DIR)/synth.log
+	python3 tools/gate_netlist.py $(SYNTH_DIR)/gatesyn.v -o $(NETLIST) --gates $(SYNTH_DIR)/reports/gates.tsv
 endef
 
 # Layout flow, one stage of it per call
@@ -24,6 +32,9 @@ LAYOUT_SCRIPT = laypnr -exit -no_splash -threads $(THREADS)
 # Equivalence of a netlist with the RTL: $(1) run name, $(2) netlist. The checker takes pad cells for
 # boxes, which would keep the held test controls from reaching the logic, so it reads a run-time copy
 # of the pad Liberty without the pad marks, where each pad is the buffer that its function says.
+# The inferred clock gates count as the enables of their flops. Each gate also opens while its
+# flops' reset is low, which changes nothing but the edge on which that reset ends, so the edge
+# that ends a clear counts as settled (race: hold). Sign-off's recovery and removal checks time it.
 EQUIV_HOME = $(or $(realpath build),$(abspath build))/$(DESIGN)/equivalence
 EQUIV_SECONDS ?= 900
 IO_LIB = $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -48,6 +59,8 @@ define equivalence
 	  "clock: [core_clk, arr_clk, ring_clk]" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "clock_gates: as_enables" \
+	  "race: hold" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQUIV_SECONDS)" \

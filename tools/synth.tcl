@@ -16,12 +16,12 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-# Bar cells that only the RTL or the layout may place. Pads would otherwise serve as buffers, clock
-# gates and muxes stand only behind their wrappers, scan flops are swapped in after the floorplan,
-# and delay cells are left to hold repair.
+# Bar cells that only the RTL or the layout may place. Pads would otherwise serve as buffers, muxes
+# stand only behind their wrappers, scan flops are swapped in after the floorplan, and delay cells
+# are left to hold repair. The clock gate with a test enable stays free for inferred gates.
 set_dont_use {
   sg13g2_IOPad*
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+  sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_sdf* sg13g2_dfrbp_2
   sg13g2_dlh* sg13g2_dll* sg13g2_dlygate*
   sg13g2_ebufn* sg13g2_einvn*
@@ -52,8 +52,25 @@ foreach master {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_mux2_1} {
   }
 }
 
-# Time against the functional constraints
+# Time against the functional constraints and those of clock gating
 read_sdc $constraints
+set gating [file join [file dirname $constraints] synthesis]
+read_sdc [file join $gating clock_gating.sdc]
+
+# Read the registers that stay ungated
+set ungated {}
+set list [open [file join $gating ungated_registers.txt]]
+foreach line [split [read $list] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lappend ungated [lindex [split $line "\t"] 0]
+}
+close $list
+puts "Leaving [llength $ungated] registers ungated"
+
+# Gate the clocks of enabled registers, at most 8 to a gate
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except $ungated
 
 # Build the netlist
 file mkdir $reports
@@ -65,6 +82,13 @@ report_estimate > $reports/estimate.txt
 report_memories > $reports/memories.txt
 report_self_check > $reports/self_check.txt
 write_register_record -flat $reports/registers.tsv
+
+# Time the gate enables against the gates' clock lead
+read_sdc [file join $gating gate_earliness.sdc]
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+report_checks -path_count 40 -to [get_pins -of_objects $gates -filter "name == GATE"] > $reports/gate_enables.txt
+puts "Gate enables with the clock lead: [lindex [split [read [set channel [open $reports/gate_enables.txt]]] "\n"] 0]"
+close $channel
 
 # Write the netlist
 write_netlist -flat $netlist
