@@ -32,7 +32,7 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths picture \
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-exclusions leaf-stage worst-paths picture \
 
 .DELETE_ON_ERROR:
 
@@ -48,7 +48,7 @@ $(RECORDS)/$(1).sha256: $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call record,synth,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk))
+$(eval $(call record,synth,design.json $(RTL_FILES) constraints/func.sdc $(wildcard constraints/synthesis/*) $(SYNTH_INPUTS)))
 $(NETLIST): $(RECORDS)/synth.sha256
 	$(synthesize)
 	python3 scripts/cell_counts.py $(NETLIST) $(SLOW_LIBS) > $(SYNTH_DIR)/counts.txt
@@ -245,6 +245,22 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	tests/cases/irq_unreset/make_case.sh rtl $(CASES_DIR)/irq_unreset
 	@$(call expect_failure,irq_unreset,$(MAKE) --no-print-directory xcheck RTL_ROOT=$(CASES_DIR)/irq_unreset \
 	  XCHECK_DIR=$(CASES_DIR)/irq_unreset/xcheck)
+
+# Registers left ungated: those whose setup slack in the release's sign-off is under the target plus
+# the gates' clock lead. The lead comes from the leaf stage of the release's core clock tree.
+RELEASE_BUILD ?= $(REBUILD_DIR)/build
+RELEASE_DESIGN = $(DESIGN)_eco1
+gating-exclusions:
+	python3 scripts/gating_exclusions.py $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/timing --target 0.45 \
+	  --earliness-from constraints/synthesis/gate_earliness.sdc --release $(RELEASE) \
+	  -o constraints/synthesis/ungated_registers.txt
+
+leaf-stage:
+	mkdir -p $(BUILD)/leaf
+	LEAF_REPORT=$(BUILD)/leaf/leaf_stage.tsv LAYOUT_SDC=constraints/func.sdc \
+	  LAYOUT_DEF=$(RELEASE_BUILD)/$(RELEASE_DESIGN)/final/$(DESIGN).def \
+	  LAYOUT_SPEF_SLOW=$(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/parasitics/slow_1p08V_125C.spef \
+	  $(LAYOUT_SCRIPT) scripts/leaf_stage.tcl
 
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed
