@@ -32,7 +32,7 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-exclusions leaf-stage worst-paths picture \
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
 
 .DELETE_ON_ERROR:
 
@@ -227,6 +227,7 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	@$(call expect_failure,pad_swap_floorplan,$(call check_floorplan,$(CASES_DIR)/pad_swap.def,placed))
 	@$(call expect_failure,pad_swap_pad_list,PAD_LIST=$(CASES_DIR)/pad_swap.rst LAYOUT_DEF=$(CASES_DIR)/pad_swap.def \
 	  $(LAYOUT_SCRIPT) scripts/pad_list.tcl)
+	$(MAKE) --no-print-directory gating-cases
 	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def
 	@$(call expect_failure,high_metal,$(call check_floorplan,$(CASES_DIR)/high_metal.def,final))
 	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
@@ -262,6 +263,13 @@ leaf-stage:
 	  LAYOUT_SPEF_SLOW=$(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/parasitics/slow_1p08V_125C.spef \
 	  $(LAYOUT_SCRIPT) scripts/leaf_stage.tcl
 
+# Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
+gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/gate_reset_open/make_case.py $(NETLIST) $(CASES_DIR)/gate_reset_open.v
+	@$(call expect_failure,gate_reset_open,$(MAKE) --no-print-directory gatelevel-reset GATE_SEEDS=1 \
+	  GATE_NETLIST=$(CASES_DIR)/gate_reset_open.v GATE_DIR=$(CASES_DIR)/gate_reset_open,closed in reset)
+
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed
 
@@ -281,7 +289,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
 SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
-  $(if $(wildcard tools/sim.mk),xcheck) readback cases readback-case
+  $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
@@ -309,6 +317,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "== $$1: FAILED"; return 1; fi; }; \
 	step "function" signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION); \
 	step "synthesis" $(MAKE) --no-print-directory synth; \
+	$(if $(wildcard tools/sim.mk),step "gate-level reset" $(MAKE) --no-print-directory gatelevel-reset;) \
 	if step "placement" $(MAKE) --no-print-directory placed; then \
 	  step "equivalence" $(MAKE) --no-print-directory equivalence_placed; \
 	  step "early" $(MAKE) --no-print-directory early; \
