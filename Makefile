@@ -266,6 +266,9 @@ leaf-stage:
 # Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
 gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)
 	mkdir -p $(CASES_DIR)
+	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/gate_test_enable.def \
+	  openroad -no_init -exit tests/cases/gate_test_enable/make_case.tcl
+	@$(call expect_failure,gate_test_enable,$(call check_floorplan,$(CASES_DIR)/gate_test_enable.def,placed),test enable is reached)
 	python3 tests/cases/gate_reset_open/make_case.py $(NETLIST) $(CASES_DIR)/gate_reset_open.v
 	@$(call expect_failure,gate_reset_open,$(MAKE) --no-print-directory gatelevel-reset GATE_SEEDS=1 \
 	  GATE_NETLIST=$(CASES_DIR)/gate_reset_open.v GATE_DIR=$(CASES_DIR)/gate_reset_open,closed in reset)

@@ -328,6 +328,28 @@ foreach inst $flops {
   lappend loads [concat $iterm [location_of $inst $dbu]]
 }
 
+# Add every clock gate's test enable, so that every register shifts in test
+# mode. Synthesis ties the inferred gates' test enables off.
+set gate_count 0
+set tied_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr gate_count
+  set iterm [$inst findITerm SCE]
+  set net [$iterm getNet]
+  if { $net == $scan_en_net } {
+    continue
+  }
+  if { $net != "NULL" && [lsearch -exact $tied_nets $net] < 0 } {
+    lappend tied_nets $net
+  }
+  lappend loads [concat $iterm [location_of $inst $dbu]]
+}
+puts "Scan stitch: [expr { [llength $loads] - [llength $flops] }] scan_en loads besides the scan flops,\
+  $gate_count clock gates among them"
+
 set level 0
 set buffer_count 0
 set buffers {}
@@ -384,5 +406,20 @@ foreach load $loads {
 foreach buffer $buffers {
   $buffer setDoNotTouch 1
 }
+
+# Remove the tie cells that drove nothing but the gates' test enables
+set removed 0
+foreach net $tied_nets {
+  set driver [driver_of $net]
+  if { [llength [$net getITerms]] != 1 || $driver == "NULL"
+    || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set tie [$driver getInst]
+  $driver disconnect
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+  incr removed
+}
 global_connect
-puts "Scan stitch: scan_en tree of $buffer_count buffers in $level levels"
+puts "Scan stitch: scan_en tree of $buffer_count buffers in $level levels, $removed tie cells removed"

@@ -520,26 +520,43 @@ if { [llength $chain_lengths] > 0 } {
 # Scan enable tree
 set scan_en_pad [pad_of_port scan_en]
 set scan_en_root [[$scan_en_pad findITerm p2c] getNet]
-set unreached 0
 set tree_nets [dict create]
-foreach inst $scan_flops {
-  set net [[$inst findITerm SCE] getNet]
-  for { set depth 0 } { $depth < 40 && $net != "NULL" && $net != $scan_en_root } { incr depth } {
-    dict set tree_nets [$net getName] $net
+proc reaches_scan_en { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 40 && $net != "NULL" && $net != $::scan_en_root } { incr depth } {
+    dict set ::tree_nets [$net getName] $net
     set driver [driver_of $net]
     if { $driver == "NULL" || ![regexp {^sg13g2_(buf_|dlygate)} [[[$driver getInst] getMaster] getName]] } {
-      set net "NULL"
-      break
+      return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if { $net != $scan_en_root } {
+  return [expr { $net == $::scan_en_root }]
+}
+set unreached 0
+foreach inst $scan_flops {
+  if { ![reaches_scan_en [$inst findITerm SCE]] } {
     incr unreached
   }
 }
-dict set tree_nets [$scan_en_root getName] $scan_en_root
 check [expr { $unreached == 0 }] \
   "every scan enable pin is reached from the scan_en pad through buffers and delay cells ($unreached not)"
+
+# Every clock gate's test enable, found by cell type, so that its registers shift
+set gates 0
+set open_gates {}
+foreach inst $cells {
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    incr gates
+    if { ![reaches_scan_en [$inst findITerm SCE]] } {
+      lappend open_gates [$inst getName]
+    }
+  }
+}
+check [expr { $gates > 0 && [llength $open_gates] == 0 }] \
+  "every clock gate's test enable is reached from the scan_en pad ($gates gates, [llength $open_gates] not\
+  [lrange $open_gates 0 4])"
+dict set tree_nets [$scan_en_root getName] $scan_en_root
 set widest 0
 dict for {name net} $tree_nets {
   set widest [expr { max($widest, [llength [$net getITerms]] - 1) }]
