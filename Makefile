@@ -33,6 +33,7 @@ include tools/flow.mk
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
         signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
+        gate-slack gate-table gating-power \
 
 .DELETE_ON_ERROR:
 
@@ -262,6 +263,22 @@ leaf-stage:
 	  LAYOUT_DEF=$(RELEASE_BUILD)/$(RELEASE_DESIGN)/final/$(DESIGN).def \
 	  LAYOUT_SPEF_SLOW=$(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/parasitics/slow_1p08V_125C.spef \
 	  $(LAYOUT_SCRIPT) scripts/leaf_stage.tcl
+
+# Enable slack of every clock gate in the placed layout, with the gates' clock lead, and the table of
+# the inferred gates with their registers and slacks in the release's sign-off and the placed layout
+gate-slack: $(PLACED_DIR)/$(DESIGN).def
+	GATE_REPORT=$(PLACED_DIR)/gate_slack.tsv LAYOUT_SDC=constraints/func.sdc \
+	  GATE_LEAD_SDC=constraints/synthesis/gate_earliness.sdc LAYOUT_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb \
+	  $(LAYOUT_SCRIPT) scripts/gate_slack.tcl
+
+gate-table: gate-slack
+	python3 scripts/gate_table.py $(SYNTH_DIR)/reports/gates.tsv --release $(RELEASE) \
+	  --release-timing $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/timing --enables $(PLACED_DIR)/gate_slack.tsv \
+	  -o runs/clock_gates.tsv
+
+# Estimate of the power that the gates save, from the release's sign-off power and activity
+gating-power: $(NETLIST)
+	python3 scripts/gating_power.py $(SYNTH_DIR)/reports/gates.tsv --release-signoff $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)
 
 # Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
 gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)

@@ -239,3 +239,13 @@ marked.
      - 0
      - 1,055,453 (placed standard cells)
      - ``eco1.rst`` (release 1.1)
+   * - clock gates by synthesis, 296 gates for 2,066 registers, 202 registers left ungated
+     - f52abc2
+     - global placement with scan stitched, floorplan check FAIL (starting utilization 50.7%)
+     - -0.97 (ideal clocks, global placement)
+     - -1.70
+     - n/a
+     - n/a
+     - not run
+     - 765,815 (synthesis)
+     - ``clock_gating.rst``
