@@ -87,7 +87,8 @@ write_register_record -flat $reports/registers.tsv
 read_sdc [file join $gating gate_earliness.sdc]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 report_checks -path_count 40 -to [get_pins -of_objects $gates -filter "name == GATE"] > $reports/gate_enables.txt
-puts "Gate enables with the clock lead: [lindex [split [read [set channel [open $reports/gate_enables.txt]]] "\n"] 0]"
+set channel [open $reports/gate_enables.txt]
+puts "Gate enables with the clock lead: [gets $channel]"
 close $channel
 
 # Write the netlist
