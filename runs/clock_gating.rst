@@ -4,11 +4,12 @@ Clock gating by synthesis
 Release 1.2 gates the clocks of registers that hold their value under an
 enable. Synthesis infers the gates (``sg13g2_slgcp_1``, at most 8 registers
 each), and the RTL stays release 1.1's. The runs below were made at four
-threads from commits 82d4001 to f52abc2 with ``make synth``, ``make
+threads from commits 82d4001 to db7e2d4 with ``make synth``, ``make
 equivalence_synth``, ``make placed``, ``make floorplan_check``, ``make
 equivalence_placed``, ``make scan-shift``, ``make gatelevel-reset`` and
-``make gating-cases``. Release 1.1's figures come from its sign-off run
-(``eco1.rst``).
+``make gating-cases``, and sign-off's early and gate-level checks with
+``--out`` folders of their own. Release 1.1's figures come from its sign-off
+run (``eco1.rst``).
 
 Why synthesis gated nothing at first
 ------------------------------------
@@ -147,6 +148,12 @@ Results
    * - Scan shift, placed netlist
      - pass
      - pass, 17 chains
+   * - Sign-off's gate-level bench, synthesized netlist (``--only gatesim``)
+     - pass
+     - 12 of 13 items pass: the 12 tests from three random starts and from all ones; the final-netlist item has no final DEF
+   * - Sign-off's early run on the placed DEF
+     - pass
+     - constrained, sdc and exceptions pass
 
 The synthesis report of the gate enables, with the lead applied to the gates'
 clock pins, ends as follows::
@@ -155,6 +162,13 @@ clock pins, ends as follows::
                6.5205   arrival at clockgate$_245/GATE (sg13g2_slgcp_1)
                6.8438   required
                0.3234   slack (met)
+
+Sign-off's gate-level bench also passes on the netlist without the
+reset-open cells (``signoff run --only gatesim`` on a copy of the
+configuration that names it), so its bench does not tell the two apart. Only
+the count of clock edges at each gate in ``make gatelevel-reset`` shows the
+closed gates. The final-netlist item of both runs failed for want of a final
+DEF.
 
 Both bad inputs failed as they must (``make gating-cases``)::
 
