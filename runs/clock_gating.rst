@@ -228,3 +228,12 @@ Open and unchecked
   sign-off power are not run here. Gated registers arrive about 0.2 ns after
   free ones if each gate only replaces a leaf buffer (0.30 ns gate delay
   against a 0.08 ns leaf stage), so the tree has to take that up.
+- Synthesis groups a gate's registers by enable and bit order, not by place.
+  In the placed layout the registers behind one gate span 76 um (median, half
+  the perimeter of their box), 472 um at the 90th percentile and 1,325 um at
+  most (``clockgate$_96``, ``delay_calc.pend_base``), and 47 gates span more
+  than 200 um. Reading release 1.1's placement into synthesis does not change
+  the groups. 180 gates share their enable with others, and regrouping their
+  registers by place among those identical gates would leave 37 over 200 um
+  (954 um at most). The rest would need copies of their gate. This is left to
+  the clock tree, which places the gates.

@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-# The delay of the last tree stage ahead of each core register is the time by which a clock gate
-# put in that stage's place sees the clock before its registers.
+# Measure the last tree stage ahead of each core register, whose place a clock gate takes, at the
+# slow corner
 set corner slow_1p08V_125C
 set report_file [file normalize [require_env LEAF_REPORT]]
 set sdc_file [file normalize [require_env LAYOUT_SDC]]
