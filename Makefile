@@ -272,13 +272,13 @@ gate-slack: $(PLACED_DIR)/$(DESIGN).def
 	  $(LAYOUT_SCRIPT) scripts/gate_slack.tcl
 
 gate-table: gate-slack
-	python3 scripts/gate_table.py $(SYNTH_DIR)/reports/gates.tsv --release $(RELEASE) \
+	python3 scripts/gate_table.py $(PLACED_DIR)/$(DESIGN).v --release $(RELEASE) \
 	  --release-timing $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/timing --enables $(PLACED_DIR)/gate_slack.tsv \
 	  -o runs/clock_gates.tsv
 
 # Estimate of the power that the gates save, from the release's sign-off power and activity
-gating-power: $(NETLIST)
-	python3 scripts/gating_power.py $(SYNTH_DIR)/reports/gates.tsv --release-signoff $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)
+gating-power: $(PLACED_DIR)/$(DESIGN).def
+	python3 scripts/gating_power.py $(PLACED_DIR)/$(DESIGN).v --release-signoff $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)
 
 # Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
 gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)

@@ -206,8 +206,53 @@ times that for a high estimate. Each gate counts at 2.03 uW, the mean of the
 
 The tree's leaf nets also lose 2,066 flop clock pins (2.8 fF each) and gain 296
 gate clock pins (5.0 fF), which saves about 0.8 mW more at 1.2 V, and some
-leaf buffers go. Against release 1.1's 76.78 mW this points to about 66 mW,
+leaf buffers go. Copies of gates, if the tree needs them, cost about 2 uW
+each. Against release 1.1's 76.78 mW this points to about 66 mW,
 under the 67.5 mW target, before the tree's own rework.
+
+Gates by place
+--------------
+
+Synthesis groups a gate's registers by enable and bit order, not by place.
+In the placed layout the registers behind one gate span 76 um (median, half
+the perimeter of their box), 472 um at the 90th percentile and 1,325 um at
+most (``clockgate$_96``, ``delay_calc.pend_base``), and 47 gates span more
+than 200 um. A leaf buffer's flops in release 1.1's tree spanned 65 um
+(median) and 97 um (90th percentile). Reading release 1.1's placement into
+synthesis does not change the groups.
+
+A step after the first global placement was tried that shares the registers
+of gates with one clock and enable out again by place, and adds copies of a
+gate where a group spans more than a limit. It is not kept, because the enable
+nets then reach the copies and lose the slack that the gates' clock nets gain.
+With copies above 100 um the placed netlist was still proved equal to the
+RTL, and the starting utilization rose to 50.9%. The worst enable then ran
+through a shared reset-open cell that drives 13 gates (0.44 pF, 1.9 ns),
+before the flow's timing repair.
+
+.. list-table:: After global placement, enable slack with the 0.30 ns lead
+   :header-rows: 1
+
+   * - Step
+     - Inferred gates
+     - Span, median and largest
+     - Worst enable slack
+   * - none (as built)
+     - 296
+     - 76 um, 1,325 um
+     - +0.613 ns
+   * - registers shared out among gates of one enable
+     - 296
+     - 79 um, 970 um
+     - +0.165 ns
+   * - the same with copies above 200 um
+     - 393
+     - 62 um, 198 um
+     - not timed
+   * - the same with copies above 100 um
+     - 492
+     - 46 um, 100 um
+     - -0.426 ns, 21 gates under 0
 
 Open and unchecked
 ------------------
@@ -228,12 +273,6 @@ Open and unchecked
   sign-off power are not run here. Gated registers arrive about 0.2 ns after
   free ones if each gate only replaces a leaf buffer (0.30 ns gate delay
   against a 0.08 ns leaf stage), so the tree has to take that up.
-- Synthesis groups a gate's registers by enable and bit order, not by place.
-  In the placed layout the registers behind one gate span 76 um (median, half
-  the perimeter of their box), 472 um at the 90th percentile and 1,325 um at
-  most (``clockgate$_96``, ``delay_calc.pend_base``), and 47 gates span more
-  than 200 um. Reading release 1.1's placement into synthesis does not change
-  the groups. 180 gates share their enable with others, and regrouping their
-  registers by place among those identical gates would leave 37 over 200 um
-  (954 um at most). The rest would need copies of their gate. This is left to
-  the clock tree, which places the gates.
+- Synthesis groups a gate's registers by enable and bit order, not by place,
+  so 47 gates clock registers that lie more than 200 um apart (see Gates by
+  place). That is left to the clock tree, which places the gates.

@@ -41,13 +41,13 @@ def read_toggles(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("gates", help="gate table of the synthesized netlist")
+    parser.add_argument("netlist", help="placed netlist")
     parser.add_argument("--release-signoff", required=True, help="sign-off folder of the released layout")
     parser.add_argument("--duty-factor", type=float, default=4.0,
                         help="enabled clocks per output toggle in the high estimate")
     arguments = parser.parse_args()
 
-    gates = read_gates(arguments.gates)
+    gates = read_gates(arguments.netlist)
     power = read_instances(os.path.join(arguments.release_signoff, "power", "instances.tsv"))
     toggles = read_toggles(os.path.join(arguments.release_signoff, "activity", "activity.tcl"))
 
