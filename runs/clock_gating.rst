@@ -51,7 +51,9 @@ at the slow corner in release 1.1's sign-off is under 0.45 + 0.30 ns stay
 ungated (``make gating-exclusions``, ``constraints/synthesis/ungated_registers.txt``).
 They include ``lock_cnt`` of flows 2, 17 and 22 (worst +0.150 ns), ``m_work``
 and the rest of the initialisation request's paths. The list kept 22 gates and
-200 bits out.
+200 bits out. It was written from release 1.1's clean sign-off run, and the
+timing of the release's rebuild (``make rebuild-release``) gives the same 202
+registers.
 
 About 3,870 registers hold their value under an enable. Synthesis gates 2,066
 of them. The others are left for these reasons:
