@@ -1,9 +1,9 @@
 # Hand-off views of one corner and mode
 
 set corners {
-  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C slowest 1}
-  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C slowest 0}
-  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C slowest 0}
+  slow_1p08V_125C {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C slowest 1 capacitance 1.12}
+  typ_1p20V_25C {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C slowest 0 capacitance 1}
+  fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C slowest 0 capacitance 0.88}
 }
 set design acr_chip
 set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -127,15 +127,32 @@ if { $slowest && $mode == "func" } {
 
 # Extract the wires and write the functional timing model. The kit's extraction rules have a
 # single corner, and its minimum and maximum rules derived from Magic are marked as untried, so
-# every corner's SPEF comes from the same rules. The clocks' source latency stays out of the
-# model, since the board's clock arrives at the pad.
+# every corner's SPEF comes from the same rules, with each via's resistance per cut from the
+# technology LEF and the capacitance unit scaled by the corner's factor, as sign-off extracts.
+# The clocks' source latency stays out of the model, since the board's clock arrives at the pad.
 if { $mode == "func" } {
   set rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   puts "Views, $corner: extracting with [file tail $rules]"
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
   set spef_file $out_dir/${design}_$corner.spef
   write_spef $spef_file
+
+  # Scale the capacitance unit
+  set factor [dict get $views capacitance]
+  set channel [open $spef_file]
+  set text [read $channel]
+  close $channel
+  if { ![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] } {
+    fail_now "no C_UNIT line of 1 PF in $spef_file"
+  }
+  set channel [open $spef_file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "Views, $corner: capacitance unit $factor PF"
   read_spef $spef_file
   set_clock_latency -source 0 [all_clocks]
   puts "Views, $corner: writing the timing model"
