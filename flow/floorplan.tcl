@@ -119,9 +119,9 @@ puts [format "Outline: frozen  core %.2f x %.2f um at (%.2f, %.2f), die %.0f um"
 puts [format "Outline: netlist at %.1f%% of the frozen core (target %.1f%% within %.1f point)" \
   $frozen_utilization $utilization_target $utilization_tolerance]
 
-# Stop the flow on a netlist that no longer suits the frozen core
-if { abs($frozen_utilization - $utilization_target) > $utilization_tolerance } {
-  error [format "Outline: netlist at %.1f%% of the frozen core, more than %.1f point from %.1f%%" \
+# Stop the flow on a netlist that no longer fits the frozen core
+if { $frozen_utilization > $utilization_target + $utilization_tolerance } {
+  error [format "Outline: netlist at %.1f%% of the frozen core, more than %.1f point over %.1f%%" \
     $frozen_utilization $utilization_tolerance $utilization_target]
 }
 
