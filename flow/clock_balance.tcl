@@ -2,38 +2,21 @@
 
 # The trunk of clock_tree.tcl ends in branches: a tap with its leaves, a
 # clock gate with the registers behind it, the clock mux of another domain
-# and the SRAM branch. Each is balanced by a chain of clock buffers and
-# inverter pairs in front of its first cell. The flop branches are padded to
-# the latest of them, the clock muxes to the same time as the test modes
-# clock them, and the SRAM branch to a lead on the flops.
+# and the SRAM branch. Each is balanced by a count of identical strong stages
+# in front of its first cell, the same cell as the trunk's, so that branches
+# that match at the slow corner match at the others too. The flop branches
+# are brought to the latest of them, the clock muxes to the same time less
+# the test lead, and the SRAM branch to a lead on the flops.
+set ::clock_stage_cell sg13g2_buf_16
+set ::clock_stage_steps 12
 
-# Each SRAM clock pin leads the middle of the flops' arrivals, so that skew
-# is the same by pin arrival and with the SRAM's internal latency added (0.92
-# ns at the slow corner and the SRAM clock's slew). That is half the latency,
-# less 0.06 ns, by which the SRAMs come out further ahead at sign-off than
-# the flow aims for. The lead gains read setup and write hold.
-set ::clock_sram_lead 0.40
+# The clock muxes of the arrival and ring domains come this much ahead of
+# the flops at the slow corner. See the plan's arrival pad window.
+set ::clock_test_lead 0.0
 
-# Branches are padded until the middles of their arrivals lie within this
-set ::clock_tolerance 0.01
-set ::clock_pad_steps 40
-
-# Padding units, each a chain from the upstream end, and the sizes that a
-# padding cell may be swapped to. The tree holds buffers and inverters only,
-# and inverters come in pairs, so that every branch keeps the polarity of
-# the trunk. The long chains close large gaps in a few steps.
-set ::clock_pad_units {
-  {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1}
-  {sg13g2_buf_1}
-  {sg13g2_buf_2}
-  {sg13g2_buf_4}
-  {sg13g2_buf_8}
-  {sg13g2_inv_1 sg13g2_inv_1}
-  {sg13g2_inv_1 sg13g2_inv_2}
-  {sg13g2_inv_2 sg13g2_inv_2}
-}
-set ::clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2
-  sg13g2_inv_4}
+# The routed layout is balanced again where a branch lies further than this
+# from its target on extracted wires
+set ::clock_tolerance 0.03
 
 # Collect the clock pins that a clock net reaches through buffers and
 # inverters
@@ -86,7 +69,8 @@ proc clock_branches { } {
   set block [ord::get_db_block]
   set branches {}
   foreach inst [$block getInsts] {
-    if { ![regexp {^core_clk_(tap|gates)_(\w+)$} [$inst getName] -> kind tap] } {
+    if { ![regexp {^core_clk_(tap|gates)_([a-z_]+?(_[0-9]+)?)$} [$inst getName] -> kind tap]
+      || [string match *_stage_* [$inst getName]] } {
       continue
     }
     set sinks [clock_sinks [output_net $inst]]
@@ -106,7 +90,7 @@ proc clock_branches { } {
       lappend branches [list $port test [$mux findITerm A1] [clock_sinks [output_net $mux]]]
     }
   }
-  set sram_branch [$block findInst core_clk_branch_sram]
+  set sram_branch [$block findInst core_clk_sram_root]
   lappend branches [list sram sram [$sram_branch findITerm A] [clock_sinks [output_net $sram_branch]]]
   return $branches
 }
@@ -143,11 +127,92 @@ proc branch_targets { branches } {
     lassign $branch name kind iterm sinks
     if { $kind == "sram" } {
       dict set targets $name [expr { $middle - $::clock_sram_lead }]
+    } elseif { $kind == "test" } {
+      dict set targets $name [expr { $latest - $::clock_test_lead }]
     } else {
       dict set targets $name $latest
     }
   }
   return $targets
+}
+
+# Read a constraint table of the SRAM's A_DIN bus from its Liberty text:
+# index_1 is the clock slew, index_2 the data slew
+proc din_table { text timing_type edge } {
+  regexp -indices {bus\s*\(\s*A_DIN\s*\)} $text bus
+  set start [lindex $bus 0]
+  while { [regexp -indices -start $start {timing_type\s*:\s*(\w+)\s*;} $text found type_at] } {
+    set start [lindex $found 1]
+    if { [string range $text {*}$type_at] != $timing_type } {
+      continue
+    }
+    set table_at [string first "${edge}_constraint" $text $start]
+    regexp -start $table_at {index_1\s*\(\s*"([^"]*)"\s*\)\s*;\s*index_2\s*\(\s*"([^"]*)"\s*\)\s*;\s*values\s*\(([^)]*)\)} \
+      $text -> index_1 index_2 values
+    set values [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+} $values]
+    return [list [split $index_1 ,] [split $index_2 ,] $values]
+  }
+  utl::error FLW 412 "No $timing_type table for A_DIN in the SRAM Liberty."
+}
+
+proc table_point { index value } {
+  set last [expr { [llength $index] - 1 }]
+  for { set i 0 } { $i < $last - 1 && $value > [lindex $index [expr { $i + 1 }]] } { incr i } {}
+  set low [lindex $index $i]
+  set high [lindex $index [expr { $i + 1 }]]
+  set part [expr { max(0.0, min(1.0, ($value - $low) / ($high - $low))) }]
+  return [list $i $part]
+}
+
+proc table_value { table clock_slew data_slew } {
+  lassign $table index_1 index_2 values
+  lassign [table_point $index_1 $clock_slew] row row_part
+  lassign [table_point $index_2 $data_slew] column column_part
+  set width [llength $index_2]
+  set corners {}
+  foreach r [list $row [expr { $row + 1 }]] {
+    foreach c [list $column [expr { $column + 1 }]] {
+      lappend corners [lindex $values [expr { $r * $width + $c }]]
+    }
+  }
+  lassign $corners low_low low_high high_low high_high
+  set low [expr { $low_low * (1 - $column_part) + $low_high * $column_part }]
+  set high [expr { $high_low * (1 - $column_part) + $high_high * $column_part }]
+  return [expr { $low * (1 - $row_part) + $high * $row_part }]
+}
+
+# Derive the SRAM lead from the slow Liberty. The SRAM latches A_DIN at the
+# middle of its setup and hold window, half the window's width after the
+# pin. Leading the middle of the flops by half that latency makes the skew by
+# pin arrival equal to the skew with the latency added.
+proc sram_lead { sram_pins } {
+  set channel [open [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
+  set text [read $channel]
+  close $channel
+  set sum 0.0
+  set count 0
+  foreach edge {rise fall} {
+    set setup [din_table $text setup_rising $edge]
+    set hold [din_table $text hold_rising $edge]
+    foreach iterm $sram_pins {
+      set inst [$iterm getInst]
+      set clock_slew [get_property [sta_pin $iterm] slew_max_rise]
+      foreach data [$inst getITerms] {
+        if { [$data getNet] == "NULL" || ![string match {A_DIN*} [[$data getMTerm] getName]] } {
+          continue
+        }
+        set data_slew [get_property [sta_pin $data] slew_max_$edge]
+        set latency [expr { ([table_value $hold $clock_slew $data_slew]
+          - [table_value $setup $clock_slew $data_slew]) / 2.0 }]
+        set sum [expr { $sum + $latency }]
+        incr count
+      }
+    }
+  }
+  set latency [expr { $sum / $count }]
+  puts [format "Clock balance: SRAM latency %.3f ns from the slow Liberty, lead %.3f ns" $latency \
+    [expr { $latency / 2.0 }]]
+  return [expr { $latency / 2.0 }]
 }
 
 # Move a pin to another net, also on a cell kept from repairs
@@ -160,27 +225,22 @@ proc reconnect { iterm net } {
   $inst setDoNotTouch $kept
 }
 
-# Put a buffer or inverter in front of a pin, or take it out again. The
-# cell joins the placement group of the cell that it feeds. The legalizer
-# keeps other cells out of an NCO slot, and would move the padding of a
-# clock gate inside a slot up to the slot's depth away from it.
-proc add_pad_cell { iterm master_name } {
+# Put a stage in front of a pin, or take it out again. The stage is named
+# after the branch and joins the placement group of the cell that it feeds,
+# because the legalizer keeps other cells out of an NCO slot.
+proc add_stage { iterm branch } {
   set block [ord::get_db_block]
-  set index 0
-  while { [$block findInst "core_clk_pad_$index"] != "NULL" } {
+  set index 1
+  while { [$block findInst "core_clk_${branch}_stage_$index"] != "NULL" } {
     incr index
   }
-  set name "core_clk_pad_$index"
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set name "core_clk_${branch}_stage_$index"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_stage_cell] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$inst findITerm A] connect [$iterm getNet]
   reconnect $iterm $net
-  foreach output [$inst getITerms] {
-    if { [$output getIoType] == "OUTPUT" } {
-      $output connect $net
-    }
-  }
+  [$inst findITerm X] connect $net
   set group [[$iterm getInst] getGroup]
   if { $group != "NULL" } {
     $group addInst $inst
@@ -192,7 +252,7 @@ proc add_pad_cell { iterm master_name } {
   return $inst
 }
 
-proc remove_pad_cell { iterm inst } {
+proc remove_stage { iterm inst } {
   set net [$iterm getNet]
   reconnect $iterm [[$inst findITerm A] getNet]
   $inst setDoNotTouch 0
@@ -200,110 +260,50 @@ proc remove_pad_cell { iterm inst } {
   odb::dbNet_destroy $net
 }
 
-# Put a whole unit in front of a pin, its last cell nearest the pin, and
-# take it out again in the reverse order
-proc add_pad_unit { iterm unit } {
-  return [lmap master $unit { add_pad_cell $iterm $master }]
-}
-
-proc remove_pad_unit { iterm insts } {
-  foreach inst [lreverse $insts] {
-    remove_pad_cell $iterm $inst
+# Give the stage in front of a pin, if the balance put it there
+proc stage_in_front { iterm branch } {
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver == "NULL" || ![string match "core_clk_${branch}_stage_*" [[$driver getInst] getName]] } {
+    return "NULL"
   }
+  return [$driver getInst]
 }
 
-# Give a padding cell another size of the same function
-proc swap_pad_cell { inst master_name } {
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master_name]
-  $inst setDoNotTouch $kept
-}
-
-proc pad_cell_sizes { master_name } {
-  regexp {^(sg13g2_[a-z]+)_} $master_name -> family
-  return [lsearch -all -inline -glob $::clock_pad_sizes ${family}_*]
-}
-
-# List the padding cells in front of a pin, nearest first, up to a count
-proc pad_chain { iterm count } {
-  set chain {}
-  set net [$iterm getNet]
-  while { [llength $chain] < $count } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match core_clk_pad_* [[$driver getInst] getName]] } {
-      break
-    }
-    lappend chain [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $chain
-}
-
-# Choose among trials: the slowest that stays within the tolerance over the
-# target, or else the one nearest the target, if it is nearer than now
-proc choose_trial { trials now target } {
-  set fit ""
-  set nearest ""
-  foreach trial $trials {
-    set arrival [lindex $trial end]
-    if { $arrival <= $target + $::clock_tolerance && $arrival > $now
-      && ($fit == "" || $arrival > [lindex $fit end]) } {
-      set fit $trial
-    }
-    if { abs($target - $arrival) < abs($target - $now)
-      && ($nearest == "" || abs($target - $arrival) < abs($target - [lindex $nearest end])) } {
-      set nearest $trial
-    }
-  }
-  return [expr { $fit != "" ? $fit : $nearest }]
-}
-
-# Pad a branch until its arrival comes within the tolerance of a target, on
-# estimated wires. Each step tries a new unit of every kind in front of the
-# pin. Where no unit fits, it also tries every other size for the last few
-# padding cells, which moves the arrival in smaller steps.
+# Bring a branch to its target by whole stages, on estimated wires. A stage
+# is added while it brings the arrival nearer the target, and one that the
+# balance added before is taken out while that does.
 proc pad_branch { name kind iterm sinks target } {
   set before [branch_arrival $kind $sinks]
   set now $before
-  set steps 0
-  while { abs($target - $now) > $::clock_tolerance && $steps < $::clock_pad_steps } {
-    set trials {}
-    foreach unit $::clock_pad_units {
-      set insts [add_pad_unit $iterm $unit]
+  set added 0
+  for { set step 0 } { $step < $::clock_stage_steps } { incr step } {
+    if { $now < $target } {
+      set inst [add_stage $iterm $name]
       estimate_parasitics -placement
-      lappend trials [list add $unit [branch_arrival $kind $sinks]]
-      remove_pad_unit $iterm $insts
-    }
-    set chosen [choose_trial $trials $now $target]
-    if { $chosen == "" || [lindex $chosen end] > $target + $::clock_tolerance
-      || [lindex $chosen end] <= $now } {
-      foreach inst [pad_chain $iterm 3] {
-        set original [[$inst getMaster] getName]
-        foreach master [pad_cell_sizes $original] {
-          if { $master != $original } {
-            swap_pad_cell $inst $master
-            estimate_parasitics -placement
-            lappend trials [list swap $inst $master [branch_arrival $kind $sinks]]
-          }
-        }
-        swap_pad_cell $inst $original
+      set trial [branch_arrival $kind $sinks]
+      if { abs($target - $trial) < abs($target - $now) } {
+        set now $trial
+        incr added
+        continue
       }
-      set chosen [choose_trial $trials $now $target]
-    }
-    if { $chosen == "" } {
-      break
-    }
-    if { [lindex $chosen 0] == "add" } {
-      lassign $chosen action unit now
-      add_pad_unit $iterm $unit
+      remove_stage $iterm $inst
     } else {
-      lassign $chosen action inst master now
-      swap_pad_cell $inst $master
+      set inst [stage_in_front $iterm $name]
+      if { $inst != "NULL" } {
+        remove_stage $iterm $inst
+        estimate_parasitics -placement
+        set trial [branch_arrival $kind $sinks]
+        if { abs($target - $trial) < abs($target - $now) } {
+          set now $trial
+          incr added -1
+          continue
+        }
+        add_stage $iterm $name
+      }
     }
-    incr steps
+    break
   }
   estimate_parasitics -placement
-  puts [format "Clock balance: %-12s %.3f ns, padded to %.3f ns (target %.3f) in %d steps" \
-    $name $before [branch_arrival $kind $sinks] $target $steps]
+  puts [format "Clock balance: %-12s %.3f ns, %+d stages to %.3f ns (target %.3f)" \
+    $name $before $added [branch_arrival $kind $sinks] $target]
 }

@@ -1,16 +1,18 @@
 # Core clock trunk
 
-# The core clock enters at the south-west pad. A buffered trunk runs from the
-# pad to a hub at the west mouth of the SRAM column and splits there into
-# branches of equal depth to five taps: the middle channel of the column, the
-# middle of the west strip, the middle of the column's east mouth and the
-# middle of the inner edge of each NCO band. The tree builder makes the
-# leaves under each tap. The SRAM clock pins hang on a branch of their own,
-# which leaves the trunk at the root, ahead of the hub, and ends in one
-# buffer at the west mouth of each channel.
+# The core clock enters at the south-west pad. A trunk of identical strong
+# stages runs from the pad to a hub at the west mouth of the column's middle
+# channel and splits there into branches to five taps: the middle channel of
+# the column, the middle of the west strip, the middle of the column's east
+# mouth and the middle of the inner edge of each NCO band. Every branch is a
+# chain of the same stage cell at no more than the stage pitch along its
+# wire, so branches differ only in wire and in the count of stages. The SRAM
+# clock pins hang on a branch of their own from the hub, and the clock muxes
+# of the arrival and ring domains on an early tap ahead of the hub.
 set band 150.0
 set halo 10.0
-set trunk_cell sg13g2_buf_16
+set ::clock_stage_cell sg13g2_buf_16
+set ::clock_stage_pitch 250.0
 set sram_cell sg13g2_buf_8
 
 set block [ord::get_db_block]
@@ -134,7 +136,7 @@ foreach channel $channels {
   }
 }
 set hub_x [expr { $column_x0 - $halo - 10.0 }]
-set hub_y $column_yc
+set hub_y $middle_channel
 set taps [dict create \
   west [list [expr { ($core_x0 + $column_x0 - $halo) / 2 }] $column_yc] \
   column [list $column_xc $middle_channel] \
@@ -179,16 +181,59 @@ foreach iterm $gates {
   lappend tap_gates([tap_of $iterm]) $iterm
 }
 
-# Build the trunk from the pad to the hub
+# Lay a chain of stages along a path of points, each stage no further than
+# the stage pitch from the one before, the last at the end of the path
+proc add_chain { name input_net points } {
+  set length 0.0
+  set segments {}
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set segment [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+    lappend segments [list $x0 $y0 $x1 $y1 $segment]
+    set length [expr { $length + $segment }]
+  }
+  set count [expr { max(1, int(ceil($length / $::clock_stage_pitch - 1e-6))) }]
+  set net $input_net
+  set insts {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set distance [expr { $length * $index / $count }]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 segment_length
+      if { $distance <= $segment_length + 1e-6 || $segment == [lindex $segments end] } {
+        set part [expr { $segment_length > 0 ? min(1.0, $distance / $segment_length) : 1.0 }]
+        set x [expr { $x0 + ($x1 - $x0) * $part }]
+        set y [expr { $y0 + ($y1 - $y0) * $part }]
+        break
+      }
+      set distance [expr { $distance - $segment_length }]
+    }
+    set stage_name [expr { $index == $count ? $name : "${name}_stage_$index" }]
+    set inst [add_buffer $stage_name $::clock_stage_cell $x $y $net]
+    set net [output_net $inst]
+    lappend insts $inst
+  }
+  return $insts
+}
+
+# Build the trunk from the pad to the hub, up the west strip
 foreach iterm [$root_net getITerms] {
   if { [$iterm getIoType] == "OUTPUT" } {
     lassign [$iterm getAvgXY] found pad_x pad_y
   }
 }
-set root [add_buffer core_clk_root $trunk_cell [expr { max([to_um $pad_x], $core_x0 + 5.0) }] \
-  [expr { $core_y0 + 5.0 }] $root_net]
-set hub [add_buffer core_clk_hub $trunk_cell $hub_x $hub_y [output_net $root]]
-set trunk_nets [list [output_net $root] [output_net $hub]]
+set root_x [expr { max([to_um $pad_x], $core_x0 + 5.0) }]
+set root_y [expr { $core_y0 + 5.0 }]
+set root [add_buffer core_clk_root $::clock_stage_cell $root_x $root_y $root_net]
+set trunk_insts [add_chain core_clk_hub [output_net $root] [list [list $root_x $root_y] [list $root_x $hub_y] \
+  [list $hub_x $hub_y]]]
+set hub [lindex $trunk_insts end]
+set trunk_nets [list [output_net $root]]
+foreach inst $trunk_insts {
+  lappend trunk_nets [output_net $inst]
+}
+puts [format "Clock tree: trunk of %d stages to the hub at (%.0f, %.0f)" [expr { [llength $trunk_insts] + 1 }] \
+  $hub_x $hub_y]
 
 # Split a band's clock gates, in order along the band, into groups within
 # the Liberty fanout limit of 8. The tree builder is given each group's net
@@ -213,27 +258,39 @@ proc gate_groups { gates } {
   return $groups
 }
 
-# Build a branch to each tap: a buffer halfway and one at the tap, which
-# drives the leaves. The clock gates of a band hang on buffers of their own
-# amid each group, so that the gated leaves can be balanced against the rest.
+# Build a branch to each tap. The path runs along the middle channel where
+# the tap lies east of the column's west edge, since Metal1 to Metal4 are
+# blocked over the SRAMs. The clock gates of a band hang on buffers of their
+# own amid each group, fed from the stage before the tap.
+proc branch_path { hub_x hub_y x y } {
+  upvar column_x0 column_x0 column_x1 column_x1 column_y1 column_y1 halo halo
+  if { $y > $column_y1 + $halo } {
+    return [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+  }
+  return [list [list $hub_x $hub_y] [list $x $hub_y] [list $x $y]]
+}
+
 set leaf_nets {}
 dict for {tap point} $taps {
   lassign $point x y
-  set branch [add_buffer core_clk_branch_$tap $trunk_cell [expr { ($hub_x + $x) / 2 }] \
-    [expr { ($hub_y + $y) / 2 }] [output_net $hub]]
-  lappend trunk_nets [output_net $branch]
-  set tap_buffer [add_buffer core_clk_tap_$tap $trunk_cell $x $y [output_net $branch]]
+  set chain [add_chain core_clk_tap_$tap [output_net $hub] [branch_path $hub_x $hub_y $x $y]]
+  set tap_buffer [lindex $chain end]
+  foreach inst [lrange $chain 0 end-1] {
+    lappend trunk_nets [output_net $inst]
+  }
   move_loads $tap_sinks($tap) [output_net $tap_buffer]
   lappend leaf_nets [[output_net $tap_buffer] getName]
-  set message [format "Clock tree: tap %-10s at (%.0f, %.0f), %d sinks" $tap $x $y [llength $tap_sinks($tap)]]
+  set message [format "Clock tree: tap %-10s at (%.0f, %.0f), %d stages, %d sinks" $tap $x $y [llength $chain] \
+    [llength $tap_sinks($tap)]]
   if { [llength $tap_gates($tap)] > 0 } {
+    set feed [expr { [llength $chain] > 1 ? [output_net [lindex $chain end-1]] : [output_net $hub] }]
     set groups [gate_groups $tap_gates($tap)]
     set index 0
     foreach group $groups {
       set group_x [mean [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]]
       set group_y [mean [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]]
-      set gate_buffer [add_buffer core_clk_gates_${tap}_$index $trunk_cell [to_um $group_x] [to_um $group_y] \
-        [output_net $branch]]
+      set gate_buffer [add_buffer core_clk_gates_${tap}_$index $::clock_stage_cell [to_um $group_x] \
+        [to_um $group_y] $feed]
       move_loads $group [output_net $gate_buffer]
       lappend leaf_nets [[output_net $gate_buffer] getName]
       incr index
@@ -243,29 +300,44 @@ dict for {tap point} $taps {
   puts $message
 }
 
-# Feed the clock muxes of the arrival and ring domains from the trunk
-# itself. Their own trees are deeper than a tap's leaves, and in the test
-# modes their registers are clocked with the core's. The arrival mux at the
-# west pads hangs on the hub, the ring mux, whose tree spans the south, on
-# the root.
+# Feed the clock muxes of the arrival and ring domains from an early tap on
+# the trunk, ahead of the hub. In the test modes their registers take the
+# core clock through the muxes, and an early feed keeps the scan-in hold at
+# the arrival pads within the pads' budget. Each mux gets a chain of its own.
+set early [add_buffer core_clk_early_tap $::clock_stage_cell $root_x [expr { $root_y + 10.0 }] [output_net $root]]
+lappend trunk_nets [output_net $early]
 foreach iterm $muxes {
   lassign [$iterm getAvgXY] found x y
-  if { [to_um $x] < $column_x0 } {
-    move_loads [list $iterm] [output_net $hub]
-  } else {
-    move_loads [list $iterm] [output_net $root]
+  set x [to_um $x]
+  set y [to_um $y]
+  set mux_name [[$iterm getInst] getName]
+  set side [expr { [string match *arr_clk* $mux_name] ? "arr" : "ring" }]
+  set chain [add_chain core_clk_early_$side [output_net $early] \
+    [list [list $root_x [expr { $root_y + 10.0 }]] [list $root_x $y] [list $x $y]]]
+  foreach inst [lrange $chain 0 end-1] {
+    lappend trunk_nets [output_net $inst]
   }
+  move_loads [list $iterm] [output_net [lindex $chain end]]
+  puts [format "Clock tree: %s clock mux fed by %d stages from the early tap" $side [llength $chain]]
 }
 
-# Build the SRAM branch from the root: a buffer beside the hub and one at
-# the west mouth of each channel
-set sram_branch [add_buffer core_clk_branch_sram $trunk_cell $hub_x $hub_y [output_net $root]]
-lappend trunk_nets [output_net $sram_branch]
+# Build the SRAM branch from the hub: a chain of stages to the middle of the
+# channels and a driver at the west mouth of each channel, sized to its one
+# or two clock pins
+set channel_ys [lmap channel $channels { channel_y $channel }]
+set sram_y [expr { ([tcl::mathfunc::min {*}$channel_ys] + [tcl::mathfunc::max {*}$channel_ys]) / 2 }]
+set sram_x [expr { $column_x0 - $halo - 20.0 }]
+set sram_chain [add_chain core_clk_sram_root [output_net $hub] [list [list $hub_x $hub_y] [list $sram_x $hub_y] \
+  [list $sram_x $sram_y]]]
+set sram_root [lindex $sram_chain end]
+foreach inst $sram_chain {
+  lappend trunk_nets [output_net $inst]
+}
 set index 0
 foreach channel $channels {
   set x [expr { $column_x0 - 2.0 }]
   set y [channel_y $channel]
-  set driver [add_buffer core_clk_sram_$index $sram_cell $x $y [output_net $sram_branch]]
+  set driver [add_buffer core_clk_sram_$index $sram_cell $x $y [output_net $sram_root]]
   move_loads [lmap pin $channel { lindex $pin 0 }] [output_net $driver]
   puts [format "Clock tree: SRAM driver %d at (%.0f, %.0f), %d clock pins" $index $x $y [llength $channel]]
   incr index

@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # the others follow the flops
 estimate_parasitics -placement
 set branches [clock_branches]
+foreach branch $branches {
+  lassign $branch name kind iterm sinks
+  if { $kind == "sram" } {
+    set ::clock_sram_lead [sram_lead $sinks]
+  }
+}
 foreach kinds {flops {test sram}} {
   set targets [branch_targets $branches]
   foreach branch $branches {
@@ -116,6 +122,39 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
 }
 puts "Write bus: $write_bus_cells delay cells on the trunks"
 
-# Repair setup and hold
-repair_timing_helper
+# Repair setup
+repair_timing_helper -setup
+
+# Repair hold on the capture side of paths with setup slack to spare
+set hold_setup_margin 1.0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $hold_setup_margin -verbose
+
+# List the hold misses that remain, with both slacks, then mend them and
+# name every hold cell that this takes
+set hold_report [open $::env(REPORTS_DIR)/hold_cells.rpt w]
+puts $hold_report "Hold misses left after repair on paths with $hold_setup_margin ns of setup slack"
+set hold_paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000 \
+  -endpoint_path_count 1]
+foreach path $hold_paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set setup_path [find_timing_paths -path_delay max -from $start -to $end -group_path_count 1]
+  set setup_slack [expr { [llength $setup_path] ? [format %.3f [get_property [lindex $setup_path 0] slack]] : "none" }]
+  set kind [expr { [llength [get_ports -quiet [get_full_name $start]]] ? "port" : "register" }]
+  puts $hold_report [format "%-8s %-60s %-60s hold %.3f setup %s" $kind [get_full_name $start] [get_full_name $end] \
+    [get_property $path slack] $setup_slack]
+}
+set hold_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+set known [dict create]
+foreach name $hold_before {
+  dict set known $name 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![dict exists $known [$inst getName]] } {
+    puts $hold_report "hold cell [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $hold_report
+puts "Hold: [llength $hold_paths] misses left after the repair with $hold_setup_margin ns of setup slack"
 detailed_placement
