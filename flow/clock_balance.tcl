@@ -9,10 +9,11 @@
 # the test lead, and the SRAM branch to a lead on the flops.
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
+set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The clock muxes of the arrival and ring domains come this much ahead of
 # the flops at the slow corner. See the plan's arrival pad window.
-set ::clock_test_lead 0.0
+set ::clock_test_lead 0.3
 
 # The routed layout is balanced again where a branch lies further than this
 # from its target on extracted wires
@@ -109,9 +110,10 @@ proc branch_arrival { kind sinks } {
   return [expr { ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 }]
 }
 
-# Give each branch its target: the latest flop branch, and for the SRAMs the
-# middle of all flops less the lead
-proc branch_targets { branches } {
+# Give each branch its target: the latest flop branch, or the middle of all
+# flops once the branches are near it, and for the SRAMs the middle of all
+# flops less the lead
+proc branch_targets { branches { flop_target latest } } {
   set latest 0.0
   set flops {}
   foreach branch $branches {
@@ -122,6 +124,9 @@ proc branch_targets { branches } {
     }
   }
   set middle [branch_arrival flops $flops]
+  if { $flop_target == "middle" } {
+    set latest $middle
+  }
   set targets {}
   foreach branch $branches {
     lassign $branch name kind iterm sinks
@@ -213,6 +218,48 @@ proc sram_lead { sram_pins } {
   puts [format "Clock balance: SRAM latency %.3f ns from the slow Liberty, lead %.3f ns" $latency \
     [expr { $latency / 2.0 }]]
   return [expr { $latency / 2.0 }]
+}
+
+# Size each SRAM driver so that its clock pins arrive nearest the middle of
+# all nine. The drivers carry one or two pins at different distances from
+# the branch, and the sizes trim the arrivals in steps finer than a stage.
+proc trim_sram_drivers { } {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^core_clk_sram_[0-9]+$} [$inst getName]] } {
+      lappend drivers $inst
+    }
+  }
+  set arrival {{inst} {
+    set values [lmap iterm [clock_sinks [output_net $inst]] { get_property [sta_pin $iterm] arrival_max_rise }]
+    expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }
+  }}
+  set values [lmap inst $drivers { apply $arrival $inst }]
+  set middle [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
+  foreach inst $drivers {
+    set best [[$inst getMaster] getName]
+    set best_error [expr { abs([apply $arrival $inst] - $middle) }]
+    foreach master $::clock_sram_sizes {
+      swap_stage_master $inst $master
+      estimate_parasitics -placement
+      set error [expr { abs([apply $arrival $inst] - $middle) }]
+      if { $error < $best_error } {
+        set best $master
+        set best_error $error
+      }
+    }
+    swap_stage_master $inst $best
+    estimate_parasitics -placement
+    puts [format "Clock balance: %-18s %s, %.3f ns (middle %.3f)" [$inst getName] $best [apply $arrival $inst] $middle]
+  }
+}
+
+proc swap_stage_master { inst master_name } {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  $inst setDoNotTouch $kept
 }
 
 # Move a pin to another net, also on a cell kept from repairs

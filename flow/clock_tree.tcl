@@ -13,6 +13,10 @@ set band 150.0
 set halo 10.0
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_pitch 250.0
+
+# The trunk ahead of the hub is common to every flop branch, so its pitch
+# only sets the insertion and may be longer
+set ::clock_trunk_pitch 500.0
 set sram_cell sg13g2_buf_8
 
 set block [ord::get_db_block]
@@ -139,15 +143,29 @@ set hub_x [expr { $column_x0 - $halo - 10.0 }]
 set hub_y $middle_channel
 set taps [dict create \
   west [list [expr { ($core_x0 + $column_x0 - $halo) / 2 }] $column_yc] \
-  column [list $column_xc $middle_channel] \
   east_mouth [list [expr { ($column_x1 + $halo + $core_x1 - $band) / 2 }] $column_yc] \
   east [list [expr { $core_x1 - $band - 5.0 }] [expr { ($core_y0 + $core_y1 - $band) / 2 }]] \
   north [list [expr { ($core_x0 + $core_x1) / 2 }] [expr { $core_y1 - $band - 5.0 }]]]
 
+# Give each pair channel of the column a tap of its own, so that the leaves
+# under it stay in the channel. Leaves that cross the SRAMs run on long
+# wires, which keep their delay at the fast corner while the cells' shrinks.
+set pair_channels {}
+foreach channel $channels {
+  if { [llength $channel] == 2 } {
+    lappend pair_channels [channel_y $channel]
+  }
+}
+set index 0
+foreach channel_y $pair_channels {
+  dict set taps column_$index [list $column_xc $channel_y]
+  incr index
+}
+
 # Give each sink to a tap: the cells of an NCO slot to the band of the slot,
 # the rest by where they stand around the column
 proc tap_of { iterm } {
-  upvar core core column_x0 column_x0 column_x1 column_x1 column_y1 column_y1 halo halo
+  upvar core core column_x0 column_x0 column_x1 column_x1 column_y1 column_y1 halo halo pair_channels pair_channels
   set group [[$iterm getInst] getGroup]
   if { $group != "NULL" && [$group getRegion] != "NULL" } {
     set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -168,7 +186,15 @@ proc tap_of { iterm } {
   if { $y > $column_y1 + $halo } {
     return north
   }
-  return column
+  set nearest 0
+  set index 0
+  foreach channel_y $pair_channels {
+    if { abs($y - $channel_y) < abs($y - [lindex $pair_channels $nearest]) } {
+      set nearest $index
+    }
+    incr index
+  }
+  return column_$nearest
 }
 dict for {tap point} $taps {
   set tap_sinks($tap) {}
@@ -183,7 +209,10 @@ foreach iterm $gates {
 
 # Lay a chain of stages along a path of points, each stage no further than
 # the stage pitch from the one before, the last at the end of the path
-proc add_chain { name input_net points } {
+proc add_chain { name input_net points { pitch "" } } {
+  if { $pitch == "" } {
+    set pitch $::clock_stage_pitch
+  }
   set length 0.0
   set segments {}
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -193,7 +222,7 @@ proc add_chain { name input_net points } {
     lappend segments [list $x0 $y0 $x1 $y1 $segment]
     set length [expr { $length + $segment }]
   }
-  set count [expr { max(1, int(ceil($length / $::clock_stage_pitch - 1e-6))) }]
+  set count [expr { max(1, int(ceil($length / $pitch - 1e-6))) }]
   set net $input_net
   set insts {}
   for { set index 1 } { $index <= $count } { incr index } {
@@ -226,7 +255,7 @@ set root_x [expr { max([to_um $pad_x], $core_x0 + 5.0) }]
 set root_y [expr { $core_y0 + 5.0 }]
 set root [add_buffer core_clk_root $::clock_stage_cell $root_x $root_y $root_net]
 set trunk_insts [add_chain core_clk_hub [output_net $root] [list [list $root_x $root_y] [list $root_x $hub_y] \
-  [list $hub_x $hub_y]]]
+  [list $hub_x $hub_y]] $::clock_trunk_pitch]
 set hub [lindex $trunk_insts end]
 set trunk_nets [list [output_net $root]]
 foreach inst $trunk_insts {
@@ -258,13 +287,13 @@ proc gate_groups { gates } {
   return $groups
 }
 
-# Build a branch to each tap. The path runs along the middle channel where
-# the tap lies east of the column's west edge, since Metal1 to Metal4 are
-# blocked over the SRAMs. The clock gates of a band hang on buffers of their
+# Build a branch to each tap. The path runs up the column's west edge to a
+# column tap's own channel, and along the middle channel to a tap east of the
+# column, since Metal1 to Metal4 are blocked over the SRAMs. The clock gates of a band hang on buffers of their
 # own amid each group, fed from the stage before the tap.
 proc branch_path { hub_x hub_y x y } {
   upvar column_x0 column_x0 column_x1 column_x1 column_y1 column_y1 halo halo
-  if { $y > $column_y1 + $halo } {
+  if { $y > $column_y1 + $halo || $x < $column_x1 } {
     return [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
   }
   return [list [list $hub_x $hub_y] [list $x $hub_y] [list $x $y]]

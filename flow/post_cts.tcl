@@ -22,7 +22,9 @@ foreach kinds {flops {test sram}} {
   }
 }
 
-# Keep the trunk and its padding as built
+trim_sram_drivers
+
+# Keep the trunk and its stages as built
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match core_clk_* [$inst getName]] } {
     $inst setDoNotTouch 1
@@ -122,8 +124,27 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
 }
 puts "Write bus: $write_bus_cells delay cells on the trunks"
 
-# Repair setup
+# Repair setup, then balance the branches again, since the repair sizes
+# flops and so changes the leaves' loads
 repair_timing_helper -setup
+estimate_parasitics -placement
+foreach kinds {flops {test sram}} {
+  set targets [branch_targets $branches middle]
+  foreach branch $branches {
+    lassign $branch name kind iterm sinks
+    if { $kind in $kinds } {
+      pad_branch $name $kind $iterm $sinks [dict get $targets $name]
+    }
+  }
+}
+trim_sram_drivers
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match core_clk_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Repair hold on the capture side of paths with setup slack to spare
 set hold_setup_margin 1.0
