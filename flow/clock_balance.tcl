@@ -354,3 +354,37 @@ proc pad_branch { name kind iterm sinks target } {
   puts [format "Clock balance: %-12s %.3f ns, %+d stages to %.3f ns (target %.3f)" \
     $name $before $added [branch_arrival $kind $sinks] $target]
 }
+
+# Repair hold on the capture side of paths with setup slack to spare, list
+# the misses that remain with both slacks, then mend those with the given
+# setup margin and name every hold cell that this takes
+set ::hold_setup_slack 1.0
+proc repair_hold { hold_margin setup_margin report_file } {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::hold_setup_slack -verbose
+  set report [open $report_file a]
+  puts $report "Hold misses left after repair on paths with $::hold_setup_slack ns of setup slack"
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set setup_paths [find_timing_paths -path_delay max -from $start -to $end -group_path_count 1]
+    set setup_slack [expr { [llength $setup_paths] ? [format %.3f [get_property [lindex $setup_paths 0] slack]] : "none" }]
+    set kind [expr { [llength [get_ports -quiet [get_full_name $start]]] ? "port" : "register" }]
+    puts $report [format "%-8s %-50s %-60s hold %.3f setup %s" $kind [get_full_name $start] [get_full_name $end] \
+      [get_property $path slack] $setup_slack]
+  }
+  set known [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set known [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![dict exists $known [$inst getName]] } {
+      puts $report "hold cell [$inst getName] [[$inst getMaster] getName]"
+      incr added
+    }
+  }
+  close $report
+  puts "Hold: [llength $paths] misses left on paths without $::hold_setup_slack ns of setup slack, $added cells added for them"
+}

@@ -6,6 +6,7 @@
 # follow. ECO_FROM names the results folder of the routed layout.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_change.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Note worst slack and total negative slack on setup and hold
 proc timing_figures { } {
@@ -43,7 +44,7 @@ set before [layout_state]
 set wires_before [wire_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(REPORTS_DIR)/hold_cells.rpt
 set rerouted [route_change $before]
 set changes [layout_changes $before]
 set rewired [wire_changes $wires_before [wire_state]]

@@ -146,36 +146,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
-# Repair hold on the capture side of paths with setup slack to spare
-set hold_setup_margin 1.0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $hold_setup_margin -verbose
-
-# List the hold misses that remain, with both slacks, then mend them and
-# name every hold cell that this takes
-set hold_report [open $::env(REPORTS_DIR)/hold_cells.rpt w]
-puts $hold_report "Hold misses left after repair on paths with $hold_setup_margin ns of setup slack"
-set hold_paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000 \
-  -endpoint_path_count 1]
-foreach path $hold_paths {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  set setup_path [find_timing_paths -path_delay max -from $start -to $end -group_path_count 1]
-  set setup_slack [expr { [llength $setup_path] ? [format %.3f [get_property [lindex $setup_path 0] slack]] : "none" }]
-  set kind [expr { [llength [get_ports -quiet [get_full_name $start]]] ? "port" : "register" }]
-  puts $hold_report [format "%-8s %-60s %-60s hold %.3f setup %s" $kind [get_full_name $start] [get_full_name $end] \
-    [get_property $path slack] $setup_slack]
-}
-set hold_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-set known [dict create]
-foreach name $hold_before {
-  dict set known $name 1
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![dict exists $known [$inst getName]] } {
-    puts $hold_report "hold cell [$inst getName] [[$inst getMaster] getName]"
-  }
-}
-close $hold_report
-puts "Hold: [llength $hold_paths] misses left after the repair with $hold_setup_margin ns of setup slack"
+# Repair hold by the project's policy
+file delete -force $::env(REPORTS_DIR)/hold_cells.rpt
+repair_hold $::env(HOLD_SLACK_MARGIN) 0.0 $::env(REPORTS_DIR)/hold_cells.rpt
 detailed_placement

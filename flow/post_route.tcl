@@ -17,7 +17,7 @@ extract_wires $wires
 set before [layout_state]
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_hold $::env(ROUTE_HOLD_MARGIN) 0.0 $::env(REPORTS_DIR)/hold_cells.rpt
 route_change $before
 extract_wires $wires
 
@@ -26,7 +26,7 @@ extract_wires $wires
 # takes up what the first left.
 set branches [clock_branches]
 for { set round 1 } { $round <= 2 } { incr round } {
-  set targets [branch_targets $branches]
+  set targets [branch_targets $branches middle]
   set shortfalls [dict create]
   foreach branch $branches {
     lassign $branch name kind iterm sinks
@@ -55,12 +55,12 @@ for { set round 1 } { $round <= 2 } { incr round } {
 # Mend hold where the balance took it below the margin
 set before [layout_state]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
+repair_hold $::env(ROUTE_HOLD_MARGIN) 0.0 $::env(REPORTS_DIR)/hold_cells.rpt
 route_change $before
 extract_wires $wires
 
 # Report the result
-set targets [branch_targets $branches]
+set targets [branch_targets $branches middle]
 foreach branch $branches {
   lassign $branch name kind iterm sinks
   puts [format "Clock balance: %-12s %.3f ns on extracted wires (target %.3f)" $name \
