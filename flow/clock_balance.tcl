@@ -10,9 +10,13 @@
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
 set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_tolerance 0.004
 
 # The clock muxes of the arrival and ring domains come this much ahead of
-# the flops at the slow corner. See the plan's arrival pad window.
+# the flops at the slow corner. The lead keeps the test modes' clock at the
+# arrival registers as early at the fast corner as release 1.1's, so that
+# the scan-in hold at the arrival pads needs no more delay cells, which
+# would come off the functional setup of the same pads.
 set ::clock_test_lead 0.3
 
 # The routed layout is balanced again where a branch lies further than this
@@ -124,6 +128,14 @@ proc branch_targets { branches { flop_target latest } } {
     }
   }
   set middle [branch_arrival flops $flops]
+  if { ![info exists ::clock_sram_lead] } {
+    foreach branch $branches {
+      lassign $branch name kind iterm sinks
+      if { $kind == "sram" } {
+        set ::clock_sram_lead [sram_lead $sinks]
+      }
+    }
+  }
   if { $flop_target == "middle" } {
     set latest $middle
   }
@@ -220,38 +232,61 @@ proc sram_lead { sram_pins } {
   return [expr { $latency / 2.0 }]
 }
 
-# Size each SRAM driver so that its clock pins arrive nearest the middle of
-# all nine. The drivers carry one or two pins at different distances from
-# the branch, and the sizes trim the arrivals in steps finer than a stage.
-proc trim_sram_drivers { } {
-  set block [ord::get_db_block]
+# Size the SRAM drivers so that the nine clock pins arrive together. The
+# drivers carry one or two pins at different distances from the branch, and
+# their sizes trim the arrivals in steps finer than a stage. Each driver is
+# moved by its shortfall on the latest of them, or by the shortfalls given,
+# which the routed layout measures on extracted wires.
+proc sram_drivers { } {
   set drivers {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if { [regexp {^core_clk_sram_[0-9]+$} [$inst getName]] } {
       lappend drivers $inst
     }
   }
-  set arrival {{inst} {
-    set values [lmap iterm [clock_sinks [output_net $inst]] { get_property [sta_pin $iterm] arrival_max_rise }]
-    expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }
-  }}
-  set values [lmap inst $drivers { apply $arrival $inst }]
-  set middle [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
-  foreach inst $drivers {
-    set best [[$inst getMaster] getName]
-    set best_error [expr { abs([apply $arrival $inst] - $middle) }]
+  return $drivers
+}
+
+proc sram_driver_arrival { inst } {
+  set values [lmap iterm [clock_sinks [output_net $inst]] { get_property [sta_pin $iterm] arrival_max_rise }]
+  return [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
+}
+
+proc sram_shortfalls { } {
+  set arrivals [dict create]
+  foreach inst [sram_drivers] {
+    dict set arrivals [$inst getName] [sram_driver_arrival $inst]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set shortfalls [dict create]
+  dict for {name arrival} $arrivals {
+    dict set shortfalls $name [expr { $latest - $arrival }]
+  }
+  return $shortfalls
+}
+
+proc trim_sram_drivers { { shortfalls "" } } {
+  if { $shortfalls == "" } {
+    set shortfalls [sram_shortfalls]
+  }
+  foreach inst [sram_drivers] {
+    set original [[$inst getMaster] getName]
+    set want [expr { [sram_driver_arrival $inst] + [dict get $shortfalls [$inst getName]] }]
+    set best $original
+    set best_error ""
     foreach master $::clock_sram_sizes {
       swap_stage_master $inst $master
       estimate_parasitics -placement
-      set error [expr { abs([apply $arrival $inst] - $middle) }]
-      if { $error < $best_error } {
+      set error [expr { abs([sram_driver_arrival $inst] - $want) }]
+      if { $best_error == "" || $error < $best_error - 0.001 || ($master == $original && $error <= $best_error + 0.001) } {
         set best $master
         set best_error $error
       }
     }
     swap_stage_master $inst $best
     estimate_parasitics -placement
-    puts [format "Clock balance: %-18s %s, %.3f ns (middle %.3f)" [$inst getName] $best [apply $arrival $inst] $middle]
+    puts [format "Clock balance: %-18s %s for %+.3f ns, %.3f ns off" [$inst getName] $best \
+      [dict get $shortfalls [$inst getName]] $best_error]
   }
 }
 
@@ -380,10 +415,23 @@ proc repair_hold { hold_margin setup_margin report_file } {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![dict exists $known [$inst getName]] } {
-      puts $report "hold cell [$inst getName] [[$inst getMaster] getName]"
-      incr added
+    if { [dict exists $known [$inst getName]] } {
+      continue
     }
+    incr added
+    set line "hold cell [$inst getName] [[$inst getMaster] getName]"
+    set through [get_pins -quiet "[$inst getName]/A"]
+    if { [llength $through] } {
+      set hold_paths [find_timing_paths -path_delay min -through $through -group_path_count 1]
+      set setup_paths [find_timing_paths -path_delay max -through $through -group_path_count 1]
+      if { [llength $hold_paths] && [llength $setup_paths] } {
+        set hold_path [lindex $hold_paths 0]
+        append line [format " from %s to %s, hold %.3f setup %.3f" \
+          [get_full_name [get_property $hold_path startpoint]] [get_full_name [get_property $hold_path endpoint]] \
+          [get_property $hold_path slack] [get_property [lindex $setup_paths 0] slack]]
+      }
+    }
+    puts $report $line
   }
   close $report
   puts "Hold: [llength $paths] misses left on paths without $::hold_setup_slack ns of setup slack, $added cells added for them"

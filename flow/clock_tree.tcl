@@ -7,7 +7,7 @@
 # mouth and the middle of the inner edge of each NCO band. Every branch is a
 # chain of the same stage cell at no more than the stage pitch along its
 # wire, so branches differ only in wire and in the count of stages. The SRAM
-# clock pins hang on a branch of their own from the hub, and the clock muxes
+# clock pins hang on a branch of their own ahead of the hub, and the clock muxes
 # of the arrival and ring domains on an early tap ahead of the hub.
 set band 150.0
 set halo 10.0
@@ -350,14 +350,18 @@ foreach iterm $muxes {
   puts [format "Clock tree: %s clock mux fed by %d stages from the early tap" $side [llength $chain]]
 }
 
-# Build the SRAM branch from the hub: a chain of stages to the middle of the
-# channels and a driver at the west mouth of each channel, sized to its one
-# or two clock pins
+# Build the SRAM branch from the last trunk stage ahead of the hub, whose
+# eight taps fill the Liberty fanout limit: a chain of stages to the middle
+# of the channels and a driver at the west mouth of each channel, sized to
+# its one or two clock pins
 set channel_ys [lmap channel $channels { channel_y $channel }]
 set sram_y [expr { ([tcl::mathfunc::min {*}$channel_ys] + [tcl::mathfunc::max {*}$channel_ys]) / 2 }]
 set sram_x [expr { $column_x0 - $halo - 20.0 }]
-set sram_chain [add_chain core_clk_sram_root [output_net $hub] [list [list $hub_x $hub_y] [list $sram_x $hub_y] \
-  [list $sram_x $sram_y]]]
+set sram_feed [expr { [llength $trunk_insts] > 1 ? [lindex $trunk_insts end-1] : $root }]
+set feed_x [to_um [[$sram_feed getBBox] xMin]]
+set feed_y [to_um [[$sram_feed getBBox] yMin]]
+set sram_chain [add_chain core_clk_sram_root [output_net $sram_feed] [list [list $feed_x $feed_y] \
+  [list $sram_x $feed_y] [list $sram_x $sram_y]]]
 set sram_root [lindex $sram_chain end]
 foreach inst $sram_chain {
   lappend trunk_nets [output_net $inst]

@@ -6,12 +6,6 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # the others follow the flops
 estimate_parasitics -placement
 set branches [clock_branches]
-foreach branch $branches {
-  lassign $branch name kind iterm sinks
-  if { $kind == "sram" } {
-    set ::clock_sram_lead [sram_lead $sinks]
-  }
-}
 foreach kinds {flops {test sram}} {
   set targets [branch_targets $branches]
   foreach branch $branches {

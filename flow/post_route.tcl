@@ -52,6 +52,21 @@ for { set round 1 } { $round <= 2 } { incr round } {
   extract_wires $wires
 }
 
+# Trim the SRAM drivers by their shortfalls on extracted wires, sized on
+# estimated ones, under an incremental route
+for { set round 1 } { $round <= 2 } { incr round } {
+  set shortfalls [sram_shortfalls]
+  if { [tcl::mathfunc::max {*}[dict values $shortfalls]] <= $::clock_sram_tolerance } {
+    break
+  }
+  estimate_parasitics -placement
+  set before [layout_state]
+  global_route -start_incremental
+  trim_sram_drivers $shortfalls
+  route_change $before
+  extract_wires $wires
+}
+
 # Mend hold where the balance took it below the margin
 set before [layout_state]
 global_route -start_incremental
