@@ -9,8 +9,16 @@
 # the test lead, and the SRAM branch to a lead on the flops.
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
-set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_stage_sizes {sg13g2_buf_8 sg13g2_buf_16}
+
+# Sizes that trim a flop or test branch after its count of stages
+set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_tolerance 0.004
+
+# The SRAM branch's stages bring it up to a stage ahead of its target, and
+# the trim by size takes up the rest
+set ::clock_sram_early 0.05
 
 # The clock muxes of the arrival and ring domains come this much ahead of
 # the flops at the slow corner. The lead keeps the test modes' clock at the
@@ -21,7 +29,7 @@ set ::clock_test_lead 0.3
 
 # The routed layout is balanced again where a branch lies further than this
 # from its target on extracted wires
-set ::clock_tolerance 0.03
+set ::clock_tolerance 0.02
 
 # Collect the clock pins that a clock net reaches through buffers and
 # inverters
@@ -114,9 +122,9 @@ proc branch_arrival { kind sinks } {
   return [expr { ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 }]
 }
 
-# Give each branch its target: the latest flop branch, or the middle of all
-# flops once the branches are near it, and for the SRAMs the middle of all
-# flops less the lead
+# Give each branch its target: the latest flop branch, or once the branches
+# are near it, the middle of all flops, raised where a branch has no stage
+# to give back, and for the SRAMs the middle of all flops less the lead
 proc branch_targets { branches { flop_target latest } } {
   set latest 0.0
   set flops {}
@@ -138,6 +146,14 @@ proc branch_targets { branches { flop_target latest } } {
   }
   if { $flop_target == "middle" } {
     set latest $middle
+  } elseif { $flop_target == "reachable" } {
+    set latest $middle
+    foreach branch $branches {
+      lassign $branch name kind iterm sinks
+      if { $kind == "flops" && [stage_in_front $iterm $name] == "NULL" } {
+        set latest [expr { max($latest, [branch_arrival $kind $sinks] - $::clock_tolerance) }]
+      }
+    }
   }
   set targets {}
   foreach branch $branches {
@@ -232,11 +248,30 @@ proc sram_lead { sram_pins } {
   return [expr { $latency / 2.0 }]
 }
 
-# Size the SRAM drivers so that the nine clock pins arrive together. The
-# drivers carry one or two pins at different distances from the branch, and
-# their sizes trim the arrivals in steps finer than a stage. Each driver is
-# moved by its shortfall on the latest of them, or by the shortfalls given,
-# which the routed layout measures on extracted wires.
+# Balance every branch on estimated wires, the flop branches first, since
+# the others follow the flops, and trim the SRAM drivers last
+proc balance_branches { branches flop_target } {
+  foreach kinds {flops {test sram}} {
+    set targets [branch_targets $branches $flop_target]
+    foreach branch $branches {
+      lassign $branch name kind iterm sinks
+      if { $kind ni $kinds } {
+        continue
+      }
+      set target [dict get $targets $name]
+      if { $kind == "sram" } {
+        set target [expr { $target - $::clock_sram_early }]
+      }
+      pad_branch $name $kind $iterm $sinks $target
+    }
+  }
+  trim_sram_branch [dict get [branch_targets $branches $flop_target] sram] estimated
+}
+
+# Trim the SRAM branch in steps finer than a stage: the nine pins together
+# by the size of the branch's stages, each channel's one or two pins by the
+# size of its driver. The trials are timed on estimated wires, or on the
+# routed layout's extracted ones, which a change of size leaves in place.
 proc sram_drivers { } {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -247,47 +282,85 @@ proc sram_drivers { } {
   return $drivers
 }
 
-proc sram_driver_arrival { inst } {
-  set values [lmap iterm [clock_sinks [output_net $inst]] { get_property [sta_pin $iterm] arrival_max_rise }]
-  return [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
+proc sram_arrivals { { inst "" } } {
+  if { $inst == "" } {
+    set inst [[ord::get_db_block] findInst core_clk_sram_root]
+  }
+  return [lmap iterm [clock_sinks [output_net $inst]] { get_property [sta_pin $iterm] arrival_max_rise }]
 }
 
-proc sram_shortfalls { } {
-  set arrivals [dict create]
-  foreach inst [sram_drivers] {
-    dict set arrivals [$inst getName] [sram_driver_arrival $inst]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set shortfalls [dict create]
-  dict for {name arrival} $arrivals {
-    dict set shortfalls $name [expr { $latest - $arrival }]
-  }
-  return $shortfalls
+proc sram_spread { } {
+  set values [sram_arrivals]
+  return [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
 }
 
-proc trim_sram_drivers { { shortfalls "" } } {
-  if { $shortfalls == "" } {
-    set shortfalls [sram_shortfalls]
+proc sram_middle { { inst "" } } {
+  set values [sram_arrivals $inst]
+  return [expr { ([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 }]
+}
+
+proc retime { wires } {
+  if { $wires == "estimated" } {
+    estimate_parasitics -placement
   }
-  foreach inst [sram_drivers] {
-    set original [[$inst getMaster] getName]
-    set want [expr { [sram_driver_arrival $inst] + [dict get $shortfalls [$inst getName]] }]
-    set best $original
-    set best_error ""
+}
+
+# Size the drivers for equal arrivals, from the latest of them at full size,
+# then resize the branch's stages one at a time, each time the one that
+# brings the pins nearest the target, while that helps
+proc trim_sram_branch { target wires } {
+  set drivers [sram_drivers]
+  foreach inst $drivers {
+    swap_stage_master $inst [lindex $::clock_sram_sizes end]
+  }
+  retime $wires
+  set latest [tcl::mathfunc::max {*}[lmap inst $drivers { sram_middle $inst }]]
+  foreach inst $drivers {
+    set best ""
     foreach master $::clock_sram_sizes {
       swap_stage_master $inst $master
-      estimate_parasitics -placement
-      set error [expr { abs([sram_driver_arrival $inst] - $want) }]
-      if { $best_error == "" || $error < $best_error - 0.001 || ($master == $original && $error <= $best_error + 0.001) } {
+      retime $wires
+      set error [expr { abs([sram_middle $inst] - $latest) }]
+      if { $best == "" || $error < $best_error } {
         set best $master
         set best_error $error
       }
     }
     swap_stage_master $inst $best
-    estimate_parasitics -placement
-    puts [format "Clock balance: %-18s %s for %+.3f ns, %.3f ns off" [$inst getName] $best \
-      [dict get $shortfalls [$inst getName]] $best_error]
+    retime $wires
   }
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match core_clk_sram_stage_* [$inst getName]] || [string match core_clk_sram_root* [$inst getName]] } {
+      lappend stages $inst
+    }
+  }
+  for { set step 0 } { $step < [llength $stages] } { incr step } {
+    set now [expr { abs([sram_middle] - $target) }]
+    set best ""
+    foreach inst $stages {
+      set original [[$inst getMaster] getName]
+      set other [lindex [lsearch -all -inline -not $::clock_sram_stage_sizes $original] 0]
+      swap_stage_master $inst $other
+      retime $wires
+      set error [expr { abs([sram_middle] - $target) }]
+      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+        set best [list $inst $other]
+        set best_error $error
+      }
+      swap_stage_master $inst $original
+      retime $wires
+    }
+    if { $best == "" } {
+      break
+    }
+    swap_stage_master {*}$best
+    retime $wires
+  }
+  set sizes [lmap inst $drivers { string range [[$inst getMaster] getName] 7 end }]
+  set small [llength [lsearch -all [lmap inst $stages { [$inst getMaster] getName }] [lindex $::clock_sram_stage_sizes 0]]]
+  puts [format "Clock balance: SRAM drivers %s, %d of %d stages at %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
+    [join $sizes " "] $small [llength $stages] [lindex $::clock_sram_stage_sizes 0] [sram_middle] $target [sram_spread] $wires]
 }
 
 proc swap_stage_master { inst master_name } {
@@ -386,8 +459,40 @@ proc pad_branch { name kind iterm sinks target } {
     break
   }
   estimate_parasitics -placement
-  puts [format "Clock balance: %-12s %.3f ns, %+d stages to %.3f ns (target %.3f)" \
-    $name $before $added [branch_arrival $kind $sinks] $target]
+  set trimmed ""
+  set cell [trim_cell $iterm]
+  if { $kind != "sram" && $cell != "NULL" } {
+    set best ""
+    foreach master $::clock_trim_sizes {
+      swap_stage_master $cell $master
+      estimate_parasitics -placement
+      set error [expr { abs([branch_arrival $kind $sinks] - $target) }]
+      if { $best == "" || $error < $best_error } {
+        set best $master
+        set best_error $error
+      }
+    }
+    swap_stage_master $cell $best
+    estimate_parasitics -placement
+    set trimmed ", [$cell getName] $best"
+  }
+  puts [format "Clock balance: %-12s %.3f ns, %+d stages to %.3f ns (target %.3f)%s" \
+    $name $before $added [branch_arrival $kind $sinks] $target $trimmed]
+}
+
+# Find the cell whose size trims a branch: the designed cell that the pin
+# belongs to, or a designed stage that drives the pin alone
+proc trim_cell { iterm } {
+  set inst [$iterm getInst]
+  if { [string match core_clk_* [$inst getName]] } {
+    return $inst
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver != "NULL" && [string match core_clk_* [[$driver getInst] getName]]
+    && [llength [[$iterm getNet] getITerms]] == 2 } {
+    return [$driver getInst]
+  }
+  return "NULL"
 }
 
 # Repair hold on the capture side of paths with setup slack to spare, list

@@ -17,7 +17,6 @@ set ::clock_stage_pitch 250.0
 # The trunk ahead of the hub is common to every flop branch, so its pitch
 # only sets the insertion and may be longer
 set ::clock_trunk_pitch 500.0
-set sram_cell sg13g2_buf_8
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -370,7 +369,7 @@ set index 0
 foreach channel $channels {
   set x [expr { $column_x0 - 2.0 }]
   set y [channel_y $channel]
-  set driver [add_buffer core_clk_sram_$index $sram_cell $x $y [output_net $sram_root]]
+  set driver [add_buffer core_clk_sram_$index sg13g2_buf_8 $x $y [output_net $sram_root]]
   move_loads [lmap pin $channel { lindex $pin 0 }] [output_net $driver]
   puts [format "Clock tree: SRAM driver %d at (%.0f, %.0f), %d clock pins" $index $x $y [llength $channel]]
   incr index

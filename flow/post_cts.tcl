@@ -6,17 +6,7 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # the others follow the flops
 estimate_parasitics -placement
 set branches [clock_branches]
-foreach kinds {flops {test sram}} {
-  set targets [branch_targets $branches]
-  foreach branch $branches {
-    lassign $branch name kind iterm sinks
-    if { $kind in $kinds } {
-      pad_branch $name $kind $iterm $sinks [dict get $targets $name]
-    }
-  }
-}
-
-trim_sram_drivers
+balance_branches $branches latest
 
 # Keep the trunk and its stages as built
 foreach inst [[ord::get_db_block] getInsts] {
@@ -122,16 +112,7 @@ puts "Write bus: $write_bus_cells delay cells on the trunks"
 # flops and so changes the leaves' loads
 repair_timing_helper -setup
 estimate_parasitics -placement
-foreach kinds {flops {test sram}} {
-  set targets [branch_targets $branches middle]
-  foreach branch $branches {
-    lassign $branch name kind iterm sinks
-    if { $kind in $kinds } {
-      pad_branch $name $kind $iterm $sinks [dict get $targets $name]
-    }
-  }
-}
-trim_sram_drivers
+balance_branches $branches reachable
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match core_clk_* [$inst getName]] } {
     $inst setDoNotTouch 1

@@ -26,13 +26,17 @@ extract_wires $wires
 # takes up what the first left.
 set branches [clock_branches]
 for { set round 1 } { $round <= 2 } { incr round } {
-  set targets [branch_targets $branches middle]
+  set targets [branch_targets $branches reachable]
   set shortfalls [dict create]
   foreach branch $branches {
     lassign $branch name kind iterm sinks
     set shortfall [expr { [dict get $targets $name] - [branch_arrival $kind $sinks] }]
     puts [format "Clock balance: %-12s %+.3f ns from its target on extracted wires" $name $shortfall]
-    if { abs($shortfall) > $::clock_tolerance } {
+    if { $kind == "sram" } {
+      if { $shortfall < -$::clock_tolerance || $shortfall > $::clock_sram_early + 2 * $::clock_tolerance } {
+        dict set shortfalls $name [expr { $shortfall - $::clock_sram_early }]
+      }
+    } elseif { abs($shortfall) > $::clock_tolerance } {
       dict set shortfalls $name $shortfall
     }
   }
@@ -52,17 +56,15 @@ for { set round 1 } { $round <= 2 } { incr round } {
   extract_wires $wires
 }
 
-# Trim the SRAM drivers by their shortfalls on extracted wires, sized on
-# estimated ones, under an incremental route
+# Trim the SRAM branch by size on extracted wires, and route the change
 for { set round 1 } { $round <= 2 } { incr round } {
-  set shortfalls [sram_shortfalls]
-  if { [tcl::mathfunc::max {*}[dict values $shortfalls]] <= $::clock_sram_tolerance } {
+  set target [dict get [branch_targets $branches middle] sram]
+  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance } {
     break
   }
-  estimate_parasitics -placement
   set before [layout_state]
   global_route -start_incremental
-  trim_sram_drivers $shortfalls
+  trim_sram_branch $target extracted
   route_change $before
   extract_wires $wires
 }
@@ -75,7 +77,7 @@ route_change $before
 extract_wires $wires
 
 # Report the result
-set targets [branch_targets $branches middle]
+set targets [branch_targets $branches reachable]
 foreach branch $branches {
   lassign $branch name kind iterm sinks
   puts [format "Clock balance: %-12s %.3f ns on extracted wires (target %.3f)" $name \
