@@ -32,7 +32,8 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases worst-paths picture \
+        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
+        gate-slack gate-table gating-power \
 
 .DELETE_ON_ERROR:
 
@@ -48,7 +49,7 @@ $(RECORDS)/$(1).sha256: $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call record,synth,design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk))
+$(eval $(call record,synth,design.json $(RTL_FILES) constraints/func.sdc $(wildcard constraints/synthesis/*) $(SYNTH_INPUTS)))
 $(NETLIST): $(RECORDS)/synth.sha256
 	$(synthesize)
 	python3 scripts/cell_counts.py $(NETLIST) $(SLOW_LIBS) > $(SYNTH_DIR)/counts.txt
@@ -227,6 +228,7 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	@$(call expect_failure,pad_swap_floorplan,$(call check_floorplan,$(CASES_DIR)/pad_swap.def,placed))
 	@$(call expect_failure,pad_swap_pad_list,PAD_LIST=$(CASES_DIR)/pad_swap.rst LAYOUT_DEF=$(CASES_DIR)/pad_swap.def \
 	  $(LAYOUT_SCRIPT) scripts/pad_list.tcl)
+	$(MAKE) --no-print-directory gating-cases
 	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def
 	@$(call expect_failure,high_metal,$(call check_floorplan,$(CASES_DIR)/high_metal.def,final))
 	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
@@ -245,6 +247,48 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	tests/cases/irq_unreset/make_case.sh rtl $(CASES_DIR)/irq_unreset
 	@$(call expect_failure,irq_unreset,$(MAKE) --no-print-directory xcheck RTL_ROOT=$(CASES_DIR)/irq_unreset \
 	  XCHECK_DIR=$(CASES_DIR)/irq_unreset/xcheck)
+
+# Registers left ungated: those whose setup slack in the release's sign-off is under the target plus
+# the gates' clock lead. The lead comes from the leaf stage of the release's core clock tree.
+RELEASE_BUILD ?= $(REBUILD_DIR)/build
+RELEASE_DESIGN = $(DESIGN)_eco1
+gating-exclusions:
+	python3 scripts/gating_exclusions.py $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/timing --target 0.45 \
+	  --earliness-from constraints/synthesis/gate_earliness.sdc --release $(RELEASE) \
+	  -o constraints/synthesis/ungated_registers.txt
+
+leaf-stage:
+	mkdir -p $(BUILD)/leaf
+	LEAF_REPORT=$(BUILD)/leaf/leaf_stage.tsv LAYOUT_SDC=constraints/func.sdc \
+	  LAYOUT_DEF=$(RELEASE_BUILD)/$(RELEASE_DESIGN)/final/$(DESIGN).def \
+	  LAYOUT_SPEF_SLOW=$(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/parasitics/slow_1p08V_125C.spef \
+	  $(LAYOUT_SCRIPT) scripts/leaf_stage.tcl
+
+# Enable slack of every clock gate in the placed layout, with the gates' clock lead, and the table of
+# the inferred gates with their registers and slacks in the release's sign-off and the placed layout
+gate-slack: $(PLACED_DIR)/$(DESIGN).def
+	GATE_REPORT=$(PLACED_DIR)/gate_slack.tsv LAYOUT_SDC=constraints/func.sdc \
+	  GATE_LEAD_SDC=constraints/synthesis/gate_earliness.sdc LAYOUT_DB=$(LAYOUT_RESULTS)/3_3_place_gp.odb \
+	  $(LAYOUT_SCRIPT) scripts/gate_slack.tcl
+
+gate-table: gate-slack
+	python3 scripts/gate_table.py $(PLACED_DIR)/$(DESIGN).v --release $(RELEASE) \
+	  --release-timing $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/timing --enables $(PLACED_DIR)/gate_slack.tsv \
+	  -o runs/clock_gates.tsv
+
+# Estimate of the power that the gates save, from the release's sign-off power and activity
+gating-power: $(PLACED_DIR)/$(DESIGN).def
+	python3 scripts/gating_power.py $(PLACED_DIR)/$(DESIGN).v --release-signoff $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)
+
+# Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
+gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)
+	mkdir -p $(CASES_DIR)
+	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/gate_test_enable.def \
+	  openroad -no_init -exit tests/cases/gate_test_enable/make_case.tcl
+	@$(call expect_failure,gate_test_enable,$(call check_floorplan,$(CASES_DIR)/gate_test_enable.def,placed),test enable is reached)
+	python3 tests/cases/gate_reset_open/make_case.py $(NETLIST) $(CASES_DIR)/gate_reset_open.v
+	@$(call expect_failure,gate_reset_open,$(MAKE) --no-print-directory gatelevel-reset GATE_SEEDS=1 \
+	  GATE_NETLIST=$(CASES_DIR)/gate_reset_open.v GATE_DIR=$(CASES_DIR)/gate_reset_open,closed in reset)
 
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed
@@ -265,7 +309,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
 SIGNOFF_CHECKS = signoff-run worst-paths picture clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final \
-  $(if $(wildcard tools/sim.mk),xcheck) readback cases readback-case
+  $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
@@ -293,6 +337,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "== $$1: FAILED"; return 1; fi; }; \
 	step "function" signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION); \
 	step "synthesis" $(MAKE) --no-print-directory synth; \
+	$(if $(wildcard tools/sim.mk),step "gate-level reset" $(MAKE) --no-print-directory gatelevel-reset;) \
 	if step "placement" $(MAKE) --no-print-directory placed; then \
 	  step "equivalence" $(MAKE) --no-print-directory equivalence_placed; \
 	  step "early" $(MAKE) --no-print-directory early; \
