@@ -6,17 +6,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # the others follow the flops
 estimate_parasitics -placement
 set branches [clock_branches]
-foreach kinds {flops {test sram}} {
-  set targets [branch_targets $branches]
-  foreach branch $branches {
-    lassign $branch name kind iterm sinks
-    if { $kind in $kinds } {
-      pad_branch $name $kind $iterm $sinks [dict get $targets $name]
-    }
-  }
-}
+balance_branches $branches latest
 
-# Keep the trunk and its padding as built
+# Keep the trunk and its stages as built
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match core_clk_* [$inst getName]] } {
     $inst setDoNotTouch 1
@@ -116,6 +108,20 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
 }
 puts "Write bus: $write_bus_cells delay cells on the trunks"
 
-# Repair setup and hold
-repair_timing_helper
+# Repair setup, then balance the branches again, since the repair sizes
+# flops and so changes the leaves' loads
+repair_timing_helper -setup
+estimate_parasitics -placement
+balance_branches $branches reachable
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match core_clk_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair hold by the project's policy
+file delete -force $::env(REPORTS_DIR)/hold_cells.rpt
+repair_hold $::env(HOLD_SLACK_MARGIN) 0.0 $::env(REPORTS_DIR)/hold_cells.rpt
 detailed_placement
