@@ -1,7 +1,7 @@
 Rovereto-ACR design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. The fixes are part of the Rovereto-ACR plan and interface specification.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. The fixes are part of the Rovereto-ACR plan and interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -96,14 +96,59 @@ The plan was reviewed against the requirements before design work began, by work
      - The planned bench case wrote ``FLOW_EN`` and ``MEM_CMD`` in separate frames, at least 261 core cycles apart, and 32 initialisations take 128, so none stood in front of the access. Holdover alone (64 slots) made the release's read stale only in one 4-cycle window per frame, so the case did not fail on the release RTL.
      - high
      - The flows age into holdover with no base, and at the tick 32 first arrivals come back to back (one sample each, below K) while the ``MEM_CMD`` write lands in the same frame: 96 slots of wait on the release, 34 refusals on the ECO.
-     - bench run ``holdover`` (ring read at the holdover tick), which gives ``ring_read_frames`` 1 on the ECO and fails with 2 on the release RTL (``make eco-release-case``)
+     - bench run ``holdover`` (ring read at the holdover tick), which gives ``ring_read_frames`` 1 on the ECO and fails with 2 on the release RTL (``make eco-release-case`` in release 1.1's commit e51ba3a)
    * - ECO1-3
      - The bench sees ``MEM_CMD[0]`` once per frame, so a wait of 40 core cycles and one of 250 look alike, and probing ``loop_engine`` would break the netlist runs of the same bench. Counted from the ``MEM_CMD`` write with the request entering in p3, busy clears after 146 core cycles, not 136.
      - medium
      - A figure at the pads in frames (``bench_ring_read_frames``, goal 1) and the 146-cycle bound asserted in ``reg_file`` in the RTL runs.
-     - the ECO configuration's goal, and the assertion ``access_bound``, which fails on the release RTL (``make eco-release-case``)
+     - the goal on ``bench_ring_read_frames`` in the chip's sign-off configuration, and the assertion ``access_bound``, which fails on the release RTL (``make eco-release-case`` in release 1.1's commit e51ba3a)
    * - ECO1-4
      - 864 of 1,201 clock leaf nets, 900 of 1,281 ``scan_en`` nets and 126 of 309 reset nets into ``loop_engine`` already drive 8 loads, the fanout limit. The nearest ones beside ``ring_active`` and ``sram_en`` have 8, are dont_touch or frozen, and the new flop is ungated, so its clock-gate group names nothing.
      - medium
      - Each pin of the new flop joins the nearest driver with 7 loads or fewer, for the clock an ungated leaf on the same tap, with slew and skew checked after. The edit took ``clknet_leaf_108_core_clk_tap_east_mouth_net``, ``scan_en_0_248`` and ``net7297``. The added clock sink is listed under the ``[frozen]`` clock-tree exceptions.
      - sign-off ``electrical``, ``clocks`` and ``frozen`` checks, the clock report and the clock-slew check on the ECO database (run record "ECO 1 layout")
+   * - R12-1
+     - The worst hold of release 1.1 is scan-in at the fast corner in shift and capture (``arr_data[5]`` to ``u_arr_capture.data_q[5]``, +0.078 ns), met by about 0.9 ns of delay cells on pad paths that also carry the functional arrival bus. A tracking tree would feed the arrival mux later at the fast corner, and more hold cells per input would eat the functional setup.
+     - high
+     - The arrival and ring clock muxes are fed from a designed early tap on the trunk ahead of the split, and the arrival pads' window is budgeted per corner and mode. The 1 ns setup rule for hold cells applies to register-to-register paths only.
+     - sign-off's port budgets in every mode and corner, and the arrival pad window before and after (``scripts/pad_window.py``, run record "Release 1.2")
+   * - R12-2
+     - A hub in the core's middle lands in the SRAM column's third channel, where Metal1 to Metal4 are blocked, so every branch leaves through a channel mouth and the trunk grows by about 600 um.
+     - medium
+     - The split stays at the column's west mouth, and branches are matched with repeated identical strong stages.
+     - the clock report's insertion and spread at every corner
+   * - R12-3
+     - Pin skew plus skew with SRAM latency is at least the flop spread plus the span of the SRAM arrivals with latency, so a 0.55 ns target left a lead window of 0.004 ns, below the run-to-run movement of 0.06 ns.
+     - medium
+     - The skew target stays 0.6 ns, the worse figure within 0.03 ns of the clock report's bound, the nine SRAM pins within 0.01 ns of each other and the lead trimmed on extracted wires.
+     - the clock report's skew bound table
+   * - R12-4
+     - The flow times slow and fast with one merged constraint set, while sign-off times three modes at three corners with case analysis, and its extracted timing read 0.144 ns more setup slack than sign-off on the same layout.
+     - high
+     - Correlation is held for func setup at the slow corner and hold at the fast corner by a script that re-times the flow's last database under each mode's SDC. The merged set stays as a measured difference.
+     - ``make correlation`` and its bad input ``make correlation-case``, in ``make signoff`` (run records "Timing correlation" and "Release 1.2")
+   * - R12-5
+     - Every stage sources the parasitics file and ``config.mk``, and several stages source the balance and route-change scripts, so a record of a stage's own scripts misses the files where the correlation fixes land.
+     - medium
+     - Each stage records the project files that its session was seen to open and the thread count, and an incremental build is shown once to give the clean build's DEF.
+     - the build records in ``build/acr_chip/inputs`` and the DEF comparison in the run record "Release 1.2"
+   * - R12-6
+     - Synthesis never sees ``scan_en`` for a gate that it infers, so the gate's test enable is tied off, and in shift its registers would clock only when their enable happens to be high.
+     - high
+     - Every clock gate's test enable, found by cell type, joins the ``scan_en`` tree, and the floorplan check fails on one that does not.
+     - the floorplan check's bad input ``gate_test_enable`` and the scan shift through every chain of the final netlist (``make scan-final``)
+   * - R12-7
+     - A gate whose enable is low in reset stays closed through reset, and a reset that starts low gives no edge in a random start state, so gated registers keep random values in gate-level runs.
+     - high
+     - Each gate passes the clock while its registers' reset is asserted.
+     - ``make gatelevel-reset`` on the gated synthesized netlist from random starts, its bad input ``gate_reset_open``, and sign-off's gate-level runs
+   * - R12-8
+     - A gate at the tap is about one leaf depth ahead of its registers, so an enable on release 1.1's worst path (``lock_cnt``, +0.150 ns) would miss setup by about 0.7 ns.
+     - high
+     - Gates take leaf places, at most 8 registers each, synthesis is told the earliness, and registers whose enable slack is below the target plus that earliness stay ungated.
+     - the gate table with each enable's slack (``runs/clock_gates.tsv``) and sign-off's setup at the slow corner
+   * - R12-9
+     - A gated register one gate below its tap arrives well before free registers several tool levels down, and flat synthesis gives one gate to a 32 to 64-bit enable, over the fanout limit of 8.
+     - high
+     - At most 8 registers to a gate, gates at the depth of the free leaves, the 32 NCO gates unchanged, and the gating accepted only when the clock report meets the spread target at every corner.
+     - the clock report at every corner and sign-off's electrical check
