@@ -32,8 +32,9 @@ set ::clock_test_lead 0.3
 set ::clock_tolerance 0.02
 
 # Collect the clock pins that a clock net reaches through buffers and
-# inverters
-proc clock_sinks { net } {
+# inverters, and through the clock gates that synthesis inferred unless told
+# to stop at them
+proc clock_sinks { net { through_gates 1 } } {
   set pins {}
   set pending [list $net]
   while { [llength $pending] > 0 } {
@@ -44,8 +45,12 @@ proc clock_sinks { net } {
         continue
       }
       set inst [$iterm getInst]
-      if { [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
         lappend pending [output_net $inst]
+      } elseif { $through_gates && [string match sg13g2_slgcp_* $master] && [$iterm getMTerm] != "NULL"
+        && [[$iterm getMTerm] getName] == "CLK" && ![string match *u_freq_gate* [$inst getName]] } {
+        lappend pending [[$inst findITerm GCLK] getNet]
       } else {
         lappend pins $iterm
       }
@@ -86,7 +91,7 @@ proc clock_branches { } {
       || [string match *_stage_* [$inst getName]] } {
       continue
     }
-    set sinks [clock_sinks [output_net $inst]]
+    set sinks [clock_sinks [output_net $inst] [expr { $kind != "gates" }]]
     if { $kind == "gates" } {
       foreach gate $sinks {
         set name [[$gate getInst] getName]
@@ -299,17 +304,94 @@ proc sram_middle { { inst "" } } {
   return [expr { ([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 }]
 }
 
+proc sram_stages { } {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match core_clk_sram_stage_* [$inst getName]] || [string match core_clk_sram_root* [$inst getName]] } {
+      lappend stages $inst
+    }
+  }
+  return $stages
+}
+
 proc retime { wires } {
   if { $wires == "estimated" } {
     estimate_parasitics -placement
   }
 }
 
-# Size the drivers for equal arrivals, from the latest of them at full size,
-# then resize the branch's stages one at a time, each time the one that
-# brings the pins nearest the target, while that helps
+# Take one step at a time, each time the one that brings the pins nearest
+# the target, while that helps: a stage of the branch resized, or a stage
+# added or taken back. The drivers are sized on estimated wires only, since
+# a resized driver takes the long wire between the channels into the
+# routing change, and the routed layout resizes no stage that drives it.
 proc trim_sram_branch { target wires } {
   set drivers [sram_drivers]
+  if { $wires == "estimated" } {
+    equalize_sram_drivers $drivers
+  }
+  set pin [[[ord::get_db_block] findInst core_clk_sram_root] findITerm A]
+  for { set step 0 } { $step < 8 } { incr step } {
+    set now [expr { abs([sram_middle] - $target) }]
+    set best ""
+    foreach inst [sram_stages] {
+      if { $wires != "estimated" && [$inst getName] == "core_clk_sram_root" } {
+        continue
+      }
+      set original [[$inst getMaster] getName]
+      set other [lindex [lsearch -all -inline -not $::clock_sram_stage_sizes $original] 0]
+      swap_stage_master $inst $other
+      retime $wires
+      set error [expr { abs([sram_middle] - $target) }]
+      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+        set best [list swap [$inst getName] $other]
+        set best_error $error
+      }
+      swap_stage_master $inst $original
+      retime $wires
+    }
+    set inst [add_stage $pin sram]
+    retime $wires
+    set error [expr { abs([sram_middle] - $target) }]
+    if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+      set best [list add]
+      set best_error $error
+    }
+    remove_stage $pin $inst
+    retime $wires
+    set inst [stage_in_front $pin sram]
+    if { $inst != "NULL" } {
+      set master [[$inst getMaster] getName]
+      remove_stage $pin $inst
+      retime $wires
+      set error [expr { abs([sram_middle] - $target) }]
+      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+        set best [list remove]
+        set best_error $error
+      }
+      swap_stage_master [add_stage $pin sram] $master
+      retime $wires
+    }
+    if { $best == "" } {
+      break
+    }
+    switch [lindex $best 0] {
+      swap { swap_stage_master [[ord::get_db_block] findInst [lindex $best 1]] [lindex $best 2] }
+      add { add_stage $pin sram }
+      remove { remove_stage $pin [stage_in_front $pin sram] }
+    }
+    retime $wires
+  }
+  set stages [sram_stages]
+  set sizes [lmap inst $drivers { string range [[$inst getMaster] getName] 7 end }]
+  set small [llength [lsearch -all [lmap inst $stages { [$inst getMaster] getName }] [lindex $::clock_sram_stage_sizes 0]]]
+  puts [format "Clock balance: SRAM drivers %s, %d of %d stages at %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
+    [join $sizes " "] $small [llength $stages] [lindex $::clock_sram_stage_sizes 0] [sram_middle] $target [sram_spread] $wires]
+}
+
+# Size the drivers for equal arrivals, from the latest of them at full size
+proc equalize_sram_drivers { drivers } {
+  set wires estimated
   foreach inst $drivers {
     swap_stage_master $inst [lindex $::clock_sram_sizes end]
   }
@@ -329,38 +411,6 @@ proc trim_sram_branch { target wires } {
     swap_stage_master $inst $best
     retime $wires
   }
-  set stages {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match core_clk_sram_stage_* [$inst getName]] || [string match core_clk_sram_root* [$inst getName]] } {
-      lappend stages $inst
-    }
-  }
-  for { set step 0 } { $step < [llength $stages] } { incr step } {
-    set now [expr { abs([sram_middle] - $target) }]
-    set best ""
-    foreach inst $stages {
-      set original [[$inst getMaster] getName]
-      set other [lindex [lsearch -all -inline -not $::clock_sram_stage_sizes $original] 0]
-      swap_stage_master $inst $other
-      retime $wires
-      set error [expr { abs([sram_middle] - $target) }]
-      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
-        set best [list $inst $other]
-        set best_error $error
-      }
-      swap_stage_master $inst $original
-      retime $wires
-    }
-    if { $best == "" } {
-      break
-    }
-    swap_stage_master {*}$best
-    retime $wires
-  }
-  set sizes [lmap inst $drivers { string range [[$inst getMaster] getName] 7 end }]
-  set small [llength [lsearch -all [lmap inst $stages { [$inst getMaster] getName }] [lindex $::clock_sram_stage_sizes 0]]]
-  puts [format "Clock balance: SRAM drivers %s, %d of %d stages at %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
-    [join $sizes " "] $small [llength $stages] [lindex $::clock_sram_stage_sizes 0] [sram_middle] $target [sram_spread] $wires]
 }
 
 proc swap_stage_master { inst master_name } {

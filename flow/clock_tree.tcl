@@ -55,12 +55,92 @@ proc output_net { inst } {
   return [[$inst findITerm X] getNet]
 }
 
+proc mean { values } {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr { $sum + $value }]
+  }
+  return [expr { $sum / [llength $values] }]
+}
+
 proc move_loads { iterms net } {
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
 }
+
+# Tell the NCO bank's own clock gates, which the RTL places, from those that
+# synthesis infers. An inferred gate is a sink of its tap like a register,
+# and the tree builder balances the registers behind it with the free ones,
+# so that the gate takes a leaf buffer's place.
+proc nco_gate { inst } {
+  return [string match *u_freq_gate* [$inst getName]]
+}
+
+# Split an inferred gate whose registers lie far apart into copies, one for
+# each group of registers within the span, each at its group's middle.
+# Synthesis groups a gate's registers by enable, not by place, and an
+# unbuffered clock net over a millimetre would put the gate's registers up to
+# 2 ns apart. A copy has the same enable, clock and test enable.
+set gate_span 150.0
+proc register_groups { loads span } {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $loads] < 2 || max($width, $height) <= $span } {
+    return [list $loads]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [register_groups [lrange $sorted 0 [expr { $half - 1 }]] $span] \
+    [register_groups [lrange $sorted $half end] $span]]
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [nco_gate $inst] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [to_um $x] [to_um $y]]
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set groups [register_groups $loads $gate_span]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$inst getName]_copy_$index"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    move_loads [lmap load $group { lindex $load 0 }] $net
+    set x [mean [lmap load $group { lindex $load 1 }]]
+    set y [mean [lmap load $group { lindex $load 2 }]]
+    $copy setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  if { [llength $groups] > 1 } {
+    set group [lindex $groups 0]
+    set x [mean [lmap load $group { lindex $load 1 }]]
+    set y [mean [lmap load $group { lindex $load 2 }]]
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  }
+}
+puts "Clock tree: $copies copies of inferred clock gates for registers more than $gate_span um apart"
 
 # Sort the sinks of the core clock
 set root_net [clock_root_net $block core_clk]
@@ -75,7 +155,7 @@ foreach iterm [$root_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if { [$master isBlock] } {
     lappend srams $iterm
-  } elseif { [string match sg13g2_slgcp_* [$master getName]] } {
+  } elseif { [string match sg13g2_slgcp_* [$master getName]] && [nco_gate [$iterm getInst]] } {
     lappend gates $iterm
   } elseif { [string match sg13g2_mux2_* [$master getName]] } {
     lappend muxes $iterm
@@ -112,13 +192,6 @@ foreach pin [lsort -real -index 1 $pins] {
   } else {
     lappend channels [list $pin]
   }
-}
-proc mean { values } {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr { $sum + $value }]
-  }
-  return [expr { $sum / [llength $values] }]
 }
 
 proc channel_y { channel } {
@@ -387,11 +460,18 @@ detailed_placement
 # Hand the nets under the taps, the clock gates and the clock muxes to the
 # tree builder, and the nets of the arrival and ring clock pads, which get
 # no buffer otherwise. The tree step reads CTS_ARGS after this hook.
+set inferred 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [nco_gate $inst] } {
     lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+  } else {
+    incr inferred
   }
 }
+puts "Clock tree: [llength $gates] NCO clock gates on tap-level buffers, $inferred inferred clock gates among the leaves"
 foreach iterm $muxes {
   lappend leaf_nets [[[[$iterm getInst] findITerm X] getNet] getName]
 }
