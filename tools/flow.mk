@@ -5,21 +5,32 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# Synthesis. gatesyn reads the reset block without the soft-reset terms, which would keep it from
-# gating any core register, and gate_netlist.py puts them back, opens every inferred gate in reset
-# and lists the gates. A register named among the ungated that synthesis does not find stops it.
+# Synthesis. With clock gating on, gatesyn reads the reset block without the soft-reset terms,
+# which would keep it from gating any core register, and gate_netlist.py puts them back, opens every
+# inferred gate in reset and lists the gates. A register named among the ungated that synthesis
+# does not find stops it.
+CLOCK_GATING ?= 0
 SYNTH_INPUTS = tools/synth.tcl tools/flow.mk tools/reset_view.py tools/gate_netlist.py
+ifeq ($(CLOCK_GATING),1)
 SYNTH_SOURCES = $(patsubst rtl/clock_reset.sv,$(SYNTH_DIR)/view/clock_reset.sv,$(RTL_FILES))
 define synthesize
 	mkdir -p $(SYNTH_DIR)/view
 	python3 tools/reset_view.py rtl/clock_reset.sv $(SYNTH_DIR)/view/clock_reset.sv
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) $(1) gatesyn tools/synth.tcl $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages \
-	  constraints/func.sdc $(SYNTH_SOURCES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	SYNTH_CLOCK_GATING=1 SYNTH_THREADS=$(THREADS) $(1) gatesyn tools/synth.tcl $(SYNTH_DIR)/gatesyn.v $(SYNTH_DIR)/reports \
+	  $(SYNTH_DIR)/stages constraints/func.sdc $(SYNTH_SOURCES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	! grep 'SEQ-012' $(SYNTH_DIR)/synth.log
 	grep 'SEQ-011' $(SYNTH_DIR)/synth.log
 	python3 tools/gate_netlist.py $(SYNTH_DIR)/gatesyn.v -o $(NETLIST) --gates $(SYNTH_DIR)/reports/gates.tsv
 endef
+else
+define synthesize
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_CLOCK_GATING=0 SYNTH_THREADS=$(THREADS) $(1) gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR)/reports \
+	  $(SYNTH_DIR)/stages constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endef
+endif
 
 # Layout flow, one stage of it per call
 LAYOUT_MAKE = env TEST_CONTROLS_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -52,25 +52,30 @@ foreach master {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_mux2_1} {
   }
 }
 
-# Time against the functional constraints and those of clock gating
+# Time against the functional constraints, and with clock gating on, against those of the gates
+set clock_gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)}]
 read_sdc $constraints
 set gating [file join [file dirname $constraints] synthesis]
-read_sdc [file join $gating clock_gating.sdc]
+if {$clock_gating} {
+  read_sdc [file join $gating clock_gating.sdc]
 
-# Read the registers that stay ungated
-set ungated {}
-set list [open [file join $gating ungated_registers.txt]]
-foreach line [split [read $list] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
-    continue
+  # Read the registers that stay ungated
+  set ungated {}
+  set list [open [file join $gating ungated_registers.txt]]
+  foreach line [split [read $list] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lappend ungated [lindex [split $line "\t"] 0]
   }
-  lappend ungated [lindex [split $line "\t"] 0]
-}
-close $list
-puts "Leaving [llength $ungated] registers ungated"
+  close $list
+  puts "Leaving [llength $ungated] registers ungated"
 
-# Gate the clocks of enabled registers, at most 8 to a gate
-set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except $ungated
+  # Gate the clocks of enabled registers, at most 8 to a gate
+  set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except $ungated
+} else {
+  puts "Clock gating off"
+}
 
 # Build the netlist
 file mkdir $reports
@@ -84,12 +89,14 @@ report_self_check > $reports/self_check.txt
 write_register_record -flat $reports/registers.tsv
 
 # Time the gate enables against the gates' clock lead
-read_sdc [file join $gating gate_earliness.sdc]
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-report_checks -path_count 40 -to [get_pins -of_objects $gates -filter "name == GATE"] > $reports/gate_enables.txt
-set channel [open $reports/gate_enables.txt]
-puts "Gate enables with the clock lead: [gets $channel]"
-close $channel
+if {$clock_gating} {
+  read_sdc [file join $gating gate_earliness.sdc]
+  set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+  report_checks -path_count 40 -to [get_pins -of_objects $gates -filter "name == GATE"] > $reports/gate_enables.txt
+  set channel [open $reports/gate_enables.txt]
+  puts "Gate enables with the clock lead: [gets $channel]"
+  close $channel
+}
 
 # Write the netlist
 write_netlist -flat $netlist
