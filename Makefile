@@ -44,16 +44,17 @@ all: final
 # start a stage again. A stage's commands run under a trace of the files they open, and the
 # stage ends by listing those files and recording them.
 STAGE_INPUTS = python3 scripts/stage_inputs.py
+STAGE_SETTINGS = CLOCK_GATING=$(CLOCK_GATING)
 define record
 $(RECORDS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@$(STAGE_INPUTS) record $(1) --records $(RECORDS) --threads $(THREADS) $(2) > $$@.new
+	@$(STAGE_INPUTS) record $(1) --records $(RECORDS) --threads $(THREADS) --settings '$(STAGE_SETTINGS)' $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
 endef
 traced = strace -f -qq --seccomp-bpf -e trace=open,openat,openat2 -e status=successful -e signal=none -A \
   -o $(abspath $(RECORDS))/$(1).trace
 stage_start = $(STAGE_INPUTS) start $(1) --records $(RECORDS) --threads $(THREADS)
-stage_finish = $(STAGE_INPUTS) finish $(1) --records $(RECORDS) --threads $(THREADS) $(2) && touch $@
+stage_finish = $(STAGE_INPUTS) finish $(1) --records $(RECORDS) --threads $(THREADS) --settings '$(STAGE_SETTINGS)' $(2) && touch $@
 
 # Synthesis
 SYNTH_STAGE_INPUTS = design.json $(RTL_FILES) constraints/func.sdc $(wildcard constraints/synthesis/*) $(SYNTH_INPUTS)
@@ -351,9 +352,13 @@ gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)
 	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/gate_test_enable.def \
 	  openroad -no_init -exit tests/cases/gate_test_enable/make_case.tcl
 	@$(call expect_failure,gate_test_enable,$(call check_floorplan,$(CASES_DIR)/gate_test_enable.def,placed),test enable is reached)
+ifeq ($(CLOCK_GATING),1)
 	python3 tests/cases/gate_reset_open/make_case.py $(NETLIST) $(CASES_DIR)/gate_reset_open.v
 	@$(call expect_failure,gate_reset_open,$(MAKE) --no-print-directory gatelevel-reset GATE_SEEDS=1 \
 	  GATE_NETLIST=$(CASES_DIR)/gate_reset_open.v GATE_DIR=$(CASES_DIR)/gate_reset_open,closed in reset)
+else
+	@echo "gate_reset_open: not run, since with clock gating off the netlist has no inferred gate to break"
+endif
 
 # Equivalence with the RTL
 equivalence: equivalence_synth equivalence_placed

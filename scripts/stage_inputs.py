@@ -40,8 +40,8 @@ def read_trace(path, root):
     return sorted(found)
 
 
-def digest(files, threads, listed):
-    """One line per input, then the thread count"""
+def digest(files, threads, listed, settings):
+    """One line per input, then the thread count and the build settings"""
     lines = []
     for name in list(files) + list(listed):
         if os.path.isfile(name):
@@ -50,6 +50,7 @@ def digest(files, threads, listed):
         else:
             lines.append(f'missing  {name}')
     lines.append(f'threads {threads}')
+    lines.append(f'settings {settings}')
     return '\n'.join(lines) + '\n'
 
 
@@ -60,6 +61,7 @@ def main():
     parser.add_argument('files', nargs='*', help='inputs named in the Makefile')
     parser.add_argument('--records', required=True)
     parser.add_argument('--threads', required=True)
+    parser.add_argument('--settings', default='', help='build settings that change what the stage makes')
     args = parser.parse_intermixed_args()
 
     root = project_root()
@@ -88,9 +90,9 @@ def main():
     if os.path.isfile(inputs):
         with open(inputs) as handle:
             listed = [line.strip() for line in handle if line.strip()]
-        text = digest(args.files, args.threads, listed)
+        text = digest(args.files, args.threads, listed, args.settings)
     else:
-        text = digest(args.files, args.threads, []) + 'no list of read inputs yet\n'
+        text = digest(args.files, args.threads, [], args.settings) + 'no list of read inputs yet\n'
     if args.action == 'finish':
         with open(record, 'w') as handle:
             handle.write(hashlib.sha256(text.encode()).hexdigest() + '\n')
