@@ -31,7 +31,7 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
+        signoff-run clock-report clock-branches clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
         gate-slack gate-table gating-power \
 
 .DELETE_ON_ERROR:
@@ -216,6 +216,14 @@ clock-report:
 clock_slew = SLEW_REPORT=$(1) LAYOUT_SDCS="$(2)" LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_slew.tcl
 clock_slew_case = $(call clock_slew,$(CASES_DIR)/$(1).txt,$(CASES_DIR)/$(1).sdc)
 
+# Arrival of each branch of the core clock tree at every corner, on the hand-off SPEFs
+clock-branches:
+	mkdir -p $(CHECKS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  CLOCK_CORNER=$$corner BRANCH_REPORT=$(CHECKS_DIR)/clock_branches.$$corner.txt LAYOUT_SDC=constraints/func.sdc \
+	    LAYOUT_DB=$(FINAL_DB) LAYOUT_SPEF=$(call SPEF_OF,$$corner) $(LAYOUT_SCRIPT) scripts/clock_branches.tcl || exit 1; \
+	done
+
 clock-slew:
 	$(call clock_slew,$(CHECKS_DIR)/$(DESIGN).clock_slew.txt,$(CONSTRAINTS))
 
@@ -378,7 +386,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-slew pad-list tm2-spacing \
+SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew pad-list tm2-spacing \
   floorplan-final scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef

@@ -2,8 +2,9 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# Balance the branches on estimated wires, the flop branches first, since
-# the others follow the flops
+# Balance the branches on estimated wires, the flop branches toward the
+# latest of them first, since the clock muxes and the SRAM branch follow
+# the flops
 estimate_parasitics -placement
 set branches [clock_branches]
 balance_branches $branches latest
