@@ -1,15 +1,18 @@
 Clock gating by synthesis
 =========================
 
-Release 1.2 gates the clocks of registers that hold their value under an
-enable. Synthesis infers the gates (``sg13g2_slgcp_1``, at most 8 registers
-each), and the RTL stays release 1.1's. The runs below were made at four
-threads from commits 82d4001 to db7e2d4 with ``make synth``, ``make
-equivalence_synth``, ``make placed``, ``make floorplan_check``, ``make
+Synthesis can gate the clocks of registers that hold their value under an
+enable, with ``make CLOCK_GATING=1``. It infers the gates (``sg13g2_slgcp_1``,
+at most 8 registers each), and the RTL stays release 1.1's. The runs below
+were made at four threads from commits 82d4001 to db7e2d4 with ``make synth``,
+``make equivalence_synth``, ``make placed``, ``make floorplan_check``, ``make
 equivalence_placed``, ``make scan-shift``, ``make gatelevel-reset`` and
 ``make gating-cases``, and sign-off's early and gate-level checks with
 ``--out`` folders of their own. Release 1.1's figures come from its sign-off
-run (``eco1.rst``).
+run (``eco1.rst``). The clock tree built on this netlist missed the flop
+spread target that gating must meet (0.263 ns at the slow corner against
+0.15 ns), so release 1.2 is built without gating. The run record of release
+1.2 (``release12.rst``) gives that layout's figures.
 
 Why synthesis gated nothing at first
 ------------------------------------
