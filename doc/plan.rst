@@ -405,11 +405,32 @@ The SRAMs block Metal1 to Metal4 and have their pins on one long edge, which is 
 Clock tree
 ----------
 
-``core_clk`` enters at the south side's westmost signal pad, at the south-west corner, nearly a core diagonal away from the north-east NCOs. A trunk on Metal4 and Metal5, at double width and spacing, runs from the pad to taps at the centres of the window column, the west strip and the two NCO bands. The leaves under the taps are built by the tree builder. Insertion must stay at 3.5 ns or less at the slow corner, and skew at 0.6 ns or less over flops and SRAM clock pins.
+``core_clk`` enters at the south side's westmost signal pad, at the south-west corner, nearly a core diagonal away from the north-east NCOs. A trunk on Metal4 and Metal5, at double width and spacing, runs from the pad to a hub at the west mouth of the column's middle channel, one stage every 500 um. The core's middle lies inside the SRAM column, where Metal1 to Metal4 are blocked, so the split stays at the mouth. From the hub, branches run to eight taps: each of the column's four pair channels, the middle of the west strip, the column's east mouth and the inner edge of each NCO band. Insertion must stay at 3.5 ns or less at the slow corner.
 
-The SRAM clock pins are driven from a branch that leaves the trunk early, so that each pin arrives about 0.4 ns before the flops at the slow corner. An early SRAM clock gains read setup and write hold at once. The SRAM Liberty has no latency attribute, but the macro's internal clock lags its pin. The clock report therefore gives skew twice: by pin arrival, and with an internal latency added at each SRAM that is read from its Liberty as the midpoint of the ``A_DIN`` setup and hold window (about 0.9 ns slow, 0.35 ns fast). The 0.4 ns offset keeps both figures within 0.6 ns. Write hold that remains is repaired with delay cells on the write-bus trunks before they fan out to the SRAM pins, not at each pin.
+Every part of the trunk and its branches is built from one stage, ``sg13g2_buf_16``, repeated at most 250 um apart along the wire. A shorter branch therefore differs from a longer one only in wire and in the count of stages. The delay of a weak cell grows with the corner far more than that of a 16x stage driving a long wire, so branches matched with weak cells at the slow corner part at the fast one (release 1.1: flop spread 0.136 ns slow, 0.209 ns fast). Branches built from one stage keep their match at every corner. After the tree, each flop branch is balanced by whole stages toward the latest, and again on extracted wires after routing. The tree builder makes the leaves under each tap, at most 8 loads to a net. Leaves differ in depth from tap to tap, so the figure to hold is the spread of flop arrivals: 0.15 ns or less at every corner, and no larger at the fast corner than at the slow.
 
-The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less. Hold at the arrival and ring input pads is repaired with delay cells on those inputs. Hold buffers of every kind must stay under 8% of the standard-cell area.
+The SRAM clock pins hang on a branch of the same stages that leaves the trunk at its last stage ahead of the hub, with one driver for each channel. An early SRAM clock gains read setup and write hold at once. The SRAM Liberty has no latency attribute, but the macro's internal clock lags its pin, so the clock report gives skew twice: by pin arrival, and with an internal latency L added at each SRAM, read from its Liberty as the midpoint of the ``A_DIN`` setup and hold window (0.918 ns at the slow corner). For a lead x of the SRAM pins on the middle of the flops and a flop spread S, the skew by pin is about x + S/2 and the skew with latency about L - x + S/2. The two are equal at x = L/2, about 0.46 ns, where both reach the bound (S + L)/2, 0.53 ns for S = 0.148 ns, within 0.6 ns. The lead is trimmed by the size of the branch's stages and of each channel's driver, on estimated wires after the tree and on extracted wires after routing. The pins should arrive within 0.01 ns of each other. Their distances from the branch differ, and a change of cell size is a coarse step, so release 1.2's pins arrive within 0.028 ns (an open item). Write hold that remains is repaired with delay cells on the write-bus trunks before they fan out to the SRAM pins.
+
+In test mode the arrival and ring domains are clocked from ``core_clk`` through their clock muxes. The muxes are fed from an early tap of six stages on the trunk ahead of the hub, set 0.3 ns ahead of the flops at the slow corner. This keeps the arrival capture flops early in shift and capture at the fast corner, where scan-in data may change right after the edge, so that the delay cells that hold those inputs stay few, since they also sit on the functional arrival bus. The arrival pads' window is budgeted per corner and mode. The table gives the worst slack of sign-off's paths from ``arr_data`` and ``arr_valid`` (``scripts/pad_window.py``) in release 1.1's rebuild and in release 1.2's release run (run record "Release 1.2"). Scan-in hold at the slow and typical corners has 0.33 and 0.16 ns, and every other check of these pads more than 1.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - Functional setup, slow corner, ``arr_data`` and ``arr_valid``
+     - +1.031 ns
+     - +1.371 ns
+   * - Scan-in hold in shift and capture, fast corner
+     - +0.078 ns
+     - +0.063 ns
+
+The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less. Hold at the arrival and ring input pads is repaired with delay cells on those inputs.
+
+Hold on core register-to-register paths is repaired first on the capture side of paths with 1 ns or more of setup slack at the slow corner. A miss on a path with less is to be mended at the clock arrivals that cause it, and a hold cell goes there only where no clock can move. The flow lists every miss left after the first step and every cell added after it, with its path and both slacks (``hold_cells.rpt``). Hold buffers of every kind must stay under 8% of the standard-cell area, and release 1.2 aims at 1.0%.
+
+Synthesis can infer clock gates (``sg13g2_slgcp_1``) on the enables of registers that hold their value, at most 8 registers to a gate (``make CLOCK_GATING=1``). Each gate's test enable joins the ``scan_en`` tree, each gate passes the clock while its registers' reset is asserted, registers whose enable has less setup slack than 0.45 ns plus the gate's 0.30 ns clock lead stay ungated, and the 32 NCO gates keep their tap-level buffers. Gating is accepted only when the clock report meets the spread target at every corner. With the gates as sinks of their taps the spread at the slow corner was 0.263 ns, because each gate's registers arrive a fixed offset of up to 0.13 ns before or after the free flops of its tap, so release 1.2 is built without gating.
 
 Power
 -----
@@ -446,7 +467,7 @@ The outline is derived from the synthesis at K = 2 (commit affc22b), with the pl
      - about 2,070 um
      - 2,437 um
 
-The synthesized cells take 0.781 mm2. Their flops (``sg13g2_dfrbpq_1``, 49.0 um2) become scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) right after the floorplan, so the outline counts them at the scan flop's area, which brings the cells to 0.919 mm2. Each SRAM with its halos takes 804.5 x 84.4 um, and the nine take 0.611 mm2. At 52% starting utilization the core is (0.919 + 0.611) / 0.52 = 2.94 mm2, a square of 1,715.5 um rounded up to the site grid and 1,716.1 um to the row grid. The floorplan script makes this computation from the netlist itself and prints the outline.
+The synthesized cells take 0.781 mm2. Their flops (``sg13g2_dfrbpq_1``, 49.0 um2) become scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) right after the floorplan, so the outline counts them at the scan flop's area, which brings the cells to 0.919 mm2. Each SRAM with its halos takes 804.5 x 84.4 um, and the nine take 0.611 mm2. At 52% starting utilization the core is (0.919 + 0.611) / 0.52 = 2.94 mm2, a square of 1,715.5 um rounded up to the site grid and 1,716.1 um to the row grid. The floorplan script makes this computation from the netlist itself and prints the outline. The outline has been frozen since the RTL freeze of release 1.0, so the floorplan step and its check stop on a netlist that overfills the frozen core by more than a point and note one that lies under the target. Release 1.2's netlist starts at 52.0%, and the clock-gating trial's at 50.7%.
 
 Around the core each side has 40 um for the core ring, the 180 um deep pad cells, and 70 um each for the bond pads and the seal ring offset, 360 um in all. The die is therefore 1,716 + 2 x 360 = 2,437 um square (5.94 mm2), with a core of 2.944 mm2. Its pad rows are about 1,716 um long, so the 20 sites of a side have a pitch of about 86 um. Twenty 80 um pads with a 1 um filler beside each would need a die of only 2,261 um, so the core sets the die.
 
