@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
-Release 1.0 is commit 25e151a and release 1.1 commit 7a3f337, in the rows so
-marked.
+Release 1.0 is commit 25e151a, release 1.1 commit 7a3f337 and release 1.2
+commit 66a3929, in the rows so marked.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,43 @@ marked.
      - not run
      - 765,815 (synthesis)
      - ``clock_gating.rst``
+   * - release 1.1 rebuilt from its commit (``make rebuild-release``), release 1.0 first
+     - e51ba3a
+     - GDS with seal ring and fill for both, SIGNOFF OPEN (tool row only), both final DEFs byte for byte
+     - +0.150
+     - 0.00
+     - +0.078
+     - none
+     - 0
+     - 1,055,431 (standard cells)
+     - ``release12.rst``
+   * - tracking tree of one strong stage, ungated netlist, before the wire correlation
+     - c590bf7
+     - routed, sign-off's slack and electrical checks only
+     - +0.587
+     - 0.00
+     - +0.104
+     - none
+     - not run
+     - n/a (hold cells 0.96%)
+     - ``release12.rst``
+   * - tracking tree with clock gating, gates copied per 150 um group
+     - 12e8d33
+     - hand-off views, clock report FAIL (flop spread 0.263 ns), sign-off's slack, electrical and power checks only (66.57 mW)
+     - +0.703
+     - 0.00
+     - +0.089
+     - none
+     - not run
+     - n/a (hold cells 1.08%)
+     - ``release12.rst``
+   * - release 1.2 from a clean checkout, record written
+     - 66a3929
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row and power goal, both pending); 17 own checks pass
+     - +0.542
+     - 0.00
+     - +0.063
+     - none
+     - 0
+     - 1,048,654 (standard cells)
+     - ``release12.rst`` (release 1.2)
