@@ -10,19 +10,12 @@ hold. The behaviour at the pads and registers is specified in the Rovereto-ACR
 interface specification, and these notes refer to its sections rather than
 repeat them.
 
-Every figure below names the run that gave it. Today that is the
-release-candidate run of commit 9810223 (run record "Release sign-off run"),
-whose hand-off views were read back on the same build (run record "Hand-off
-views read back"). The release 1.0 run of commit 25e151a gave the same layout,
-byte for byte, and the same figures. The tables hold the figures, so that you can refresh them from a later
-run.
-
-Release 1.1 is release 1.0 with ECO 1, and ``make handoff`` writes its views
-from ECO 1's layout. The ECO adds nine cells inside the loop engine and
-changes no pad, port, clock tree branch or supply, and its clock report, pad
-list and the read-back of its views give the figures of the tables below
-(run record "ECO 1 layout"). What it changes for the host is in the host
-programming section.
+Every figure below names the run that gave it. Today that is the release run
+of release 1.2 (run record "Release 1.2"), whose hand-off views were read back
+on the same build. Release 1.2 is a new layout of release 1.1's function:
+the pads, ports, outline, macro places and power grid are release 1.1's, and
+the clock tree, hold repair and timing margins are new. The tables hold the
+figures, so that you can refresh them from a later run.
 
 Package and pads
 ----------------
@@ -253,8 +246,8 @@ clocks and ``irq`` are timed from the ``core_clk`` pad, which is the
 westmost signal pad of the south side.
 
 The read-back of the views gives the margin at each group of pads in the
-functional mode (worst slack in ns, setup / hold, run record "Hand-off views
-read back"). Sign-off met every port budget at every corner and mode of the
+functional mode (worst slack in ns, setup / hold, read back in release
+1.2's release run, run record "Release 1.2"). Sign-off met every port budget at every corner and mode of the
 sign-off run.
 
 .. list-table::
@@ -265,33 +258,33 @@ sign-off run.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``arr_data``, ``arr_valid``
-     - +0.902 / +2.391
-     - +2.023 / +1.820
-     - +2.641 / +1.534
+     - +1.181 / +2.220
+     - +2.187 / +1.727
+     - +2.755 / +1.475
    * - ``ring_in``
-     - +23.506 / +4.506
-     - +24.966 / +3.522
-     - +25.774 / +2.993
+     - +23.337 / +4.513
+     - +24.899 / +3.502
+     - +25.760 / +2.964
    * - ``ring_out``
-     - +2.075 / +6.122
-     - +5.678 / +2.850
-     - +7.560 / +1.249
+     - +1.628 / +6.720
+     - +5.522 / +3.134
+     - +7.532 / +1.368
    * - ``play_clk``
-     - +3.975 / +6.273
-     - +6.809 / +3.809
-     - +8.238 / +2.626
+     - +3.619 / +6.484
+     - +6.675 / +3.830
+     - +8.219 / +2.551
    * - ``irq``
-     - +3.409 / +6.845
-     - +6.362 / +4.174
-     - +7.869 / +2.883
+     - +3.373 / +7.071
+     - +6.535 / +4.192
+     - +8.129 / +2.802
 
-So ``ring_out`` changes between 3.2 ns (fast) and 9.9 ns (slow) after the
+So ``ring_out`` changes between 3.4 ns (fast) and 10.4 ns (slow) after the
 ``ring_clk`` edge at the pad, and ``ring_in`` may change as early as 1.0 ns
-before its edge (fast) and as late as 35.5 ns after it (slow). Between two of
+before its edge (fast) and as late as 35.3 ns after it (slow). Between two of
 these devices, the receiver's ``ring_clk`` may therefore lag the sender's by
-up to 4.2 ns more than the flight time of ``ring_out``. ``play_clk`` and
+up to 4.3 ns more than the flight time of ``ring_out``. ``play_clk`` and
 ``irq`` change between 2.6 ns (fast) and 8.6 ns (slow) after the ``core_clk``
-edge at the pad. The arrival bus has the least margin, 0.902 ns of setup at the
+edge at the pad. The arrival bus has the least margin, 1.181 ns of setup at the
 slow corner, so keep the skew between ``arr_clk`` and its data lines well
 below that.
 
@@ -308,20 +301,21 @@ Clocks and resets
    * - ``core_clk``
      - 133.33 MHz (7.5 ns)
      - reference for ``play_clk`` and ``irq``
-     - 1.890 to 2.419 / 1.246 to 1.689 / 0.879 to 1.307
+     - 2.028 to 2.591 / 1.309 to 1.684 / 0.907 to 1.179
    * - ``arr_clk``
      - 100 MHz (10 ns)
      - asynchronous to ``core_clk`` and ``ring_clk``
-     - 1.358 to 1.378 / 0.899 to 0.919 / 0.628 to 0.650
+     - 1.285 to 1.326 / 0.827 to 0.857 / 0.560 to 0.583
    * - ``ring_clk``
      - 25 MHz (40 ns)
      - asynchronous to ``core_clk`` and ``arr_clk``
-     - 1.271 to 1.281 / 0.851 to 0.859 / 0.604 to 0.614
+     - 1.609 to 1.644 / 1.028 to 1.074 / 0.693 to 0.743
 
 The insertion delays run from the clock pad to the register and SRAM clock
-pins, with the pad included (run record "Clock report"). The core skew is
-0.529 ns by pin arrival and 0.553 ns with the SRAMs' internal latency at the
-slow corner, against a limit of 0.6 ns. The trees hold clock buffers,
+pins, with the pad included (run record "Release 1.2"). The core skew is
+0.563 ns by pin arrival and 0.530 ns with the SRAMs' internal latency at the
+slow corner, against a limit of 0.6 ns, and the flops' arrivals spread over
+0.148 ns at the slow corner and 0.092 ns at the fast one. The trees hold clock buffers,
 inverters, clock gates and muxes only.
 
 There is one reset pad, ``core_rst_n``, active low and asynchronous, and two
@@ -446,11 +440,11 @@ Power
      - Value
      - Run
    * - Core power on the workload (typical corner)
-     - 76.76 mW, of which clock trees 18.92 mW and SRAMs 7.78 mW
-     - release-candidate run of commit 9810223
+     - 75.25 mW, of which clock trees 17.48 mW and SRAMs 7.78 mW
+     - release run of release 1.2
    * - Static IR drop, fed at the supply pads, limit 3%
-     - VDD 0.268%, VSS 0.322% (3.87 mV)
-     - release-candidate run of commit 9810223
+     - VDD 0.287%, VSS 0.288% (3.46 mV)
+     - release run of release 1.2
    * - Pad supply current in operation (typical corner)
      - 3.74 mA at 3.3 V
      - ``scripts/io_supply.py`` on the pad list of the release-candidate run
@@ -615,40 +609,48 @@ What the views do not hold:
 Open items
 ----------
 
-These stand open at release 1.1 (commit 7a3f337), in the same words as the README:
+These stand open at release 1.2 (commit 66a3929), in the same words as the README:
 
+- Workload power is 75.25 mW against the goal of 67.5 mW, a row of
+  ``signoff/pending``. Clock gating by synthesis (``CLOCK_GATING=1``) gave
+  66.57 mW in a gated layout, but its flop spread was 0.263 ns at the slow
+  corner against 0.15 ns, with skew by pin at 0.606 ns, the SRAM pins 0.033 ns
+  apart and hold cells at 1.08%. Each gate's registers arrive at a fixed
+  offset of up to 0.13 ns before or after the free flops of its tap. Five
+  attempts on the gated tree are recorded in ``runs/release12.rst``; a trim of
+  each gate's depth after the tree, or placement that keeps a gate's registers
+  together, is not built.
+- The nine SRAM clock pins arrive 0.028 ns apart at the slow corner, against
+  0.01 ns. Their distances from the SRAM branch differ, and a change of cell
+  size, the trim's step, is coarser than the gap.
 - The routing check's top-layer item, a ``tool:`` row, with the floorplan
   check standing in.
-- Sign-off's rtl check leaves compare points to 64 random runs of 20,000
-  cycles: 62 of 29,401 in the release run, and 91 in the release-candidate
-  run, whose prover gave no output on a machine loaded with the DRC decks.
-  In the release run they are bits of ``pacc`` and ``s_acc`` in
-  ``delay_calc``, the cones of its two 32 by 8 products, on which the prover
-  stops at its limit of
-  3,000 conflicts, because the check's own reference multiplier and the
-  synthesized one share few inner points; a limit of 100,000 proved only 4 of
-  67 (``runs/rtl_check_points.rst``). The points are closed another way: the
-  equiv check proves the final netlist equal to the synthesized one at all
-  8,955 registers, and the project's own equivalence check proves the
-  synthesized netlist equal to the RTL. Both proofs hold the test controls
-  at 0.
-- Setup slack at the slow corner fell from +0.572 ns (release run of
-  f4d439a) to +0.248 ns when the clock branches were balanced with buffers
-  and inverters in place of delay cells. The branches now match at the slow
-  corner but part at the fast one, and the hold cells that this needs sit on
-  slow-corner paths (``u_arr_fifo.rd_pointer[1]`` to ``u_delay_calc.m_work[8]``
-  carries 1.3 ns of them). Hold cells rose from 1.14% to 1.88% of the
-  standard-cell area.
-- The SRAM lead of 0.40 ns was chosen from layout runs, not derived, and the
-  two core skew figures move by about 0.06 ns from run to run, because each
-  balance round after routing sets the SRAM target before it pads the flop
-  branches.
+- The hold policy's second step, mending a miss on a path with less than 1 ns
+  of setup slack at the clock arrivals, was never reached: no such miss was
+  left after the first step in any run, so that code has not been exercised.
+- The flow's wire factors were fitted on release 1.0's layout and checked on
+  release 1.2's (``make correlation``); the typical corner is not correlated,
+  since the flow has no typical corner.
+- With clock gating on, synthesis reads a copy of the reset block without its
+  soft-reset terms, and a netlist edit puts them back and opens every gate in
+  reset. The equivalence proof of the result with the RTL needs the checker's
+  keys for clock gates as enables and for a settled clear edge.
+- Sign-off's rtl check leaves 66 of 29,398 compare points to 64 random runs
+  of 20,000 cycles. They are bits of ``pacc`` and ``s_acc`` in ``delay_calc``,
+  the cones of its two 32 by 8 products, on which the prover stops at its
+  limit of 3,000 conflicts, because the check's own reference multiplier and
+  the synthesized one share few inner points; a limit of 100,000 proved only
+  4 of 67 (``runs/rtl_check_points.rst``). The points are closed another way:
+  the equiv check proves the final netlist equal to the synthesized one at
+  every register, and the project's own equivalence check proves the placed
+  netlist equal to the RTL (``make equivalence_placed``, part of ``make
+  ci``). Both proofs hold the test controls at 0.
 - Sign-off's antenna check cannot see the 34 output pads' core-side pins and
   the 58 bond pads, whose LEF gives no gate area. The pad cells protect them
   inside (``runs/pad_antennas.rst``), and the kit's stricter antenna deck,
-  which sees them, runs apart from sign-off. The diffusion that protects the
-  output pads' inputs is not in the kit's netlist of the pad, so LVS would not
-  notice its loss.
+  which sees them, runs apart from sign-off and was not run on release 1.2's
+  GDS. The diffusion that protects the output pads' inputs is not in the
+  kit's netlist of the pad, so LVS would not notice its loss.
 - IOVDD and IOVSS reach only the pad ring. The project's own estimate
   (``scripts/io_supply.py``) gives under 0.1 mV of average drop, but 260 to
   390 mA peaks when a side's 16 playout clocks switch together, and package
@@ -658,16 +660,11 @@ These stand open at release 1.1 (commit 7a3f337), in the same words as the READM
 - The hand-off timing models cover the func mode only, carry no power, and
   give the output pads a capacitance limit below the 10 pF board load. The
   LEF's VDD and VSS pins are not on the bond pads.
-- The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` drive nets with no load.
+- The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` and one repair buffer
+  (``rebuffer9238``) drive nets with no load.
 - ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
   RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
   its bench case reaches it only with the clock phases of one seed.
-- ECO 1 cost 0.098 ns of setup slack at the slow corner, on the path through
-  the OR gate that now holds back initialisations.
-- ``eco/ring_access.tcl`` fits its gates to the structure of release 1.0's
-  netlist and stops on any other; the comparison of the edited netlist with
-  the patched synthesis rests on random states, and sign-off's equiv check
-  is the proof.
 - Release 1.0 dies keep the old rule: a ring access to the loop SRAM can wait
   longer than a frame there, and the host must poll ``MEM_CMD[0]``.
 - Mutant survivors 3, 20, 29 and 31 (and 91 and 93 of the control draw) are
@@ -675,6 +672,3 @@ These stand open at release 1.1 (commit 7a3f337), in the same words as the READM
 - The bench holds 12 runs, sign-off's maximum, so a new check must join an
   existing run.
 - The design is 48% above the estimate of about 30,000 cells at K = 2.
-- Every stage records all the flow's files, so an edit of any of them redoes
-  the layout from the floorplan, and the thread count is not recorded, so a
-  build folder that mixes thread counts redoes nothing.
