@@ -114,11 +114,6 @@ puts "Write bus: $write_bus_cells delay cells on the trunks"
 repair_timing_helper -setup
 estimate_parasitics -placement
 balance_branches $branches reachable
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match core_clk_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
 detailed_placement
 estimate_parasitics -placement
 
