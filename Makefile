@@ -31,7 +31,7 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-branches clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
+        signoff-run clock-report clock-branches clock-slew gate-trace pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
         gate-slack gate-table gating-power \
 
 .DELETE_ON_ERROR:
@@ -224,6 +224,20 @@ clock-branches:
 	    LAYOUT_DB=$(FINAL_DB) LAYOUT_SPEF=$(call SPEF_OF,$$corner) $(LAYOUT_SCRIPT) scripts/clock_branches.tcl || exit 1; \
 	done
 
+# Trace of the core clock at its registers: each inferred gate's clock pin, its own arc, its leaf and
+# wire, and its registers' offset from the free flops of its tap, and the free flops leaf by leaf, on
+# the clock tree stage's estimated wires and on the final layout's extracted ones
+TRACE_DIR = $(CONFIG_BUILD)/trace
+gate-trace:
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  TRACE_CORNER=$$corner TRACE_DIR=$(TRACE_DIR)/cts LAYOUT_SDC=constraints/func.sdc \
+	    LAYOUT_DB=$(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_SCRIPT) scripts/gate_trace.tcl || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  TRACE_CORNER=$$corner TRACE_DIR=$(TRACE_DIR)/final LAYOUT_SDC=constraints/func.sdc LAYOUT_DB=$(FINAL_DB) \
+	    $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/gate_trace.tcl || exit 1; \
+	done
+
 clock-slew:
 	$(call clock_slew,$(CHECKS_DIR)/$(DESIGN).clock_slew.txt,$(CONSTRAINTS))
 
@@ -386,7 +400,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew pad-list tm2-spacing \
+SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew gate-trace pad-list tm2-spacing \
   floorplan-final scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef

@@ -10,7 +10,7 @@
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
 set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
-set ::clock_sram_stage_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Sizes that trim a flop or test branch after its count of stages
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
@@ -30,6 +30,10 @@ set ::clock_test_lead 0.3
 # The routed layout is balanced again where a branch lies further than this
 # from its target on extracted wires
 set ::clock_tolerance 0.02
+
+# The routed layout's flop branches are trimmed by size where they lie
+# further than this from their target
+set ::clock_trim_tolerance 0.005
 
 # Collect the clock pins that a clock net reaches through buffers and
 # inverters, and through the clock gates that synthesis inferred unless told
@@ -339,16 +343,17 @@ proc trim_sram_branch { target wires } {
         continue
       }
       set original [[$inst getMaster] getName]
-      set other [lindex [lsearch -all -inline -not $::clock_sram_stage_sizes $original] 0]
-      swap_stage_master $inst $other
-      retime $wires
-      set error [expr { abs([sram_middle] - $target) }]
-      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
-        set best [list swap [$inst getName] $other]
-        set best_error $error
+      foreach other [lsearch -all -inline -not $::clock_sram_stage_sizes $original] {
+        swap_stage_master $inst $other
+        retime $wires
+        set error [expr { abs([sram_middle] - $target) }]
+        if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+          set best [list swap [$inst getName] $other]
+          set best_error $error
+        }
+        swap_stage_master $inst $original
+        retime $wires
       }
-      swap_stage_master $inst $original
-      retime $wires
     }
     set inst [add_stage $pin sram]
     retime $wires
@@ -384,9 +389,13 @@ proc trim_sram_branch { target wires } {
   }
   set stages [sram_stages]
   set sizes [lmap inst $drivers { string range [[$inst getMaster] getName] 7 end }]
-  set small [llength [lsearch -all [lmap inst $stages { [$inst getMaster] getName }] [lindex $::clock_sram_stage_sizes 0]]]
-  puts [format "Clock balance: SRAM drivers %s, %d of %d stages at %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
-    [join $sizes " "] $small [llength $stages] [lindex $::clock_sram_stage_sizes 0] [sram_middle] $target [sram_spread] $wires]
+  set counts [dict create]
+  foreach inst $stages {
+    dict incr counts [string range [[$inst getMaster] getName] 7 end]
+  }
+  puts [format "Clock balance: SRAM drivers %s, stages %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
+    [join $sizes " "] [join [lmap {master count} $counts { string cat $count " " $master }] ", "] [sram_middle] $target \
+    [sram_spread] $wires]
 }
 
 # Size the drivers for equal arrivals, from the latest of them at full size
@@ -543,6 +552,145 @@ proc trim_cell { iterm } {
     return [$driver getInst]
   }
   return "NULL"
+}
+
+# Trim each inferred gate's registers to the middle of the free flops of its
+# tap by the size of the gate's leaf buffer. A gate's registers hang on its
+# leaf buffer alone, so every buffer is tried at every size at once.
+set ::clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc arrival_middle { iterms } {
+  set values [lmap iterm $iterms { get_property [sta_pin $iterm] arrival_max_rise }]
+  return [expr { ([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 }]
+}
+
+proc gate_groups_by_tap { } {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^core_clk_tap_[a-z_0-9]+$} [$inst getName]] || [string match *_stage_* [$inst getName]] } {
+      continue
+    }
+    set free {}
+    set leaves {}
+    foreach iterm [clock_sinks [output_net $inst] 0] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![string match sg13g2_slgcp_* $master] } {
+        lappend free $iterm
+        continue
+      }
+      foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+        if { [$load getIoType] == "INPUT" && [string match core_clk_gate_leaf_* [[$load getInst] getName]] } {
+          lappend leaves [$load getInst]
+        }
+      }
+    }
+    if { [llength $leaves] > 0 && [llength $free] > 0 } {
+      lappend groups [list [$inst getName] $free $leaves]
+    }
+  }
+  return $groups
+}
+
+proc trim_gated_groups { wires } {
+  set groups [gate_groups_by_tap]
+  if { [llength $groups] == 0 } {
+    return
+  }
+  for { set round 1 } { $round <= 2 } { incr round } {
+    retime $wires
+    set middles [dict create]
+    foreach group $groups {
+      lassign $group tap free leaves
+      dict set middles $tap [arrival_middle $free]
+    }
+    set trials [dict create]
+    foreach master $::clock_leaf_sizes {
+      foreach group $groups {
+        foreach leaf [lindex $group 2] {
+          swap_stage_master $leaf $master
+        }
+      }
+      retime $wires
+      foreach group $groups {
+        lassign $group tap free leaves
+        foreach leaf $leaves {
+          dict lappend trials [$leaf getName] \
+            [list $master [expr { [arrival_middle [clock_sinks [output_net $leaf]]] - [dict get $middles $tap] }]]
+        }
+      }
+    }
+    set worst 0.0
+    set sizes [dict create]
+    foreach group $groups {
+      foreach leaf [lindex $group 2] {
+        set best [lindex [lsort -real -index 1 [lmap trial [dict get $trials [$leaf getName]] {
+          list [lindex $trial 0] [expr { abs([lindex $trial 1]) }] }]] 0]
+        swap_stage_master $leaf [lindex $best 0]
+        dict incr sizes [lindex $best 0]
+        set worst [expr { max($worst, [lindex $best 1]) }]
+      }
+    }
+    puts [format "Clock balance: gated groups, round %d on %s wires, leaf sizes %s, worst offset %.3f ns" \
+      $round $wires [join [lmap {master count} $sizes { string cat [string range $master 7 end] " " $count }] ", "] $worst]
+  }
+  retime $wires
+  foreach group $groups {
+    lassign $group tap free leaves
+    set middle [arrival_middle $free]
+    set offsets [lmap leaf $leaves { expr { [arrival_middle [clock_sinks [output_net $leaf]]] - $middle } }]
+    puts [format "Clock balance: %-28s %3d gated groups, offsets %+.3f to %+.3f ns" $tap [llength $leaves] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+
+# Trim a flop branch by the size of its own cells: its chain from the hub,
+# its tap and the stages that the balance put in front of it. On the routed
+# layout the trials are timed on the extracted wires, which a change of size
+# leaves in place.
+set ::clock_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc branch_cells { name } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    if { $inst_name == "core_clk_tap_$name" || [string match "core_clk_tap_${name}_stage_*" $inst_name]
+      || [string match "core_clk_${name}_stage_*" $inst_name] } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc trim_branch_sizes { name kind sinks target } {
+  set before [branch_arrival $kind $sinks]
+  set cells [branch_cells $name]
+  set swaps 0
+  for { set step 0 } { $step < 8 } { incr step } {
+    set now [expr { abs([branch_arrival $kind $sinks] - $target) }]
+    set best ""
+    foreach inst $cells {
+      set original [[$inst getMaster] getName]
+      foreach master $::clock_branch_sizes {
+        if { $master == $original } {
+          continue
+        }
+        swap_stage_master $inst $master
+        set error [expr { abs([branch_arrival $kind $sinks] - $target) }]
+        if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+          set best [list $inst $master]
+          set best_error $error
+        }
+        swap_stage_master $inst $original
+      }
+    }
+    if { $best == "" } {
+      break
+    }
+    swap_stage_master {*}$best
+    incr swaps
+  }
+  puts [format "Clock balance: %-12s %.3f ns, %d cells resized to %.3f ns (target %.3f)" $name $before $swaps \
+    [branch_arrival $kind $sinks] $target]
 }
 
 # Repair hold on the capture side of paths with setup slack to spare, list

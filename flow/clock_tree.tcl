@@ -72,75 +72,47 @@ proc move_loads { iterms net } {
 
 # Tell the NCO bank's own clock gates, which the RTL places, from those that
 # synthesis infers. An inferred gate is a sink of its tap like a register,
-# and the tree builder balances the registers behind it with the free ones,
-# so that the gate takes a leaf buffer's place.
+# and the tree builder balances the registers behind it and its leaf buffer
+# with the free ones. Placement keeps each gate with its registers.
 proc nco_gate { inst } {
   return [string match *u_freq_gate* [$inst getName]]
 }
 
-# Split an inferred gate whose registers lie far apart into copies, one for
-# each group of registers within the span, each at its group's middle.
-# Synthesis groups a gate's registers by enable, not by place, and an
-# unbuffered clock net over a millimetre would put the gate's registers up to
-# 2 ns apart. A copy has the same enable, clock and test enable.
-set gate_span 150.0
-proc register_groups { loads span } {
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $loads] < 2 || max($width, $height) <= $span } {
-    return [list $loads]
-  }
-  set axis [expr { $width >= $height ? 1 : 2 }]
-  set sorted [lsort -real -index $axis $loads]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [register_groups [lrange $sorted 0 [expr { $half - 1 }]] $span] \
-    [register_groups [lrange $sorted $half end] $span]]
-}
-
-set copies 0
+# Put a leaf buffer behind each inferred gate, amid its registers
+# The kit's one gate size slows steeply with load, and a gate driving eight
+# registers misses the clock-pin slew at the typical corner. Behind a buffer
+# the gate's own delay hardly varies, and the buffer's size trims the group.
+set ::clock_gate_leaf_cell sg13g2_buf_4
+set gate_leaves 0
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [nco_gate $inst] } {
     continue
   }
+  set net [[$inst findITerm GCLK] getNet]
   set loads {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if { [$iterm getIoType] == "INPUT" } {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm [to_um $x] [to_um $y]]
+      lappend loads $iterm
     }
   }
   if { [llength $loads] == 0 } {
     continue
   }
-  set groups [register_groups $loads $gate_span]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$inst getName]_copy_$index"
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "${name}_gclk"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    move_loads [lmap load $group { lindex $load 0 }] $net
-    set x [mean [lmap load $group { lindex $load 1 }]]
-    set y [mean [lmap load $group { lindex $load 2 }]]
-    $copy setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-    $copy setPlacementStatus PLACED
-    incr copies
-  }
-  if { [llength $groups] > 1 } {
-    set group [lindex $groups 0]
-    set x [mean [lmap load $group { lindex $load 1 }]]
-    set y [mean [lmap load $group { lindex $load 2 }]]
-    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-  }
+  set x [mean [lmap iterm $loads { to_um [lindex [$iterm getAvgXY] 1] }]]
+  set y [mean [lmap iterm $loads { to_um [lindex [$iterm getAvgXY] 2] }]]
+  incr gate_leaves
+  set name core_clk_gate_leaf_$gate_leaves
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_gate_leaf_cell] $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  [$inst findITerm GCLK] disconnect
+  [$inst findITerm GCLK] connect $leaf_net
+  [$leaf findITerm A] connect $leaf_net
+  [$leaf findITerm X] connect $net
+  $leaf setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $leaf setPlacementStatus PLACED
 }
-puts "Clock tree: $copies copies of inferred clock gates for registers more than $gate_span um apart"
+puts "Clock tree: $gate_leaves leaf buffers behind inferred clock gates"
 
 # Sort the sinks of the core clock
 set root_net [clock_root_net $block core_clk]

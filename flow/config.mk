@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/nco_band.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
@@ -88,6 +88,7 @@ export ROUTE_HOLD_MARGIN = 0.05
 # Timing ECO on the routed layout
 # Extracted wires read setup at most 0.060 ns better than sign-off at any
 # endpoint within 1 ns of the worst (the loop SRAM's write data), and hold at
-# the fast corner at most 0.030 ns better.
-export ECO_SETUP_MARGIN = 0.06
+# the fast corner at most 0.030 ns better. Setup is repaired up to the goal of
+# 0.45 ns at sign-off plus that gap.
+export ECO_SETUP_MARGIN = 0.51
 export ECO_HOLD_MARGIN = 0.05

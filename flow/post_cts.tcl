@@ -2,10 +2,63 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Split a tree net that drives more loads than the Liberty fanout limit
+# The tree builder keeps the limit at its leaves only, and a tap with few
+# sinks can come out with a dozen leaf buffers on its own net. Those loads
+# are shared out by place among new buffers of the driver's strength.
+set block [ord::get_db_block]
+set wide_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^(clkbuf_|core_clk_)} [[$driver getInst] getName]]
+    || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> kind strength] } {
+    continue
+  }
+  set located {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      lassign [$iterm getAvgXY] found x y
+      lappend located [list $iterm $x $y]
+    }
+  }
+  if { [llength $located] <= 8 } {
+    continue
+  }
+  set xs [lmap item $located { lindex $item 1 }]
+  set ys [lmap item $located { lindex $item 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $located]
+  set count [expr { ([llength $sorted] + 7) / 8 }]
+  set size [expr { ([llength $sorted] + $count - 1) / $count }]
+  set index 0
+  for { set first 0 } { $first < [llength $sorted] } { incr first $size } {
+    set part [lrange $sorted $first [expr { $first + $size - 1 }]]
+    set name "[[$driver getInst] getName]_split_$index"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_$strength] $name]
+    set part_net [odb::dbNet_create $block "${name}_net"]
+    $part_net setSigType CLOCK
+    foreach item $part {
+      reconnect [lindex $item 0] $part_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $part_net
+    $inst setLocation [expr { round([mean [lmap item $part { lindex $item 1 }]]) }] \
+      [expr { round([mean [lmap item $part { lindex $item 2 }]]) }]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "Clock tree: [$net getName] drove [llength $located] loads, now $index buffers"
+  incr wide_nets
+}
+puts "Clock tree: $wide_nets nets over the fanout limit split"
+detailed_placement
+
 # Balance the branches on estimated wires, the flop branches toward the
 # latest of them first, since the clock muxes and the SRAM branch follow
 # the flops
 estimate_parasitics -placement
+trim_gated_groups estimated
 set branches [clock_branches]
 balance_branches $branches latest
 
@@ -113,6 +166,7 @@ puts "Write bus: $write_bus_cells delay cells on the trunks"
 # flops and so changes the leaves' loads
 repair_timing_helper -setup
 estimate_parasitics -placement
+trim_gated_groups estimated
 balance_branches $branches reachable
 detailed_placement
 estimate_parasitics -placement

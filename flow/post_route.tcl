@@ -56,6 +56,23 @@ for { set round 1 } { $round <= 2 } { incr round } {
   extract_wires $wires
 }
 
+# Trim the gated groups and then the flop branches by size on extracted
+# wires, and route the change
+for { set round 1 } { $round <= 2 } { incr round } {
+  set before [layout_state]
+  global_route -start_incremental
+  trim_gated_groups extracted
+  set targets [branch_targets $branches reachable]
+  foreach branch $branches {
+    lassign $branch name kind iterm sinks
+    if { $kind == "flops" && abs([branch_arrival $kind $sinks] - [dict get $targets $name]) > $::clock_trim_tolerance } {
+      trim_branch_sizes $name $kind $sinks [dict get $targets $name]
+    }
+  }
+  route_change $before
+  extract_wires $wires
+}
+
 # Trim the SRAM branch by size on extracted wires, and route the change
 for { set round 1 } { $round <= 2 } { incr round } {
   set target [dict get [branch_targets $branches middle] sram]
