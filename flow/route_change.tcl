@@ -98,12 +98,32 @@ proc touched_nets { before } {
   return [dict values $nets]
 }
 
+# Lock the instances that a change left as they were, or free them again
+# Only new, resized and moved cells are then legalized, so that neighbours,
+# clock cells among them, keep their places and wires.
+proc hold_in_place { before locked } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+      || [dict get $before $name] != [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      continue
+    }
+    if { $locked && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    } elseif { !$locked && [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Legalize and route again what a change touched, and return the number of
 # nets routed again. The change runs between the start of an incremental
 # global route and this. Repair may also take the wires off nets it only
 # looked at, and those count too.
 proc route_change { before } {
+  hold_in_place $before 1
   detailed_placement
+  hold_in_place $before 0
   set nets [touched_nets $before]
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
