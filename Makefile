@@ -354,6 +354,33 @@ gate-table: gate-slack
 gating-power: $(PLACED_DIR)/$(DESIGN).def
 	python3 scripts/gating_power.py $(PLACED_DIR)/$(DESIGN).v --release-signoff $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)
 
+# Sign-off power item by item, of this build's layout beside a base layout, each given by its hand-off
+# netlist and its sign-off power table (report.json two folders up). A gated build also gets the
+# projection of the next gated layout, with the base as the ungated reference.
+BUDGET_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+BUDGET_POWER ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+BUDGET_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
+BUDGET_LABEL ?= built
+BUDGET_BASE_NETLIST ?= $(RELEASE_BUILD)/$(RELEASE_DESIGN)/handoff/$(DESIGN).v
+BUDGET_BASE_POWER ?= $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/power/instances.tsv
+BUDGET_BASE_LABEL ?= release-$(RELEASE)
+BUDGET_DIR ?= $(CHECKS_DIR)/power_budget
+power-budget:
+	mkdir -p $(BUDGET_DIR)
+	python3 scripts/power_budget.py --layout $(BUDGET_LABEL) $(BUDGET_NETLIST) $(BUDGET_POWER) \
+	  --layout $(BUDGET_BASE_LABEL) $(BUDGET_BASE_NETLIST) $(BUDGET_BASE_POWER) -o $(BUDGET_DIR)/power_budget.tsv \
+	  $(if $(filter 1,$(CLOCK_GATING)),--project $(BUDGET_LABEL) $(BUDGET_BASE_LABEL) --activity $(BUDGET_ACTIVITY) \
+	  --projection-output $(BUDGET_DIR)/power_projection.tsv)
+
+# A power table with a row that the netlist lacks must stop the budget
+power-budget-case:
+	rm -rf $(CASES_DIR)/power_row_orphan
+	python3 tests/cases/power_row_orphan/make_case.py $(BUDGET_NETLIST) $(BUDGET_POWER) $(CASES_DIR)/power_row_orphan
+	@$(call expect_failure,power_row_orphan,python3 scripts/power_budget.py --layout case \
+	  $(CASES_DIR)/power_row_orphan/netlist.v $(CASES_DIR)/power_row_orphan/signoff/power/instances.tsv,power rows not in the netlist)
+
+.PHONY: power-budget power-budget-case
+
 # Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
 gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)
 	mkdir -p $(CASES_DIR)
