@@ -623,8 +623,10 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
 - The nine SRAM clock pins arrive 0.028 ns apart at the slow corner, against
   0.01 ns. Their distances from the SRAM branch differ, and a change of cell
   size, the trim's step, is coarser than the gap.
-- The routing check's top-layer item, a ``tool:`` row, with the floorplan
-  check standing in.
+- The routing check cannot serve a padded chip, because it counts the bond
+  pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
+  open as a ``tool:`` row, and the floorplan check of the final layout holds
+  the specification's layers.
 - The hold policy's second step, mending a miss on a path with less than 1 ns
   of setup slack at the clock arrivals, was never reached: no such miss was
   left after the first step in any run, so that code has not been exercised.
