@@ -31,7 +31,8 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-branches clock-slew pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
+        signoff-run clock-report clock-branches clock-slew pad-list tm2-spacing floorplan-final unloaded-cells scan-final cases gating-cases \
+        gating-exclusions leaf-stage worst-paths picture \
         gate-slack gate-table gating-power \
 
 .DELETE_ON_ERROR:
@@ -234,6 +235,13 @@ floorplan-final: $(PLACED_DIR)/$(DESIGN).def
 	$(call check_floorplan,$(PLACED_DIR)/$(DESIGN).def,placed)
 	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def,final)
 
+# Standard cells of a layout that drive no load: $(1) DEF, $(2) report
+check_loads = CHECK_DEF=$(1) CHECK_REPORT=$(2) $(LAYOUT_SCRIPT) scripts/check_loads.tcl
+
+unloaded-cells:
+	mkdir -p $(CHECKS_DIR)
+	$(call check_loads,$(FINAL_DIR)/$(DESIGN).def,$(CHECKS_DIR)/$(DESIGN).unloaded.txt)
+
 scan-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SCAN_DIR=$(CHECKS_DIR)/scan_shift
 
@@ -305,6 +313,9 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	$(MAKE) --no-print-directory gating-cases
 	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def
 	@$(call expect_failure,high_metal,$(call check_floorplan,$(CASES_DIR)/high_metal.def,final))
+	CASE_INPUT=$(FINAL_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/unloaded_cell.def \
+	  openroad -no_init -exit tests/cases/unloaded_cell/make_case.tcl
+	@$(call expect_failure,unloaded_cell,$(call check_loads,$(CASES_DIR)/unloaded_cell.def,$(CASES_DIR)/unloaded_cell.txt),2 standard cells)
 	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
 	@$(call expect_failure,clock_missing,CLOCK_REPORT=$(CASES_DIR)/clock_missing.rst \
 	  LAYOUT_SDC=$(CASES_DIR)/clock_missing.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl)
@@ -387,7 +398,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
 SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew pad-list tm2-spacing \
-  floorplan-final scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
+  floorplan-final unloaded-cells scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)

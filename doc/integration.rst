@@ -662,8 +662,12 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
 - The hand-off timing models cover the func mode only, carry no power, and
   give the output pads a capacitance limit below the 10 pF board load. The
   LEF's VDD and VSS pins are not on the bond pads.
-- The 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` and one repair buffer
-  (``rebuffer9238``) drive nets with no load.
+- Release 1.2's netlist keeps 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` and
+  the repair buffer ``rebuffer9238``, which drive nets with no load, and the
+  five buffers in front of ``rebuffer9238``, which drive only each other. The
+  scan stitch now removes all of them, and ``make unloaded-cells`` fails on a
+  final DEF that holds such a cell. The hand-off views of release 1.2 still
+  hold them.
 - ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
   RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
   its bench case reaches it only with the clock phases of one seed.

@@ -272,7 +272,8 @@ foreach domain $domains {
   }
 }
 
-# Stitch the chains
+# Stitch the chains, noting each net that a load is taken from
+set left_nets {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set previous $scan_in($chain)
   foreach name $chain_flops($chain) {
@@ -284,6 +285,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       $q connect $net
     }
     set previous [$q getNet]
+  }
+  if { [$scan_out($chain) getNet] != "NULL" } {
+    lappend left_nets [$scan_out($chain) getNet]
   }
   $scan_out($chain) disconnect
   $scan_out($chain) connect $previous
@@ -331,7 +335,6 @@ foreach inst $flops {
 # Add every clock gate's test enable, so that every register shifts in test
 # mode. Synthesis ties the inferred gates' test enables off.
 set gate_count 0
-set tied_nets {}
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
     continue
@@ -342,8 +345,8 @@ foreach inst [$block getInsts] {
   if { $net == $scan_en_net } {
     continue
   }
-  if { $net != "NULL" && [lsearch -exact $tied_nets $net] < 0 } {
-    lappend tied_nets $net
+  if { $net != "NULL" && [lsearch -exact $left_nets $net] < 0 } {
+    lappend left_nets $net
   }
   lappend loads [concat $iterm [location_of $inst $dbu]]
 }
@@ -407,19 +410,53 @@ foreach buffer $buffers {
   $buffer setDoNotTouch 1
 }
 
-# Remove the tie cells that drove nothing but the gates' test enables
-set removed 0
-foreach net $tied_nets {
-  set driver [driver_of $net]
-  if { [llength [$net getITerms]] != 1 || $driver == "NULL"
-    || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+# Remove the cells left driving nothing. The scan-out arms leave their tie
+# cells, and the gates' test enables leave the ties of inferred gates or the
+# end of a buffer chain that placement built on scan_en for the NCO gates.
+# Each removal can leave the cell in front driving nothing in turn.
+proc has_load { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "OUTPUT" } {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_ties 0
+set removed_buffers 0
+set pending [lmap net $left_nets { $net getName }]
+while { [llength $pending] > 0 } {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if { $net == "NULL" || [$net isSpecial] || [has_load $net] } {
     continue
   }
-  set tie [$driver getInst]
-  $driver disconnect
-  odb::dbInst_destroy $tie
+  set driver [driver_of $net]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [$inst isDoNotTouch] || ![regexp {^sg13g2_(tiehi|tielo|buf_[0-9]+|inv_[0-9]+)$} $master] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set input_net [$iterm getNet]
+    if { [$iterm getIoType] == "INPUT" && $input_net != "NULL" && ![$input_net isSpecial] } {
+      lappend pending [$input_net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
-  incr removed
+  if { [string match sg13g2_tie* $master] } {
+    incr removed_ties
+  } else {
+    incr removed_buffers
+  }
 }
 global_connect
-puts "Scan stitch: scan_en tree of $buffer_count buffers in $level levels, $removed tie cells removed"
+puts "Scan stitch: scan_en tree of $buffer_count buffers in $level levels"
+puts "Scan stitch: removed $removed_ties tie cells and $removed_buffers buffers that drove nothing"
