@@ -316,6 +316,8 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	CASE_INPUT=$(FINAL_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/unloaded_cell.def \
 	  openroad -no_init -exit tests/cases/unloaded_cell/make_case.tcl
 	@$(call expect_failure,unloaded_cell,$(call check_loads,$(CASES_DIR)/unloaded_cell.def,$(CASES_DIR)/unloaded_cell.txt),2 standard cells)
+	@$(call expect_failure,hold_miss,CASE_DIR=$(CASES_DIR)/hold_miss \
+	  $(LAYOUT_SCRIPT) tests/cases/hold_miss/run_case.tcl,Hold misses left after repair)
 	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
 	@$(call expect_failure,clock_missing,CLOCK_REPORT=$(CASES_DIR)/clock_missing.rst \
 	  LAYOUT_SDC=$(CASES_DIR)/clock_missing.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl)

@@ -627,9 +627,6 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
   pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
   open as a ``tool:`` row, and the floorplan check of the final layout holds
   the specification's layers.
-- The hold policy's second step, mending a miss on a path with less than 1 ns
-  of setup slack at the clock arrivals, was never reached: no such miss was
-  left after the first step in any run, so that code has not been exercised.
 - The flow's wire factors were fitted on release 1.0's layout and checked on
   release 1.2's (``make correlation``); the typical corner is not correlated,
   since the flow has no typical corner.

@@ -545,14 +545,20 @@ proc trim_cell { iterm } {
   return "NULL"
 }
 
-# Repair hold on the capture side of paths with setup slack to spare, list
-# the misses that remain with both slacks, then mend those with the given
-# setup margin and name every hold cell that this takes
+# Repair hold on the capture side of paths with setup slack to spare, keeping
+# 1 ns of setup slack or the caller's margin where that is larger. A miss
+# left after that is to be mended at the clock arrivals that cause it, so the
+# misses are listed with both slacks and the flow stops.
 set ::hold_setup_slack 1.0
 proc repair_hold { hold_margin setup_margin report_file } {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $::hold_setup_slack -verbose
+  set setup_kept [expr { max($setup_margin, $::hold_setup_slack) }]
+  set cells_before [llength [[ord::get_db_block] getInsts]]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_kept -verbose
+  set added [expr { [llength [[ord::get_db_block] getInsts]] - $cells_before }]
+
+  # List the misses left
   set report [open $report_file a]
-  puts $report "Hold misses left after repair on paths with $::hold_setup_slack ns of setup slack"
+  puts $report "Hold misses left after repair on paths with $setup_kept ns of setup slack"
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
   foreach path $paths {
     set start [get_property $path startpoint]
@@ -563,31 +569,10 @@ proc repair_hold { hold_margin setup_margin report_file } {
     puts $report [format "%-8s %-50s %-60s hold %.3f setup %s" $kind [get_full_name $start] [get_full_name $end] \
       [get_property $path slack] $setup_slack]
   }
-  set known [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set known [$inst getName] 1
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-  set added 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $known [$inst getName]] } {
-      continue
-    }
-    incr added
-    set line "hold cell [$inst getName] [[$inst getMaster] getName]"
-    set through [get_pins -quiet "[$inst getName]/A"]
-    if { [llength $through] } {
-      set hold_paths [find_timing_paths -path_delay min -through $through -group_path_count 1]
-      set setup_paths [find_timing_paths -path_delay max -through $through -group_path_count 1]
-      if { [llength $hold_paths] && [llength $setup_paths] } {
-        set hold_path [lindex $hold_paths 0]
-        append line [format " from %s to %s, hold %.3f setup %.3f" \
-          [get_full_name [get_property $hold_path startpoint]] [get_full_name [get_property $hold_path endpoint]] \
-          [get_property $hold_path slack] [get_property [lindex $setup_paths 0] slack]]
-      }
-    }
-    puts $report $line
-  }
   close $report
-  puts "Hold: [llength $paths] misses left on paths without $::hold_setup_slack ns of setup slack, $added cells added for them"
+  puts "Hold: $added cells added, misses left under the margin of $hold_margin ns: [llength $paths]"
+  if { [llength $paths] > 0 } {
+    utl::error FLW 361 "Hold misses left after repair with $setup_kept ns of setup slack kept: [llength $paths].\
+      Mend them at the clock arrivals that cause them (list in $report_file)."
+  }
 }
