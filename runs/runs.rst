@@ -299,3 +299,13 @@ commit 66a3929, in the rows so marked.
      - 0
      - 1,048,654 (standard cells)
      - ``release12.rst`` (release 1.2)
+   * - cells left driving nothing removed at the scan stitch, second hold step taken out, four threads
+     - 1b5463f
+     - hand-off views, sign-off's slack check only; own checks of the record pass
+     - +0.479
+     - 0.00
+     - +0.064
+     - none
+     - not run
+     - 1,048,342 (standard cells)
+     - ``unloaded_cells.rst``
