@@ -627,6 +627,9 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
   pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
   open as a ``tool:`` row, and the floorplan check of the final layout holds
   the specification's layers.
+- Release 1.2's hold repair had a second step, for misses on paths with under
+  1 ns of setup slack, that no run reached. The flow now repairs hold once and
+  stops on any miss left, as ``tests/cases/hold_miss`` shows.
 - The flow's wire factors were fitted on release 1.0's layout and checked on
   release 1.2's (``make correlation``); the typical corner is not correlated,
   since the flow has no typical corner.
@@ -661,10 +664,10 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
   LEF's VDD and VSS pins are not on the bond pads.
 - Release 1.2's netlist keeps 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` and
   the repair buffer ``rebuffer9238``, which drive nets with no load, and the
-  five buffers in front of ``rebuffer9238``, which drive only each other. The
-  scan stitch now removes all of them, and ``make unloaded-cells`` fails on a
-  final DEF that holds such a cell. The hand-off views of release 1.2 still
-  hold them.
+  five buffers in front of ``rebuffer9238``, each of which drives only the
+  next. The scan stitch now removes all of them, and ``make unloaded-cells``
+  fails on a final DEF that holds such a cell. The hand-off views of release
+  1.2 still hold them.
 - ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
   RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
   its bench case reaches it only with the clock phases of one seed.
