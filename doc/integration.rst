@@ -629,7 +629,7 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
   the specification's layers.
 - Release 1.2's hold repair had a second step, for misses on paths with under
   1 ns of setup slack, that no run reached. The flow now repairs hold once and
-  stops on any miss left, as ``tests/cases/hold_miss`` shows.
+  stops on any failing path left, as ``tests/cases/hold_miss`` shows.
 - The flow's wire factors were fitted on release 1.0's layout and checked on
   release 1.2's (``make correlation``); the typical corner is not correlated,
   since the flow has no typical corner.

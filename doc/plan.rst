@@ -428,7 +428,7 @@ In test mode the arrival and ring domains are clocked from ``core_clk`` through 
 
 The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less. Hold at the arrival and ring input pads is repaired with delay cells on those inputs.
 
-Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists every miss left with its path and both slacks (``hold_cells.rpt``) and stops if there is one. Hold buffers of every kind must stay under 8% of the standard-cell area, and release 1.2 aims at 1.0%.
+Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists every path left under its hold margin with both slacks (``hold_cells.rpt``) and stops if one of them fails. Hold buffers of every kind must stay under 8% of the standard-cell area, and release 1.2 aims at 1.0%.
 
 Synthesis can infer clock gates (``sg13g2_slgcp_1``) on the enables of registers that hold their value, at most 8 registers to a gate (``make CLOCK_GATING=1``). Each gate's test enable joins the ``scan_en`` tree, each gate passes the clock while its registers' reset is asserted, registers whose enable has less setup slack than 0.45 ns plus the gate's 0.30 ns clock lead stay ungated, and the 32 NCO gates keep their tap-level buffers. Gating is accepted only when the clock report meets the spread target at every corner. With the gates as sinks of their taps the spread at the slow corner was 0.263 ns, because each gate's registers arrive a fixed offset of up to 0.13 ns before or after the free flops of its tap, so release 1.2 is built without gating.
 

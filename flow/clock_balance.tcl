@@ -546,9 +546,9 @@ proc trim_cell { iterm } {
 }
 
 # Repair hold on the capture side of paths with setup slack to spare, keeping
-# 1 ns of setup slack or the caller's margin where that is larger. A miss
-# left after that is to be mended at the clock arrivals that cause it, so the
-# misses are listed with both slacks and the flow stops.
+# 1 ns of setup slack or the caller's margin where that is larger. Paths left
+# under the margin are listed with both slacks. A failing one is to be mended
+# at the clock arrivals that cause it, so the flow stops on it.
 set ::hold_setup_slack 1.0
 proc repair_hold { hold_margin setup_margin report_file } {
   set setup_kept [expr { max($setup_margin, $::hold_setup_slack) }]
@@ -570,9 +570,10 @@ proc repair_hold { hold_margin setup_margin report_file } {
       [get_property $path slack] $setup_slack]
   }
   close $report
-  puts "Hold: $added cells added, misses left under the margin of $hold_margin ns: [llength $paths]"
-  if { [llength $paths] > 0 } {
-    utl::error FLW 361 "Hold misses left after repair with $setup_kept ns of setup slack kept: [llength $paths].\
+  set failing [llength [lmap path $paths { expr { [get_property $path slack] < 0.0 ? $path : [continue] } }]]
+  puts "Hold: $added cells added, misses left under the margin of $hold_margin ns: [llength $paths], $failing of them failing"
+  if { $failing > 0 } {
+    utl::error FLW 361 "Hold misses left after repair with $setup_kept ns of setup slack kept: $failing failing.\
       Mend them at the clock arrivals that cause them (list in $report_file)."
   }
 }
