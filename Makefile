@@ -31,7 +31,8 @@ include tools/flow.mk
 
 .PHONY: all synth counts floorplan global_place placed place cts route final eco gds handoff signoff early ci \
         equivalence equivalence_synth equivalence_placed floorplan_check clean FORCE \
-        signoff-run clock-report clock-branches clock-slew gate-trace pad-list tm2-spacing floorplan-final scan-final cases gating-cases gating-exclusions leaf-stage worst-paths picture \
+        signoff-run clock-report clock-branches clock-slew gate-trace pad-list tm2-spacing floorplan-final unloaded-cells scan-final \
+        cases gating-cases gating-exclusions leaf-stage worst-paths picture \
         gate-slack gate-table gating-power \
 
 .DELETE_ON_ERROR:
@@ -248,6 +249,13 @@ floorplan-final: $(PLACED_DIR)/$(DESIGN).def
 	$(call check_floorplan,$(PLACED_DIR)/$(DESIGN).def,placed)
 	$(call check_floorplan,$(FINAL_DIR)/$(DESIGN).def,final)
 
+# Standard cells of a layout that drive no load: $(1) DEF, $(2) report
+check_loads = CHECK_DEF=$(1) CHECK_REPORT=$(2) $(LAYOUT_SCRIPT) scripts/check_loads.tcl
+
+unloaded-cells:
+	mkdir -p $(CHECKS_DIR)
+	$(call check_loads,$(FINAL_DIR)/$(DESIGN).def,$(CHECKS_DIR)/$(DESIGN).unloaded.txt)
+
 scan-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v SCAN_DIR=$(CHECKS_DIR)/scan_shift
 
@@ -319,6 +327,11 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	$(MAKE) --no-print-directory gating-cases
 	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def
 	@$(call expect_failure,high_metal,$(call check_floorplan,$(CASES_DIR)/high_metal.def,final))
+	CASE_INPUT=$(FINAL_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/unloaded_cell.def \
+	  openroad -no_init -exit tests/cases/unloaded_cell/make_case.tcl
+	@$(call expect_failure,unloaded_cell,$(call check_loads,$(CASES_DIR)/unloaded_cell.def,$(CASES_DIR)/unloaded_cell.txt),2 standard cells)
+	@$(call expect_failure,hold_miss,CASE_DIR=$(CASES_DIR)/hold_miss \
+	  $(LAYOUT_SCRIPT) tests/cases/hold_miss/run_case.tcl,Hold misses left after repair)
 	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
 	@$(call expect_failure,clock_missing,CLOCK_REPORT=$(CASES_DIR)/clock_missing.rst \
 	  LAYOUT_SDC=$(CASES_DIR)/clock_missing.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl)
@@ -368,6 +381,33 @@ gate-table: gate-slack
 gating-power: $(PLACED_DIR)/$(DESIGN).def
 	python3 scripts/gating_power.py $(PLACED_DIR)/$(DESIGN).v --release-signoff $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)
 
+# Sign-off power item by item, of this build's layout beside a base layout, each given by its hand-off
+# netlist and its sign-off power table (report.json two folders up). A gated build also gets the
+# projection of the next gated layout, with the base as the ungated reference.
+BUDGET_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+BUDGET_POWER ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+BUDGET_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
+BUDGET_LABEL ?= built
+BUDGET_BASE_NETLIST ?= $(RELEASE_BUILD)/$(RELEASE_DESIGN)/handoff/$(DESIGN).v
+BUDGET_BASE_POWER ?= $(RELEASE_BUILD)/signoff/$(RELEASE_DESIGN)/power/instances.tsv
+BUDGET_BASE_LABEL ?= release-$(RELEASE)
+BUDGET_DIR ?= $(CHECKS_DIR)/power_budget
+power-budget:
+	mkdir -p $(BUDGET_DIR)
+	python3 scripts/power_budget.py --layout $(BUDGET_LABEL) $(BUDGET_NETLIST) $(BUDGET_POWER) \
+	  --layout $(BUDGET_BASE_LABEL) $(BUDGET_BASE_NETLIST) $(BUDGET_BASE_POWER) -o $(BUDGET_DIR)/power_budget.tsv \
+	  $(if $(filter 1,$(CLOCK_GATING)),--project $(BUDGET_LABEL) $(BUDGET_BASE_LABEL) --activity $(BUDGET_ACTIVITY) \
+	  --projection-output $(BUDGET_DIR)/power_projection.tsv)
+
+# A power table with a row that the netlist lacks must stop the budget
+power-budget-case:
+	rm -rf $(CASES_DIR)/power_row_orphan
+	python3 tests/cases/power_row_orphan/make_case.py $(BUDGET_NETLIST) $(BUDGET_POWER) $(CASES_DIR)/power_row_orphan
+	@$(call expect_failure,power_row_orphan,python3 scripts/power_budget.py --layout case \
+	  $(CASES_DIR)/power_row_orphan/netlist.v $(CASES_DIR)/power_row_orphan/signoff/power/instances.tsv,power rows not in the netlist)
+
+.PHONY: power-budget power-budget-case
+
 # Bad inputs of the clock gating checks, on the placed layout and the synthesized netlist
 gating-cases: $(PLACED_DIR)/$(DESIGN).def $(NETLIST)
 	mkdir -p $(CASES_DIR)
@@ -400,8 +440,8 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
-SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew gate-trace pad-list tm2-spacing \
-  floorplan-final scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
+SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew gate-trace \
+  pad-list tm2-spacing floorplan-final unloaded-cells scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
