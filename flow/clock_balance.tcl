@@ -559,6 +559,11 @@ proc trim_cell { iterm } {
 # leaf buffer alone, so every buffer is tried at every size at once.
 set ::clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# The weakest leaf reaches the clock-pin slew limit of 150 ps at the typical
+# corner near 35 fF, so it is kept to leaf nets under four fifths of that
+set ::clock_weak_leaf sg13g2_buf_1
+set ::clock_weak_leaf_load 0.028
+
 proc arrival_middle { iterms } {
   set values [lmap iterm $iterms { get_property [sta_pin $iterm] arrival_max_rise }]
   return [expr { ([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 }]
@@ -623,7 +628,11 @@ proc trim_gated_groups { wires } {
     set sizes [dict create]
     foreach group $groups {
       foreach leaf [lindex $group 2] {
+        set load [get_property [get_nets [[output_net $leaf] getName]] capacitance]
         set best [lindex [lsort -real -index 1 [lmap trial [dict get $trials [$leaf getName]] {
+          if { [lindex $trial 0] == $::clock_weak_leaf && $load > $::clock_weak_leaf_load } {
+            continue
+          }
           list [lindex $trial 0] [expr { abs([lindex $trial 1]) }] }]] 0]
         swap_stage_master $leaf [lindex $best 0]
         dict incr sizes [lindex $best 0]
