@@ -9,12 +9,16 @@
 # the test lead, and the SRAM branch to a lead on the flops.
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
-set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Sizes that trim a flop or test branch after its count of stages
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_tolerance 0.004
+
+# The routed layout sizes the SRAM drivers again where the pins lie further
+# apart than this
+set ::clock_sram_spread 0.02
 
 # The SRAM branch's stages bring it up to a stage ahead of its target, and
 # the trim by size takes up the rest
@@ -324,16 +328,15 @@ proc retime { wires } {
   }
 }
 
-# Take one step at a time, each time the one that brings the pins nearest
-# the target, while that helps: a stage of the branch resized, or a stage
-# added or taken back. The drivers are sized on estimated wires only, since
-# a resized driver takes the long wire between the channels into the
-# routing change, and the routed layout resizes no stage that drives it.
+# Size the channel drivers for equal arrivals, then take one step at a time,
+# each time the one that brings the pins nearest the target, while that
+# helps: a stage of the branch resized, or a stage added or taken back. On
+# the routed layout a resized driver takes the wire between the channels
+# into the routing change, which the next round measures, and no stage that
+# drives that wire is resized.
 proc trim_sram_branch { target wires } {
   set drivers [sram_drivers]
-  if { $wires == "estimated" } {
-    equalize_sram_drivers $drivers
-  }
+  equalize_sram_drivers $drivers $wires
   set pin [[[ord::get_db_block] findInst core_clk_sram_root] findITerm A]
   for { set step 0 } { $step < 8 } { incr step } {
     set now [expr { abs([sram_middle] - $target) }]
@@ -399,8 +402,7 @@ proc trim_sram_branch { target wires } {
 }
 
 # Size the drivers for equal arrivals, from the latest of them at full size
-proc equalize_sram_drivers { drivers } {
-  set wires estimated
+proc equalize_sram_drivers { drivers wires } {
   foreach inst $drivers {
     swap_stage_master $inst [lindex $::clock_sram_sizes end]
   }
@@ -596,12 +598,39 @@ proc gate_groups_by_tap { } {
   return $groups
 }
 
+# Give the net above a gate's clock net, through the tree builder's buffers
+# and pairs of its inverters, where it has room for one more load
+proc net_above { iterm } {
+  set net [$iterm getNet]
+  set inversions 0
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [string match core_clk_* [[$driver getInst] getName]]
+      || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind] } {
+      return "NULL"
+    }
+    if { $kind == "inv" } {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $inversions % 2 == 0 } {
+      set loads [llength [lmap load [$net getITerms] { expr { [$load getIoType] == "INPUT" ? $load : [continue] } }]]
+      return [expr { $loads < 8 ? $net : "NULL" }]
+    }
+  }
+}
+
+# Trim the groups by leaf size, and move the clock pin of a gate whose group
+# stays late at the strongest leaf one level up the tree, which takes 0.08
+# to 0.2 ns off, for the sizes to trim again
+set ::clock_gate_tolerance 0.03
+
 proc trim_gated_groups { wires } {
   set groups [gate_groups_by_tap]
   if { [llength $groups] == 0 } {
     return
   }
-  for { set round 1 } { $round <= 2 } { incr round } {
+  for { set round 1 } { $round <= 3 } { incr round } {
     retime $wires
     set middles [dict create]
     foreach group $groups {
@@ -626,21 +655,66 @@ proc trim_gated_groups { wires } {
     }
     set worst 0.0
     set sizes [dict create]
+    set late {}
     foreach group $groups {
       foreach leaf [lindex $group 2] {
         set load [get_property [get_nets [[output_net $leaf] getName]] capacitance]
-        set best [lindex [lsort -real -index 1 [lmap trial [dict get $trials [$leaf getName]] {
+        set best [lindex [lsort -real -index 2 [lmap trial [dict get $trials [$leaf getName]] {
           if { [lindex $trial 0] == $::clock_weak_leaf && $load > $::clock_weak_leaf_load } {
             continue
           }
-          list [lindex $trial 0] [expr { abs([lindex $trial 1]) }] }]] 0]
-        swap_stage_master $leaf [lindex $best 0]
-        dict incr sizes [lindex $best 0]
-        set worst [expr { max($worst, [lindex $best 1]) }]
+          list {*}$trial [expr { abs([lindex $trial 1]) }] }]] 0]
+        lassign $best master offset error
+        swap_stage_master $leaf $master
+        dict incr sizes $master
+        set worst [expr { max($worst, $error) }]
+        if { $offset > $::clock_gate_tolerance } {
+          lappend late [list $leaf $tap $error]
+        }
       }
     }
-    puts [format "Clock balance: gated groups, round %d on %s wires, leaf sizes %s, worst offset %.3f ns" \
-      $round $wires [join [lmap {master count} $sizes { string cat [string range $master 7 end] " " $count }] ", "] $worst]
+    puts [format "Clock balance: gated groups, round %d on %s wires, leaf sizes %s, worst offset %.3f ns, %d late" \
+      $round $wires [join [lmap {master count} $sizes { string cat [string range $master 7 end] " " $count }] ", "] $worst \
+      [llength $late]]
+    if { [llength $late] == 0 || $round == 3 } {
+      break
+    }
+    set moved 0
+    foreach item $late {
+      lassign $item leaf tap error
+      set gate_pin [[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] findITerm CLK]
+      set net [net_above $gate_pin]
+      if { $net == "NULL" } {
+        continue
+      }
+      set old_net [$gate_pin getNet]
+      set old_master [[$leaf getMaster] getName]
+      reconnect $gate_pin $net
+      set best ""
+      set load [get_property [get_nets [[output_net $leaf] getName]] capacitance]
+      foreach master $::clock_leaf_sizes {
+        if { $master == $::clock_weak_leaf && $load > $::clock_weak_leaf_load } {
+          continue
+        }
+        swap_stage_master $leaf $master
+        retime $wires
+        set trial [expr { abs([arrival_middle [clock_sinks [output_net $leaf]]] - [dict get $middles $tap]) }]
+        if { $trial < $error && ($best == "" || $trial < [lindex $best 1]) } {
+          set best [list $master $trial]
+        }
+      }
+      if { $best == "" } {
+        reconnect $gate_pin $old_net
+        swap_stage_master $leaf $old_master
+      } else {
+        swap_stage_master $leaf [lindex $best 0]
+        incr moved
+      }
+    }
+    puts "Clock balance: $moved of [llength $late] late gates moved one level up the tree"
+    if { $moved == 0 } {
+      break
+    }
   }
   retime $wires
   foreach group $groups {

@@ -76,7 +76,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
 # Trim the SRAM branch by size on extracted wires, and route the change
 for { set round 1 } { $round <= 2 } { incr round } {
   set target [dict get [branch_targets $branches middle] sram]
-  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance } {
+  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance && [sram_spread] <= $::clock_sram_spread } {
     break
   }
   set before [layout_state]
