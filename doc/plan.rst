@@ -407,7 +407,7 @@ Clock tree
 
 ``core_clk`` enters at the south side's westmost signal pad, at the south-west corner, nearly a core diagonal away from the north-east NCOs. A trunk on Metal4 and Metal5, at double width and spacing, runs from the pad to a hub at the west mouth of the column's middle channel, one stage every 500 um. The core's middle lies inside the SRAM column, where Metal1 to Metal4 are blocked, so the split stays at the mouth. From the hub, branches run to eight taps: each of the column's four pair channels, the middle of the west strip, the column's east mouth and the inner edge of each NCO band. Insertion must stay at 3.5 ns or less at the slow corner.
 
-Every part of the trunk and its branches is built from one stage, ``sg13g2_buf_16``, repeated at most 250 um apart along the wire. A shorter branch therefore differs from a longer one only in wire and in the count of stages. The delay of a weak cell grows with the corner far more than that of a 16x stage driving a long wire, so branches matched with weak cells at the slow corner part at the fast one (release 1.1: flop spread 0.136 ns slow, 0.209 ns fast). Branches built from one stage keep their match at every corner. After the tree, each flop branch is balanced by whole stages toward the latest, and again on extracted wires after routing. The tree builder makes the leaves under each tap, at most 8 loads to a net. Leaves differ in depth from tap to tap, so the figure to hold is the spread of flop arrivals: 0.15 ns or less at every corner, and no larger at the fast corner than at the slow.
+Every part of the trunk and its branches is built from one stage, ``sg13g2_buf_16``, repeated at most 250 um apart along the wire. A shorter branch therefore differs from a longer one only in wire and in the count of stages. The delay of a weak cell grows with the corner far more than that of a 16x stage driving a long wire, so branches matched with weak cells at the slow corner part at the fast one (release 1.1: flop spread 0.136 ns slow, 0.209 ns fast). Branches built from one stage keep their match at every corner. After the tree, each flop branch is balanced by whole stages toward the latest, and again on extracted wires after routing, where each branch is then trimmed by the size of its own cells. The tree builder makes the leaves under each tap, at most 8 loads to a net. Leaves differ in depth from tap to tap, so the figure to hold is the spread of flop arrivals: 0.15 ns or less at every corner, and no larger at the fast corner than at the slow.
 
 The SRAM clock pins hang on a branch of the same stages that leaves the trunk at its last stage ahead of the hub, with one driver for each channel. An early SRAM clock gains read setup and write hold at once. The SRAM Liberty has no latency attribute, but the macro's internal clock lags its pin, so the clock report gives skew twice: by pin arrival, and with an internal latency L added at each SRAM, read from its Liberty as the midpoint of the ``A_DIN`` setup and hold window (0.918 ns at the slow corner). For a lead x of the SRAM pins on the middle of the flops and a flop spread S, the skew by pin is about x + S/2 and the skew with latency about L - x + S/2. The two are equal at x = L/2, about 0.46 ns, where both reach the bound (S + L)/2, 0.53 ns for S = 0.148 ns, within 0.6 ns. The lead is trimmed by the size of the branch's stages and of each channel's driver, on estimated wires after the tree and on extracted wires after routing. The pins should arrive within 0.01 ns of each other. Their distances from the branch differ, and a change of cell size is a coarse step, so release 1.2's pins arrive within 0.028 ns (an open item). Write hold that remains is repaired with delay cells on the write-bus trunks before they fan out to the SRAM pins.
 
@@ -430,7 +430,30 @@ The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less.
 
 Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists every path left under its hold margin with both slacks (``hold_cells.rpt``) and stops if one of them fails. Hold buffers of every kind must stay under 8% of the standard-cell area, and release 1.2 aims at 1.0%.
 
-Synthesis can infer clock gates (``sg13g2_slgcp_1``) on the enables of registers that hold their value, at most 8 registers to a gate (``make CLOCK_GATING=1``). Each gate's test enable joins the ``scan_en`` tree, each gate passes the clock while its registers' reset is asserted, registers whose enable has less setup slack than 0.45 ns plus the gate's 0.30 ns clock lead stay ungated, and the 32 NCO gates keep their tap-level buffers. Gating is accepted only when the clock report meets the spread target at every corner. With the gates as sinks of their taps the spread at the slow corner was 0.263 ns, because each gate's registers arrive a fixed offset of up to 0.13 ns before or after the free flops of its tap, so release 1.2 is built without gating.
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis infers clock gates (``sg13g2_slgcp_1``) on the enables of registers that hold their value, at most 8 registers to a gate. Each gate's test enable joins the ``scan_en`` tree, and each gate passes the clock while its registers' reset is asserted. A register whose enable has less setup slack than 0.45 ns plus the gate's clock lead stays ungated (``constraints/synthesis/ungated_registers.txt``, written from release 1.1's timing with a 0.30 ns lead). The arrival domain and most of the configuration registers stay ungated, because their enables come from registers of other clocks. The 32 NCO gates of the RTL keep their tap-level buffers.
+
+A gate's registers must arrive with the free flops of its tap. The kit has one gate size, whose delay grows steeply with its load, and the tree builder can take a sink's insertion delay only from Liberty. Release 1.2's gated trial missed the spread target (0.263 ns at the slow corner) for three reasons, which a trace of every gate and leaf showed (run record "Release 1.3"): the gates' own delays ranged from 0.15 to 0.70 ns with their loads, synthesis grouped a gate's registers by enable and bit order so that 47 gates reached registers over 200 um apart, and the free flops themselves lost their balance when the gates took their places. Each has its own remedy.
+
+Gate load
+   ``sg13g2_slgcp_1`` reaches sign-off's clock-pin slew limit of 150 ps at the typical corner near 35 fF of load. Eight scan-flop clock pins take 23.5 fF (2.94 fF each), and the wire of a group adds 10 fF or more, so a gate cannot drive its registers at a full group. Each gate therefore drives one leaf buffer placed amid its registers, and the buffer drives the registers. The gate's load is then the buffer's input and a short wire, 3 to 19 fF, at which the gate's own delay varies by less than 0.1 ns. The buffer's size (``sg13g2_buf_1`` to ``sg13g2_buf_16``) trims its group. ``sg13g2_buf_1`` reaches 150 ps near 35 fF as the gate does, so it is tried only on a leaf net of 28 fF or less, which keeps a fifth of the limit in hand for the routed wire.
+
+Placement weight
+   Global placement is given each gate with its registers as one cluster, which it keeps together as it spreads the cells. The registers behind a gate then span 62 um at most (half the perimeter of their box), against 1,325 um in release 1.2's placed netlist, and no gate is copied after placement. Copies per 100 um group had lost 21 enables to setup in release 1.2's trial, because each enable then fans out to all of its copies.
+
+Balance at the registers
+   The tree builder balances each gate's clock pin together with the delay behind it. After the tree, each gated group is brought to the middle of its tap's free flops by its leaf buffer's size, on estimated wires after the tree and on extracted wires after routing. The branches are balanced by whole stages after the tree and after routing, and on the routed layout each flop branch is then trimmed by the size of its own cells (its chain from the hub, its tap and the stages in front of it), on extracted wires, which a change of size leaves in place. The SRAM branch is trimmed likewise, with ``sg13g2_buf_4`` stages as its finest step. A change on the routed layout legalizes only the cells that it added, resized or moved, so that their neighbours, clock cells among them, keep their places and wires.
+
+Spread budget
+   The 0.15 ns spread target is split into a budget for the free flops and one for the gated groups' residual offset, held at every corner. The registers behind one gate arrive within 0.006 ns of each other, and the leaf sizes move a group in steps of 0.01 to 0.03 ns, so a group can be held within 0.05 ns of its tap's middle. The free flops get 0.13 ns, which release 1.2's ungated tree already met at the typical and fast corners and missed by 0.018 ns at the slow one. The gated groups may then reach 0.01 ns beyond the free flops' earliest and latest arrivals, which leaves the sum within 0.15 ns. The fast corner takes the same budget and must stay no larger than the slow.
+
+Enables
+   Post-tree timing sees each gate's real lead, 0.31 to 0.41 ns at the slow corner, the gate's own delay and its leaf together. The exclusion rule is applied again on the placed netlist with that lead: a gate stays only where its enable keeps 0.45 ns of setup slack against the gate's clock pin. The gate table of the run record lists every gate with its registers, their span, its load, its lead and its enable's slack.
+
+Power budget
+   The run record "Clock gating power budget" splits release 1.2's power and the gated trial's item by item. Against release 1.2's 75.25 mW, gating takes 11.2 mW off the gated registers' clock pins and 1.3 mW off their leaves, and costs 1.1 mW for the gates and 0.7 mW for the leaf buffers behind them, which switch only while their gates are open. The 213 bits left ungated for small groups are the reserve, worth about 0.5 mW once their own gates are paid for.
 
 Power
 -----

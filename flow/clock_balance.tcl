@@ -16,9 +16,6 @@ set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_tolerance 0.004
 
-# The routed layout sizes the SRAM drivers again where the pins lie further
-# apart than this
-set ::clock_sram_spread 0.02
 
 # The SRAM branch's stages bring it up to a stage ahead of its target, and
 # the trim by size takes up the rest
@@ -328,15 +325,16 @@ proc retime { wires } {
   }
 }
 
-# Size the channel drivers for equal arrivals, then take one step at a time,
-# each time the one that brings the pins nearest the target, while that
-# helps: a stage of the branch resized, or a stage added or taken back. On
-# the routed layout a resized driver takes the wire between the channels
-# into the routing change, which the next round measures, and no stage that
-# drives that wire is resized.
+# Take one step at a time, each time the one that brings the pins nearest
+# the target, while that helps: a stage of the branch resized, or a stage
+# added or taken back. The drivers are sized on estimated wires only, since
+# a resized driver takes the long wire between the channels into the
+# routing change, and the routed layout resizes no stage that drives it.
 proc trim_sram_branch { target wires } {
   set drivers [sram_drivers]
-  equalize_sram_drivers $drivers $wires
+  if { $wires == "estimated" } {
+    equalize_sram_drivers $drivers $wires
+  }
   set pin [[[ord::get_db_block] findInst core_clk_sram_root] findITerm A]
   for { set step 0 } { $step < 8 } { incr step } {
     set now [expr { abs([sram_middle] - $target) }]
@@ -727,12 +725,13 @@ proc trim_gated_groups { wires } {
 }
 
 # Trim a flop branch by the size of its own cells: its chain from the hub,
-# its tap and the stages that the balance put in front of it. On the routed
-# layout the trials are timed on the extracted wires, which a change of size
-# leaves in place.
+# its tap, the stages that the balance put in front of it, and the tree
+# builder's cells right behind its first cell, which drive real wires where
+# a stage at an NCO gate drives almost none. On the routed layout the trials
+# are timed on the extracted wires, which a change of size leaves in place.
 set ::clock_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc branch_cells { name } {
+proc branch_cells { name iterm } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set inst_name [$inst getName]
@@ -741,19 +740,32 @@ proc branch_cells { name } {
       lappend cells $inst
     }
   }
+  foreach load [[output_net [$iterm getInst]] getITerms] {
+    if { [$load getIoType] == "INPUT" && [string match clkbuf_* [[$load getInst] getName]] } {
+      lappend cells [$load getInst]
+    }
+  }
   return $cells
 }
 
-proc trim_branch_sizes { name kind sinks target } {
+# Give the sizes that a branch cell may take: the buffers' or the inverters'
+proc branch_sizes { inst } {
+  if { [string match sg13g2_inv_* [[$inst getMaster] getName]] } {
+    return [lmap master $::clock_branch_sizes { string map {_buf_ _inv_} $master }]
+  }
+  return $::clock_branch_sizes
+}
+
+proc trim_branch_sizes { name kind iterm sinks target } {
   set before [branch_arrival $kind $sinks]
-  set cells [branch_cells $name]
+  set cells [branch_cells $name $iterm]
   set swaps 0
   for { set step 0 } { $step < 8 } { incr step } {
     set now [expr { abs([branch_arrival $kind $sinks] - $target) }]
     set best ""
     foreach inst $cells {
       set original [[$inst getMaster] getName]
-      foreach master $::clock_branch_sizes {
+      foreach master [branch_sizes $inst] {
         if { $master == $original } {
           continue
         }

@@ -66,7 +66,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
   foreach branch $branches {
     lassign $branch name kind iterm sinks
     if { $kind == "flops" && abs([branch_arrival $kind $sinks] - [dict get $targets $name]) > $::clock_trim_tolerance } {
-      trim_branch_sizes $name $kind $sinks [dict get $targets $name]
+      trim_branch_sizes $name $kind $iterm $sinks [dict get $targets $name]
     }
   }
   route_change $before
@@ -76,7 +76,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
 # Trim the SRAM branch by size on extracted wires, and route the change
 for { set round 1 } { $round <= 2 } { incr round } {
   set target [dict get [branch_targets $branches middle] sram]
-  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance && [sram_spread] <= $::clock_sram_spread } {
+  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance } {
     break
   }
   set before [layout_state]
