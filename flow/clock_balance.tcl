@@ -725,13 +725,12 @@ proc trim_gated_groups { wires } {
 }
 
 # Trim a flop branch by the size of its own cells: its chain from the hub,
-# its tap, the stages that the balance put in front of it, and the tree
-# builder's cells right behind its first cell, which drive real wires where
-# a stage at an NCO gate drives almost none. On the routed layout the trials
-# are timed on the extracted wires, which a change of size leaves in place.
+# its tap and the stages that the balance put in front of it, each of which
+# moves the whole branch. On the routed layout the trials are timed on the
+# extracted wires, which a change of size leaves in place.
 set ::clock_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc branch_cells { name iterm } {
+proc branch_cells { name } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set inst_name [$inst getName]
@@ -740,32 +739,19 @@ proc branch_cells { name iterm } {
       lappend cells $inst
     }
   }
-  foreach load [[output_net [$iterm getInst]] getITerms] {
-    if { [$load getIoType] == "INPUT" && [string match clkbuf_* [[$load getInst] getName]] } {
-      lappend cells [$load getInst]
-    }
-  }
   return $cells
-}
-
-# Give the sizes that a branch cell may take: the buffers' or the inverters'
-proc branch_sizes { inst } {
-  if { [string match sg13g2_inv_* [[$inst getMaster] getName]] } {
-    return [lmap master $::clock_branch_sizes { string map {_buf_ _inv_} $master }]
-  }
-  return $::clock_branch_sizes
 }
 
 proc trim_branch_sizes { name kind iterm sinks target } {
   set before [branch_arrival $kind $sinks]
-  set cells [branch_cells $name $iterm]
+  set cells [branch_cells $name]
   set swaps 0
   for { set step 0 } { $step < 8 } { incr step } {
     set now [expr { abs([branch_arrival $kind $sinks] - $target) }]
     set best ""
     foreach inst $cells {
       set original [[$inst getMaster] getName]
-      foreach master [branch_sizes $inst] {
+      foreach master $::clock_branch_sizes {
         if { $master == $original } {
           continue
         }
