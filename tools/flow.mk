@@ -33,7 +33,7 @@ endef
 endif
 
 # Layout flow, one stage of it per call
-LAYOUT_MAKE = env TEST_CONTROLS_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_MAKE = env TEST_CONTROLS_FREE=1 CLOCK_GATING=$(CLOCK_GATING) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(LAYOUT_HOME)) \
   OPENROAD_EXE=$(shell command -v laypnr) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS)
 
