@@ -9,8 +9,18 @@
 # the test lead, and the SRAM branch to a lead on the flops.
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
-set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The gated build's tree, whose gated groups the whole-stage balance cannot
+# hold, trims its SRAM branch and, on the routed layout, its flop branches by
+# finer steps of size. The ungated build keeps release 1.2's balance.
+set ::clock_gating [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
+if { $::clock_gating } {
+  set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+} else {
+  set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
+  set ::clock_sram_stage_sizes {sg13g2_buf_8 sg13g2_buf_16}
+}
 
 # Sizes that trim a flop or test branch after its count of stages
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}

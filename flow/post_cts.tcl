@@ -52,7 +52,9 @@ foreach net [$block getNets] {
   incr wide_nets
 }
 puts "Clock tree: $wide_nets nets over the fanout limit split"
-detailed_placement
+if { $wide_nets > 0 } {
+  detailed_placement
+}
 
 # Balance the branches on estimated wires, the flop branches toward the
 # latest of them first, since the clock muxes and the SRAM branch follow

@@ -58,7 +58,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
 
 # Trim the gated groups and then the flop branches by size on extracted
 # wires, and route the change
-for { set round 1 } { $round <= 2 } { incr round } {
+for { set round 1 } { $::clock_gating && $round <= 2 } { incr round } {
   set before [layout_state]
   global_route -start_incremental
   trim_gated_groups extracted

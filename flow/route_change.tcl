@@ -100,7 +100,8 @@ proc touched_nets { before } {
 
 # Lock the instances that a change left as they were, or free them again
 # Only new, resized and moved cells are then legalized, so that neighbours,
-# clock cells among them, keep their places and wires.
+# clock cells among them, keep their places and wires. The gated build does
+# this, whose routed trims resize many clock cells.
 proc hold_in_place { before locked } {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -121,9 +122,14 @@ proc hold_in_place { before locked } {
 # global route and this. Repair may also take the wires off nets it only
 # looked at, and those count too.
 proc route_change { before } {
-  hold_in_place $before 1
+  set gated [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
+  if { $gated } {
+    hold_in_place $before 1
+  }
   detailed_placement
-  hold_in_place $before 0
+  if { $gated } {
+    hold_in_place $before 0
+  }
   set nets [touched_nets $before]
   foreach net $nets {
     if { [$net getWire] != "NULL" } {
