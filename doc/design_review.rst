@@ -1,7 +1,7 @@
 Rovereto-ACR design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. The fixes are part of the Rovereto-ACR plan and interface specification.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. R13-1 to R13-6 come from the review of release 1.3, which recovers power by clock gating on the same function and outline. The fixes are part of the Rovereto-ACR plan and interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,33 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - At most 8 registers to a gate, gates at the depth of the free leaves, the 32 NCO gates unchanged, and the gating accepted only when the clock report meets the spread target at every corner.
      - the clock report at every corner and sign-off's electrical check
+   * - R13-1
+     - In release 1.2's gated layout the free flops alone spanned 0.173 ns at the slow corner, against 0.148 ns in the ungated tree, so a gated group placed exactly at its tap's middle still left the spread over 0.15 ns.
+     - high
+     - Every gate's offset and every leaf's free flops are traced, and the 0.15 ns is split into 0.13 ns for the free flops and 0.01 ns on either side for the gated groups, held at every corner.
+     - ``make gate-trace``, in ``make signoff``, and the clock report at every corner (run record "Release 1.3")
+   * - R13-2
+     - The tree builder reads a sink's insertion delay only from Liberty, the kit's gate has none, and moving a gate by a leaf level moves its registers by 0.08 to 0.20 ns, coarser than the room left.
+     - high
+     - Each gate drives a leaf buffer whose size trims its group to its tap's free flops, on estimated and on extracted wires, and a gate still late at the strongest leaf moves one level up the tree where that brings it nearer. The routed flop branches are trimmed by the size of their own cells on extracted wires.
+     - the clock report and the tree per branch and gated group in the run record "Release 1.3"
+   * - R13-3
+     - Sign-off's clocks check allows 150 ps of clock-pin slew at the typical corner, which ``sg13g2_slgcp_1`` passes near 35 fF, while eight scan-flop clock pins take 23.5 fF before any wire.
+     - high
+     - Each gate drives one leaf buffer amid its registers, so that its load is 3 to 19 fF, and the weakest leaf size is kept to leaf nets of 28 fF or less.
+     - sign-off's clocks check and ``make clock-slew`` on every gated layout
+   * - R13-4
+     - The gated trial gave 66.57 mW with its clock group 0.89 mW above release 1.2's, copies cost about 2 uW a gate, and every register left ungated about 4.3 uW, so the margin under 67.5 mW was under 1 mW.
+     - high
+     - The power is budgeted item by item from the gated trial's per-instance power before the layout is rebuilt, with the small-group bits as the first reserve, and the budget is compared with sign-off's power by group and by tree level.
+     - ``make power-budget`` and its bad input, and the budget in the run records "Clock gating power budget" and "Release 1.3"
+   * - R13-5
+     - Copies of gates after placement gave 492 gates and 21 enables failing setup (worst -0.426 ns), since each enable then fans out to every copy.
+     - high
+     - Global placement keeps each gate with its registers as one cluster, no gate is copied, and the exclusion rule is applied again on the placed layout with each gate's measured lead.
+     - the gate table with each gate's registers, span, load, lead and enable slack (``runs/clock_gates13.tsv``) and sign-off's setup at the slow corner
+   * - R13-6
+     - The routing check counts ports by its own description, and a padded chip's ports are its bond pads' TopMetal2, while the requirements fix Metal1 to Metal5 for signals.
+     - medium
+     - The limit stands, the routing row stays pending as a ``tool:`` row that says the command cannot serve a padded chip, and the project's floorplan check of the final layout holds the signal layers.
+     - ``make floorplan-final`` and its bad input ``high_metal``, and ``signoff/pending``
