@@ -9,12 +9,23 @@
 # the test lead, and the SRAM branch to a lead on the flops.
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
-set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
-set ::clock_sram_stage_sizes {sg13g2_buf_8 sg13g2_buf_16}
+
+# The gated build's tree, whose gated groups the whole-stage balance cannot
+# hold, trims its SRAM branch and, on the routed layout, its flop branches by
+# finer steps of size. The ungated build keeps release 1.2's balance.
+set ::clock_gating [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
+if { $::clock_gating } {
+  set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+} else {
+  set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
+  set ::clock_sram_stage_sizes {sg13g2_buf_8 sg13g2_buf_16}
+}
 
 # Sizes that trim a flop or test branch after its count of stages
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_tolerance 0.004
+
 
 # The SRAM branch's stages bring it up to a stage ahead of its target, and
 # the trim by size takes up the rest
@@ -30,6 +41,10 @@ set ::clock_test_lead 0.3
 # The routed layout is balanced again where a branch lies further than this
 # from its target on extracted wires
 set ::clock_tolerance 0.02
+
+# The routed layout's flop branches are trimmed by size where they lie
+# further than this from their target
+set ::clock_trim_tolerance 0.005
 
 # Collect the clock pins that a clock net reaches through buffers and
 # inverters, and through the clock gates that synthesis inferred unless told
@@ -328,7 +343,7 @@ proc retime { wires } {
 proc trim_sram_branch { target wires } {
   set drivers [sram_drivers]
   if { $wires == "estimated" } {
-    equalize_sram_drivers $drivers
+    equalize_sram_drivers $drivers $wires
   }
   set pin [[[ord::get_db_block] findInst core_clk_sram_root] findITerm A]
   for { set step 0 } { $step < 8 } { incr step } {
@@ -339,16 +354,17 @@ proc trim_sram_branch { target wires } {
         continue
       }
       set original [[$inst getMaster] getName]
-      set other [lindex [lsearch -all -inline -not $::clock_sram_stage_sizes $original] 0]
-      swap_stage_master $inst $other
-      retime $wires
-      set error [expr { abs([sram_middle] - $target) }]
-      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
-        set best [list swap [$inst getName] $other]
-        set best_error $error
+      foreach other [lsearch -all -inline -not $::clock_sram_stage_sizes $original] {
+        swap_stage_master $inst $other
+        retime $wires
+        set error [expr { abs([sram_middle] - $target) }]
+        if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+          set best [list swap [$inst getName] $other]
+          set best_error $error
+        }
+        swap_stage_master $inst $original
+        retime $wires
       }
-      swap_stage_master $inst $original
-      retime $wires
     }
     set inst [add_stage $pin sram]
     retime $wires
@@ -384,14 +400,17 @@ proc trim_sram_branch { target wires } {
   }
   set stages [sram_stages]
   set sizes [lmap inst $drivers { string range [[$inst getMaster] getName] 7 end }]
-  set small [llength [lsearch -all [lmap inst $stages { [$inst getMaster] getName }] [lindex $::clock_sram_stage_sizes 0]]]
-  puts [format "Clock balance: SRAM drivers %s, %d of %d stages at %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
-    [join $sizes " "] $small [llength $stages] [lindex $::clock_sram_stage_sizes 0] [sram_middle] $target [sram_spread] $wires]
+  set counts [dict create]
+  foreach inst $stages {
+    dict incr counts [string range [[$inst getMaster] getName] 7 end]
+  }
+  puts [format "Clock balance: SRAM drivers %s, stages %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
+    [join $sizes " "] [join [lmap {master count} $counts { string cat $count " " $master }] ", "] [sram_middle] $target \
+    [sram_spread] $wires]
 }
 
 # Size the drivers for equal arrivals, from the latest of them at full size
-proc equalize_sram_drivers { drivers } {
-  set wires estimated
+proc equalize_sram_drivers { drivers wires } {
   foreach inst $drivers {
     swap_stage_master $inst [lindex $::clock_sram_sizes end]
   }
@@ -543,6 +562,226 @@ proc trim_cell { iterm } {
     return [$driver getInst]
   }
   return "NULL"
+}
+
+# Trim each inferred gate's registers to the middle of the free flops of its
+# tap by the size of the gate's leaf buffer. A gate's registers hang on its
+# leaf buffer alone, so every buffer is tried at every size at once.
+set ::clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The weakest leaf reaches the clock-pin slew limit of 150 ps at the typical
+# corner near 35 fF, so it is kept to leaf nets under four fifths of that
+set ::clock_weak_leaf sg13g2_buf_1
+set ::clock_weak_leaf_load 0.028
+
+proc arrival_middle { iterms } {
+  set values [lmap iterm $iterms { get_property [sta_pin $iterm] arrival_max_rise }]
+  return [expr { ([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2 }]
+}
+
+proc gate_groups_by_tap { } {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^core_clk_tap_[a-z_0-9]+$} [$inst getName]] || [string match *_stage_* [$inst getName]] } {
+      continue
+    }
+    set free {}
+    set leaves {}
+    foreach iterm [clock_sinks [output_net $inst] 0] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![string match sg13g2_slgcp_* $master] } {
+        lappend free $iterm
+        continue
+      }
+      foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+        if { [$load getIoType] == "INPUT" && [string match core_clk_gate_leaf_* [[$load getInst] getName]] } {
+          lappend leaves [$load getInst]
+        }
+      }
+    }
+    if { [llength $leaves] > 0 && [llength $free] > 0 } {
+      lappend groups [list [$inst getName] $free $leaves]
+    }
+  }
+  return $groups
+}
+
+# Give the net above a gate's clock net, through the tree builder's buffers
+# and pairs of its inverters, where it has room for one more load
+proc net_above { iterm } {
+  set net [$iterm getNet]
+  set inversions 0
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [string match core_clk_* [[$driver getInst] getName]]
+      || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind] } {
+      return "NULL"
+    }
+    if { $kind == "inv" } {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $inversions % 2 == 0 } {
+      set loads [llength [lmap load [$net getITerms] { expr { [$load getIoType] == "INPUT" ? $load : [continue] } }]]
+      return [expr { $loads < 8 ? $net : "NULL" }]
+    }
+  }
+}
+
+# Trim the groups by leaf size, and move the clock pin of a gate whose group
+# stays late at the strongest leaf one level up the tree, which takes 0.08
+# to 0.2 ns off, for the sizes to trim again
+set ::clock_gate_tolerance 0.03
+
+proc trim_gated_groups { wires } {
+  set groups [gate_groups_by_tap]
+  if { [llength $groups] == 0 } {
+    return
+  }
+  for { set round 1 } { $round <= 3 } { incr round } {
+    retime $wires
+    set middles [dict create]
+    foreach group $groups {
+      lassign $group tap free leaves
+      dict set middles $tap [arrival_middle $free]
+    }
+    set trials [dict create]
+    foreach master $::clock_leaf_sizes {
+      foreach group $groups {
+        foreach leaf [lindex $group 2] {
+          swap_stage_master $leaf $master
+        }
+      }
+      retime $wires
+      foreach group $groups {
+        lassign $group tap free leaves
+        foreach leaf $leaves {
+          dict lappend trials [$leaf getName] \
+            [list $master [expr { [arrival_middle [clock_sinks [output_net $leaf]]] - [dict get $middles $tap] }]]
+        }
+      }
+    }
+    set worst 0.0
+    set sizes [dict create]
+    set late {}
+    foreach group $groups {
+      foreach leaf [lindex $group 2] {
+        set load [get_property [get_nets [[output_net $leaf] getName]] capacitance]
+        set best [lindex [lsort -real -index 2 [lmap trial [dict get $trials [$leaf getName]] {
+          if { [lindex $trial 0] == $::clock_weak_leaf && $load > $::clock_weak_leaf_load } {
+            continue
+          }
+          list {*}$trial [expr { abs([lindex $trial 1]) }] }]] 0]
+        lassign $best master offset error
+        swap_stage_master $leaf $master
+        dict incr sizes $master
+        set worst [expr { max($worst, $error) }]
+        if { $offset > $::clock_gate_tolerance } {
+          lappend late [list $leaf $tap $error]
+        }
+      }
+    }
+    puts [format "Clock balance: gated groups, round %d on %s wires, leaf sizes %s, worst offset %.3f ns, %d late" \
+      $round $wires [join [lmap {master count} $sizes { string cat [string range $master 7 end] " " $count }] ", "] $worst \
+      [llength $late]]
+    if { [llength $late] == 0 || $round == 3 } {
+      break
+    }
+    set moved 0
+    foreach item $late {
+      lassign $item leaf tap error
+      set gate_pin [[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] findITerm CLK]
+      set net [net_above $gate_pin]
+      if { $net == "NULL" } {
+        continue
+      }
+      set old_net [$gate_pin getNet]
+      set old_master [[$leaf getMaster] getName]
+      reconnect $gate_pin $net
+      set best ""
+      set load [get_property [get_nets [[output_net $leaf] getName]] capacitance]
+      foreach master $::clock_leaf_sizes {
+        if { $master == $::clock_weak_leaf && $load > $::clock_weak_leaf_load } {
+          continue
+        }
+        swap_stage_master $leaf $master
+        retime $wires
+        set trial [expr { abs([arrival_middle [clock_sinks [output_net $leaf]]] - [dict get $middles $tap]) }]
+        if { $trial < $error && ($best == "" || $trial < [lindex $best 1]) } {
+          set best [list $master $trial]
+        }
+      }
+      if { $best == "" } {
+        reconnect $gate_pin $old_net
+        swap_stage_master $leaf $old_master
+      } else {
+        swap_stage_master $leaf [lindex $best 0]
+        incr moved
+      }
+    }
+    puts "Clock balance: $moved of [llength $late] late gates moved one level up the tree"
+    if { $moved == 0 } {
+      break
+    }
+  }
+  retime $wires
+  foreach group $groups {
+    lassign $group tap free leaves
+    set middle [arrival_middle $free]
+    set offsets [lmap leaf $leaves { expr { [arrival_middle [clock_sinks [output_net $leaf]]] - $middle } }]
+    puts [format "Clock balance: %-28s %3d gated groups, offsets %+.3f to %+.3f ns" $tap [llength $leaves] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+
+# Trim a flop branch by the size of its own cells: its chain from the hub,
+# its tap and the stages that the balance put in front of it, each of which
+# moves the whole branch. On the routed layout the trials are timed on the
+# extracted wires, which a change of size leaves in place.
+set ::clock_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc branch_cells { name } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    if { $inst_name == "core_clk_tap_$name" || [string match "core_clk_tap_${name}_stage_*" $inst_name]
+      || [string match "core_clk_${name}_stage_*" $inst_name] } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc trim_branch_sizes { name kind iterm sinks target } {
+  set before [branch_arrival $kind $sinks]
+  set cells [branch_cells $name]
+  set swaps 0
+  for { set step 0 } { $step < 8 } { incr step } {
+    set now [expr { abs([branch_arrival $kind $sinks] - $target) }]
+    set best ""
+    foreach inst $cells {
+      set original [[$inst getMaster] getName]
+      foreach master $::clock_branch_sizes {
+        if { $master == $original } {
+          continue
+        }
+        swap_stage_master $inst $master
+        set error [expr { abs([branch_arrival $kind $sinks] - $target) }]
+        if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+          set best [list $inst $master]
+          set best_error $error
+        }
+        swap_stage_master $inst $original
+      }
+    }
+    if { $best == "" } {
+      break
+    }
+    swap_stage_master {*}$best
+    incr swaps
+  }
+  puts [format "Clock balance: %-12s %.3f ns, %d cells resized to %.3f ns (target %.3f)" $name $before $swaps \
+    [branch_arrival $kind $sinks] $target]
 }
 
 # Repair hold on the capture side of paths with setup slack to spare, keeping
