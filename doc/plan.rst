@@ -428,7 +428,7 @@ In test mode the arrival and ring domains are clocked from ``core_clk`` through 
 
 The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less. Hold at the arrival and ring input pads is repaired with delay cells on those inputs.
 
-Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists every path left under its hold margin with both slacks (``hold_cells.rpt``) and stops if one of them fails. Hold buffers of every kind must stay under 8% of the standard-cell area, and release 1.2 aims at 1.0%.
+Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists every path left under its hold margin with both slacks (``hold_cells.rpt``) and stops if one of them fails. Hold buffers of every kind must stay under 8% of the standard-cell area, and releases 1.2 and 1.3 aim at 1.0%.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -453,7 +453,9 @@ Enables
    Post-tree timing sees each gate's real lead, 0.31 to 0.41 ns at the slow corner, the gate's own delay and its leaf together. The exclusion rule is applied again on the placed netlist with that lead: a gate stays only where its enable keeps 0.45 ns of setup slack against the gate's clock pin. The gate table of the run record lists every gate with its registers, their span, its load, its lead and its enable's slack.
 
 Power budget
-   The run record "Clock gating power budget" splits release 1.2's power and the gated trial's item by item. Against release 1.2's 75.25 mW, gating takes 11.2 mW off the gated registers' clock pins and 1.3 mW off their leaves, and costs 1.1 mW for the gates and 0.7 mW for the leaf buffers behind them, which switch only while their gates are open. The 213 bits left ungated for small groups are the reserve, worth about 0.5 mW once their own gates are paid for.
+   The run record "Clock gating power budget" splits release 1.2's power and the gated trial's item by item, and projected the gated layout without copies and with a leaf buffer behind each gate at 66.67 mW, under the 67.5 mW goal by 0.83 mW. The 213 bits left ungated for small groups are the reserve, worth about 0.5 mW once their own gates are paid for. Sign-off's power of gated layout G2 (run record "Release 1.3") came to 65.65 mW: the 2,066 gated registers drew 2.61 mW where release 1.2's free flops drew 5.7 uW each, the enable multiplexers' removal took 0.89 mW off the logic, and the tree's leaves and upper levels drew 1.6 mW less, while the gates cost 1.11 mW and their leaf buffers 0.76 mW.
+
+Gating is accepted only when the clock report meets the spread and skew targets at every corner. Seven gated layouts were built for release 1.3 (run record "Release 1.3"). The best met the spread (0.133, 0.111 and 0.108 ns at the slow, typical and fast corners) and drew 65.65 mW, but its SRAM pins led the flops by 0.08 ns too much, which took the core skew by pin to 0.602 ns. The fixes of the later layouts (finer SRAM trim, split tree nets, setup repair up to the goal, locked legalization of route changes, gates moved up the tree) each mended their item, while the spread moved between 0.159 and 0.254 ns from run to run with the balance of the NCO branches and of the routed flop branches. Release 1.3 is therefore built without gating, as release 1.2 was, and the power goal stays open.
 
 Power
 -----
