@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
-Release 1.0 is commit 25e151a, release 1.1 commit 7a3f337 and release 1.2
-commit 66a3929, in the rows so marked.
+Release 1.0 is commit 25e151a, release 1.1 commit 7a3f337, release 1.2
+commit 66a3929 and release 1.3 commit da8ea5d, in the rows so marked.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,63 @@ commit 66a3929, in the rows so marked.
      - not run
      - 1,048,342 (standard cells)
      - ``unloaded_cells.rst``
+   * - trace of release 1.2's gated tree (gates copied per 150 um group), eight threads
+     - 9b2de10 with ``CLOCK_GATING=1``
+     - routed; trace only: flop spread 0.240 ns routed, gated groups -0.178 to +0.097 ns from their taps
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``release13.rst``
+   * - gated G2: gates kept with their registers by placement, leaf buffer behind each gate, routed trims by size
+     - before 8b72452
+     - hand-off views, clock report FAIL (skew by pin 0.602 ns; spread 0.133 ns), sign-off's slack, electrical (tap fanout 13) and power checks only (65.65 mW)
+     - +0.447
+     - 0.00
+     - +0.071
+     - none
+     - not run
+     - n/a
+     - ``release13.rst``
+   * - gated G4: G2 with finer SRAM trim, split tree nets, setup repaired to the goal
+     - 8b72452
+     - hand-off views, clock report (spread 0.200 ns), sign-off's slack, electrical, clocks and power checks pass (65.66 mW)
+     - +0.524
+     - 0.00
+     - +0.058
+     - none
+     - not run
+     - n/a (hold cells 0.82%)
+     - ``release13.rst``
+   * - gated G5 to G7: locked legalization of route changes, late gates moved up, routed trims of the tree builder's cells
+     - 2ef0cfb, 54d5a56, 4e02bce
+     - hand-off views and clock report only: spread 0.159, 0.177 and 0.254 ns
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``release13.rst``
+   * - ungated builds with the gated build's routed trims
+     - before 8b72452, 4e02bce, c08377f
+     - hand-off views and clock report only: spread 0.129, 0.241 and 0.164 ns
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``release13.rst``
+   * - release 1.3 from a clean checkout beside the lock, record written
+     - da8ea5d
+     - GDS with seal ring and fill, SIGNOFF OPEN (tool row and power goal, both pending); 19 own checks pass; strict antenna deck 0 markers
+     - +0.661
+     - 0.00
+     - +0.064
+     - none
+     - 0
+     - 1,048,382 (standard cells)
+     - ``release13.rst`` (release 1.3)
