@@ -11,10 +11,11 @@ interface specification, and these notes refer to its sections rather than
 repeat them.
 
 Every figure below names the run that gave it. Today that is the release run
-of release 1.2 (run record "Release 1.2"), whose hand-off views were read back
-on the same build. Release 1.2 is a new layout of release 1.1's function:
+of release 1.3 (run record "Release 1.3"), whose hand-off views were read back
+on the same build. Release 1.3 is a new layout of release 1.1's function:
 the pads, ports, outline, macro places and power grid are release 1.1's, and
-the clock tree, hold repair and timing margins are new. The tables hold the
+the clock tree is release 1.2's. Clock gating is built but off, as in
+release 1.2. The tables hold the
 figures, so that you can refresh them from a later run.
 
 Package and pads
@@ -247,7 +248,7 @@ westmost signal pad of the south side.
 
 The read-back of the views gives the margin at each group of pads in the
 functional mode (worst slack in ns, setup / hold, read back in release
-1.2's release run, run record "Release 1.2"). Sign-off met every port budget at every corner and mode of the
+1.3's release run, run record "Release 1.3"). Sign-off met every port budget at every corner and mode of the
 sign-off run.
 
 .. list-table::
@@ -258,34 +259,35 @@ sign-off run.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``arr_data``, ``arr_valid``
-     - +1.181 / +2.220
-     - +2.187 / +1.727
-     - +2.755 / +1.475
+     - +1.058 / +2.210
+     - +2.169 / +1.727
+     - +2.775 / +1.481
    * - ``ring_in``
-     - +23.337 / +4.513
-     - +24.899 / +3.502
-     - +25.760 / +2.964
+     - +23.111 / +4.783
+     - +24.769 / +3.663
+     - +25.678 / +3.068
    * - ``ring_out``
-     - +1.628 / +6.720
-     - +5.522 / +3.134
-     - +7.532 / +1.368
+     - +1.711 / +6.672
+     - +5.569 / +3.098
+     - +7.561 / +1.346
    * - ``play_clk``
-     - +3.619 / +6.484
-     - +6.675 / +3.830
-     - +8.219 / +2.551
+     - +3.628 / +6.526
+     - +6.685 / +3.865
+     - +8.232 / +2.587
    * - ``irq``
-     - +3.373 / +7.071
-     - +6.535 / +4.192
-     - +8.129 / +2.802
+     - +3.172 / +7.191
+     - +6.447 / +4.230
+     - +8.101 / +2.810
 
-So ``ring_out`` changes between 3.4 ns (fast) and 10.4 ns (slow) after the
+In release 1.2's run, whose margins differ from these by up to 0.3 ns, ``ring_out`` changed between 3.4 ns (fast) and
+10.4 ns (slow) after the
 ``ring_clk`` edge at the pad, and ``ring_in`` may change as early as 1.0 ns
 before its edge (fast) and as late as 35.3 ns after it (slow). Between two of
 these devices, the receiver's ``ring_clk`` may therefore lag the sender's by
 up to 4.3 ns more than the flight time of ``ring_out``. ``play_clk`` and
 ``irq`` change between 2.6 ns (fast) and 8.6 ns (slow) after the ``core_clk``
-edge at the pad. The arrival bus has the least margin, 1.181 ns of setup at the
-slow corner, so keep the skew between ``arr_clk`` and its data lines well
+edge at the pad. The arrival bus has the least margin, 1.058 ns of setup at the
+slow corner in release 1.3, so keep the skew between ``arr_clk`` and its data lines well
 below that.
 
 Clocks and resets
@@ -301,21 +303,21 @@ Clocks and resets
    * - ``core_clk``
      - 133.33 MHz (7.5 ns)
      - reference for ``play_clk`` and ``irq``
-     - 2.028 to 2.591 / 1.309 to 1.684 / 0.907 to 1.179
+     - 2.060 to 2.604 / 1.311 to 1.692 / 0.897 to 1.182
    * - ``arr_clk``
      - 100 MHz (10 ns)
      - asynchronous to ``core_clk`` and ``ring_clk``
-     - 1.285 to 1.326 / 0.827 to 0.857 / 0.560 to 0.583
+     - 1.249 to 1.291 / 0.808 to 0.834 / 0.549 to 0.568
    * - ``ring_clk``
      - 25 MHz (40 ns)
      - asynchronous to ``core_clk`` and ``arr_clk``
-     - 1.609 to 1.644 / 1.028 to 1.074 / 0.693 to 0.743
+     - 1.435 to 1.496 / 0.922 to 0.962 / 0.627 to 0.655
 
 The insertion delays run from the clock pad to the register and SRAM clock
-pins, with the pad included (run record "Release 1.2"). The core skew is
-0.563 ns by pin arrival and 0.530 ns with the SRAMs' internal latency at the
+pins, with the pad included (run record "Release 1.3"). The core skew is
+0.544 ns by pin arrival and 0.567 ns with the SRAMs' internal latency at the
 slow corner, against a limit of 0.6 ns, and the flops' arrivals spread over
-0.148 ns at the slow corner and 0.092 ns at the fast one. The trees hold clock buffers,
+0.150 ns at the slow corner and 0.085 ns at the fast one. The trees hold clock buffers,
 inverters, clock gates and muxes only.
 
 There is one reset pad, ``core_rst_n``, active low and asynchronous, and two
@@ -440,11 +442,11 @@ Power
      - Value
      - Run
    * - Core power on the workload (typical corner)
-     - 75.25 mW, of which clock trees 17.48 mW and SRAMs 7.78 mW
-     - release run of release 1.2
+     - 75.36 mW, of which clock trees 17.60 mW and SRAMs 7.78 mW
+     - release run of release 1.3
    * - Static IR drop, fed at the supply pads, limit 3%
-     - VDD 0.287%, VSS 0.288% (3.46 mV)
-     - release run of release 1.2
+     - 0.295% (3.54 mV) on the worse rail
+     - release run of release 1.3
    * - Pad supply current in operation (typical corner)
      - 3.74 mA at 3.3 V
      - ``scripts/io_supply.py`` on the pad list of the release-candidate run
@@ -609,29 +611,29 @@ What the views do not hold:
 Open items
 ----------
 
-These stand open at release 1.2 (commit 66a3929), in the same words as the README:
+These stand open at release 1.3 (commit da8ea5d), in the same words as the README:
 
-- Workload power is 75.25 mW against the goal of 67.5 mW, a row of
-  ``signoff/pending``. Clock gating by synthesis (``CLOCK_GATING=1``) gave
-  66.57 mW in a gated layout, but its flop spread was 0.263 ns at the slow
-  corner against 0.15 ns, with skew by pin at 0.606 ns, the SRAM pins 0.033 ns
-  apart and hold cells at 1.08%. Each gate's registers arrive at a fixed
-  offset of up to 0.13 ns before or after the free flops of its tap. Five
-  attempts on the gated tree are recorded in ``runs/release12.rst``; a trim of
-  each gate's depth after the tree, or placement that keeps a gate's registers
-  together, is not built.
-- The nine SRAM clock pins arrive 0.028 ns apart at the slow corner, against
-  0.01 ns. Their distances from the SRAM branch differ, and a change of cell
-  size, the trim's step, is coarser than the gap.
+- Workload power is 75.36 mW against the goal of 67.5 mW, a row of
+  ``signoff/pending``. Seven gated layouts were built (``runs/release13.rst``).
+  The best, G2, drew 65.65 mW and met the flop spread at every corner (0.133,
+  0.111 and 0.108 ns), but its core skew by pin was 0.602 ns, one tap drove 13
+  loads and setup missed the goal by 3 ps. The fixes of the later layouts each
+  mended their item, while the spread moved between 0.159 and 0.254 ns from
+  run to run with the balance of the NCO branches and of the routed flop
+  branches, whose finest steps (a stage, a cell size) are as coarse as the
+  room left. Sign-off's full run never ran on a gated layout.
+- The worse core skew is 0.567 ns, 0.033 ns over the clock report's bound
+  against a target of 0.03 ns, and the nine SRAM clock pins arrive 0.043 ns
+  apart, against release 1.2's 0.028 ns and the aim of 0.01 ns. The loose
+  ends moved the placement, and the SRAM trim's coarse steps left the pins
+  apart; the finer SRAM sizes run only in the gated build, whose steps the
+  ungated builds did not bear out as a whole.
 - The routing check cannot serve a padded chip, because it counts the bond
   pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
   open as a ``tool:`` row, and the floorplan check of the final layout holds
   the specification's layers.
-- Release 1.2's hold repair had a second step, for misses on paths with under
-  1 ns of setup slack, that no run reached. The flow now repairs hold once and
-  stops on any failing path left, as ``tests/cases/hold_miss`` shows.
 - The flow's wire factors were fitted on release 1.0's layout and checked on
-  release 1.2's (``make correlation``); the typical corner is not correlated,
+  release 1.3's (``make correlation``); the typical corner is not correlated,
   since the flow has no typical corner.
 - With clock gating on, synthesis reads a copy of the reset block without its
   soft-reset terms, and a netlist edit puts them back and opens every gate in
@@ -650,8 +652,8 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
 - Sign-off's antenna check cannot see the 34 output pads' core-side pins and
   the 58 bond pads, whose LEF gives no gate area. The pad cells protect them
   inside (``runs/pad_antennas.rst``), and the kit's stricter antenna deck,
-  which sees them, runs apart from sign-off and was not run on release 1.2's
-  GDS. The diffusion that protects the output pads' inputs is not in the
+  which sees them, runs apart from sign-off; on release 1.3's GDS it found
+  nothing. The diffusion that protects the output pads' inputs is not in the
   kit's netlist of the pad, so LVS would not notice its loss.
 - IOVDD and IOVSS reach only the pad ring. The project's own estimate
   (``scripts/io_supply.py``) gives under 0.1 mV of average drop, but 260 to
@@ -662,12 +664,6 @@ These stand open at release 1.2 (commit 66a3929), in the same words as the READM
 - The hand-off timing models cover the func mode only, carry no power, and
   give the output pads a capacitance limit below the 10 pF board load. The
   LEF's VDD and VSS pins are not on the bond pads.
-- Release 1.2's netlist keeps 17 tie cells ``u_scan_mux_<n>.u_mux_<m>`` and
-  the repair buffer ``rebuffer9238``, which drive nets with no load, and the
-  five buffers in front of ``rebuffer9238``, each of which drives only the
-  next. The scan stitch now removes all of them, and ``make unloaded-cells``
-  fails on a final DEF that holds such a cell. The hand-off views of release
-  1.2 still hold them.
 - ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
   RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
   its bench case reaches it only with the clock phases of one seed.
