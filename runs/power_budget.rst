@@ -1,13 +1,14 @@
 Clock gating power budget
 =========================
 
-This is a draft budget for the next gated layout. It splits the sign-off
-power of two layouts item by item and projects the gated layout that would
-follow once the flop spread of the gated trial is fixed, against the 67.5 mW
-goal. The two layouts are release
-1.2's release run, commit 66a3929, and the gated trial layout of commit
-12e8d33. Both power runs are sign-off's, on the workload at the typical
-corner.
+This budget was drawn up before release 1.3's gated layouts were built. It
+splits the sign-off power of two layouts item by item and projects the gated
+layout that would follow once the flop spread of the gated trial is fixed,
+against the 67.5 mW goal. The two layouts are release 1.2's release run,
+commit 66a3929, and the gated trial layout of commit 12e8d33. Both power runs
+are sign-off's, on the workload at the typical corner. The run record
+"Release 1.3" compares the projection with sign-off's power of the gated
+layout that was then built (65.65 mW against the projected 66.67 mW).
 
 How the power is split
 ----------------------
