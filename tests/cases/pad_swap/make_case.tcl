@@ -2,12 +2,9 @@
 
 # Swap the core clock pad with the playout clock 0 pad of a layout, which
 # moves core_clk to the east side and play_clk[0] to the south
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach lef {sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef} {
-  read_lef $platform/lef/$lef
-}
+source [file join [file dirname [info script]] .. .. .. scripts session.tcl]
 puts "Pad swap case: reading $::env(CASE_INPUT)"
-read_def $::env(CASE_INPUT)
+read_layout [file normalize $::env(CASE_INPUT)]
 set block [ord::get_db_block]
 
 # Exchange places and orientations

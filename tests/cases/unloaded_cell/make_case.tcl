@@ -3,12 +3,9 @@
 # Leave two cells of a copy of a final layout driving nothing, as the flow
 # once did: a buffer whose loads are moved to its input net, and a tie cell
 # on a net of its own
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach lef {sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef} {
-  read_lef $platform/lef/$lef
-}
+source [file join [file dirname [info script]] .. .. .. scripts session.tcl]
 puts "Unloaded cell case: reading $::env(CASE_INPUT)"
-read_def $::env(CASE_INPUT)
+read_layout [file normalize $::env(CASE_INPUT)]
 set block [ord::get_db_block]
 
 # Take the first buffer in name order whose input and output are on nets and
