@@ -206,8 +206,11 @@ SPEF_OF = $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
 LAYOUT_SPEFS = LAYOUT_SPEF_SLOW=$(call SPEF_OF,slow_1p08V_125C) LAYOUT_SPEF_TYP=$(call SPEF_OF,typ_1p20V_25C) \
   LAYOUT_SPEF_FAST=$(call SPEF_OF,fast_1p32V_m40C)
 
+# The pad plan that the layout places, from the layout settings
+PAD_PLAN = $(call flow_setting,PAD_PLAN)
+
 pad-list:
-	PAD_LIST=$(HANDOFF_DIR)/$(DESIGN).pads.rst LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/pad_list.tcl
+	PAD_PLAN=$(PAD_PLAN) PAD_LIST=$(HANDOFF_DIR)/$(DESIGN).pads.rst LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/pad_list.tcl
 
 clock-report:
 	CLOCK_REPORT=$(HANDOFF_DIR)/$(DESIGN).clocks.rst LAYOUT_SDC=constraints/func.sdc LAYOUT_DB=$(FINAL_DB) \
@@ -322,7 +325,7 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	CASE_INPUT=$(PLACED_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/pad_swap.def \
 	  openroad -no_init -exit tests/cases/pad_swap/make_case.tcl
 	@$(call expect_failure,pad_swap_floorplan,$(call check_floorplan,$(CASES_DIR)/pad_swap.def,placed))
-	@$(call expect_failure,pad_swap_pad_list,PAD_LIST=$(CASES_DIR)/pad_swap.rst LAYOUT_DEF=$(CASES_DIR)/pad_swap.def \
+	@$(call expect_failure,pad_swap_pad_list,PAD_PLAN=$(PAD_PLAN) PAD_LIST=$(CASES_DIR)/pad_swap.rst LAYOUT_DEF=$(CASES_DIR)/pad_swap.def \
 	  $(LAYOUT_SCRIPT) scripts/pad_list.tcl)
 	$(MAKE) --no-print-directory gating-cases
 	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def

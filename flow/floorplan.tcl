@@ -143,3 +143,11 @@ if { min($frozen_core_x, $frozen_core_y) < $ring_inside
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $frozen_die_side $frozen_die_side]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $frozen_core_x $frozen_core_y \
   [expr { $frozen_core_x + $frozen_core_width }] [expr { $frozen_core_y + $frozen_core_height }]]
+
+# Keep the stagger's delay cells in front of the output pads. Their delay is designed, so the
+# floorplan's unbuffering and later repair must neither remove nor resize them.
+set stagger_cells [get_cells -quiet u_stagger_*]
+if { [llength $stagger_cells] > 0 } {
+  set_dont_touch $stagger_cells
+}
+puts "Outline: [llength $stagger_cells] stagger delay cells kept"

@@ -18,6 +18,9 @@ set band_dbu [expr { round($band * $dbu) }]
 
 proc is_register { inst } {
   set master [[$inst getMaster] getName]
+  if { [string match sg13g2_dlygate* $master] } {
+    return 0
+  }
   return [expr { [string match sg13g2_*df* $master] || [string match sg13g2_dl* $master]
     || [string match sg13g2_*lgcp* $master] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] }]
 }
@@ -75,7 +78,7 @@ dict for {name ncos} $owner {
   }
 }
 
-# Add the scan-out multiplexer and buffers between each NCO and its pad
+# Add the scan-out multiplexer, the stagger's delay cells and buffers between each NCO and its pad
 for { set nco 0 } { $nco < $nco_count } { incr nco } {
   set net [[[$block findBTerm "play_clk\[$nco\]"] getNet] getName]
   foreach iterm [[$block findNet $net] getITerms] {

@@ -1,52 +1,46 @@
 # Pad ring
 
-# Each side has 20 sites, listed west to east (north, south) or south to north
-# (west, east). An entry is a port or a supply pad instance, "-" an empty site.
-set west_sites {
-  arr_data[0] arr_data[1] arr_data[2] arr_data[3]
-  arr_data[4] arr_data[5] arr_data[6] arr_data[7]
-  u_pad_w_vdd arr_clk u_pad_w_vss arr_valid
-  arr_data[8] arr_data[9] arr_data[10] arr_data[11]
-  arr_data[12] arr_data[13] arr_data[14] arr_data[15]
+# Read the pad plan: each row gives a side, a site (west to east on the north and south sides, south
+# to north on the west and east sides), the pad instance, its cell and its port or supply
+set plan_rows {}
+set plan [open $::env(PAD_PLAN)]
+foreach line [split [read $plan] "\n"] {
+  if { [string match "#*" $line] || [string trim $line] == "" || [string match "side\t*" $line] } {
+    continue
+  }
+  lappend plan_rows [split $line "\t"]
 }
-set east_sites {
-  play_clk[0] play_clk[1] play_clk[2] play_clk[3] u_pad_e_iovdd
-  play_clk[4] play_clk[5] play_clk[6] play_clk[7] u_pad_e_vdd
-  u_pad_e_vss play_clk[8] play_clk[9] play_clk[10] play_clk[11]
-  u_pad_e_iovss play_clk[12] play_clk[13] play_clk[14] play_clk[15]
+close $plan
+foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
+  set sites($row) [lrepeat 20 -]
 }
-set north_sites {
-  play_clk[31] play_clk[30] play_clk[29] play_clk[28] u_pad_n_iovss
-  play_clk[27] play_clk[26] play_clk[25] play_clk[24] u_pad_n_vss
-  u_pad_n_vdd play_clk[23] play_clk[22] play_clk[21] play_clk[20]
-  u_pad_n_iovdd play_clk[19] play_clk[18] play_clk[17] play_clk[16]
+set side_rows {W IO_WEST E IO_EAST N IO_NORTH S IO_SOUTH}
+foreach plan_row $plan_rows {
+  lassign $plan_row side site instance cell port
+  if { ![dict exists $side_rows $side] || $site < 0 || $site > 19 } {
+    utl::error FLW 305 "Pad plan row '$plan_row' names no site of the ring."
+  }
+  set row [dict get $side_rows $side]
+  if { [lindex $sites($row) $site] != "-" } {
+    utl::error FLW 306 "Pad plan gives site $site of side $side twice."
+  }
+  lset sites($row) $site [list $instance $cell $port]
 }
-set south_sites {
-  core_clk u_pad_s_vss u_pad_s_vdd core_rst_n ring_clk
-  ring_in u_pad_s_iovdd_0 ring_out u_pad_s_iovss_0 irq
-  u_pad_s_iovdd_1 test_mode u_pad_s_iovss_1 scan_en -
-  - - - - -
-}
+puts "Pad ring: [llength $plan_rows] pads in the plan [file tail $::env(PAD_PLAN)]"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the pad cell of a port, or a supply pad by its name
-proc find_pad { block name } {
-  set bterm [$block findBTerm $name]
-  if { $bterm != "NULL" } {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if { [[[$iterm getInst] getMaster] isPad] } {
-        return [$iterm getInst]
-      }
+# Name the port that a signal pad serves, or the supply of a supply pad
+proc pad_port { inst } {
+  set iterm [$inst findITerm pad]
+  if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    foreach bterm [[$iterm getNet] getBTerms] {
+      return [$bterm getName]
     }
-    utl::error FLW 301 "Port $name reaches no pad cell."
   }
-  set inst [$block findInst $name]
-  if { $inst == "NULL" || ![[$inst getMaster] isPad] } {
-    utl::error FLW 302 "No pad cell $name in the netlist."
-  }
-  return $inst
+  return [dict get {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS} \
+    [[$inst getMaster] getName]]
 }
 
 # Connect the pad ring supplies
@@ -74,22 +68,37 @@ if { $site_pitch < $pad_width + 1.0 } {
   utl::error FLW 303 "A pad row of $row_length um leaves no room for fillers between 20 pads."
 }
 set placed_pads 0
-foreach {row sites} [list IO_WEST $west_sites IO_EAST $east_sites \
-  IO_NORTH $north_sites IO_SOUTH $south_sites] {
-  if { [llength $sites] != 20 } {
-    utl::error FLW 304 "$row lists [llength $sites] sites, not 20."
-  }
+foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
   set index 0
-  foreach name $sites {
-    if { $name != "-" } {
-      set pad [find_pad $block $name]
+  foreach entry $sites($row) {
+    if { $entry != "-" } {
+      lassign $entry instance cell port
+      set pad [$block findInst $instance]
+      if { $pad == "NULL" || ![[$pad getMaster] isPad] } {
+        utl::error FLW 302 "No pad cell $instance in the netlist."
+      }
+      if { [[$pad getMaster] getName] != $cell } {
+        utl::error FLW 307 "Pad $instance is a [[$pad getMaster] getName] in the netlist and a $cell in the pad plan."
+      }
+      if { [pad_port $pad] != $port } {
+        utl::error FLW 301 "Pad $instance serves [pad_port $pad] in the netlist and $port in the pad plan."
+      }
       set center [expr { $row_start + ($index + 0.5) * $site_pitch }]
       set left [expr { round($center - $pad_width / 2) }]
-      place_pad -row $row -location $left [$pad getName]
+      place_pad -row $row -location $left $instance
       incr placed_pads
     }
     incr index
   }
+}
+set netlist_pads 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_IOPad* [[$inst getMaster] getName]] } {
+    incr netlist_pads
+  }
+}
+if { $netlist_pads != $placed_pads } {
+  utl::error FLW 308 "The netlist has $netlist_pads pad cells and the pad plan places $placed_pads."
 }
 puts "Pad ring: $placed_pads pads on a site pitch of [format %.2f $site_pitch] um"
 

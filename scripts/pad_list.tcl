@@ -10,26 +10,61 @@ set supply_nets {
 
 # Ports with their side, pad cell and function
 set ports {}
-lappend ports arr_clk {W sg13g2_IOPadIn "arrival clock, 100 MHz, forwarded with the data"}
-lappend ports arr_valid {W sg13g2_IOPadIn "beat valid, scan in of chain 16 in test mode"}
+lappend ports arr_clk {W "arrival clock, 100 MHz, forwarded with the data"}
+lappend ports arr_valid {W "beat valid, scan in of chain 16 in test mode"}
 for { set bit 0 } { $bit < 16 } { incr bit } {
-  lappend ports "arr_data\[$bit\]" [list W sg13g2_IOPadIn "descriptor beat bit $bit, scan in of chain $bit in test mode"]
+  lappend ports "arr_data\[$bit\]" [list W "descriptor beat bit $bit, scan in of chain $bit in test mode"]
 }
 for { set bit 0 } { $bit < 32 } { incr bit } {
   set function "playout clock of flow $bit"
   if { $bit <= 16 } {
     append function ", scan out of chain $bit in test mode"
   }
-  lappend ports "play_clk\[$bit\]" [list [expr { $bit < 16 ? "E" : "N" }] sg13g2_IOPadOut30mA $function]
+  lappend ports "play_clk\[$bit\]" [list [expr { $bit < 16 ? "E" : "N" }] $function]
 }
-lappend ports core_clk {S sg13g2_IOPadIn "core clock, 133.33 MHz, and scan clock"}
-lappend ports core_rst_n {S sg13g2_IOPadIn "reset, asynchronous, active low"}
-lappend ports ring_clk {S sg13g2_IOPadIn "register ring clock, 25 MHz"}
-lappend ports ring_in {S sg13g2_IOPadIn "register ring data in"}
-lappend ports ring_out {S sg13g2_IOPadOut30mA "register ring data out"}
-lappend ports test_mode {S sg13g2_IOPadIn "test mode, 0 in operation"}
-lappend ports scan_en {S sg13g2_IOPadIn "scan shift enable, 0 in operation"}
-lappend ports irq {S sg13g2_IOPadOut30mA "interrupt, active high level"}
+lappend ports core_clk {S "core clock, 133.33 MHz, and scan clock"}
+lappend ports core_rst_n {S "reset, asynchronous, active low"}
+lappend ports ring_clk {S "register ring clock, 25 MHz"}
+lappend ports ring_in {S "register ring data in"}
+lappend ports ring_out {S "register ring data out"}
+lappend ports test_mode {S "test mode, 0 in operation"}
+lappend ports scan_en {S "scan shift enable, 0 in operation"}
+lappend ports irq {S "interrupt, active high level"}
+
+# Read the pad plan: side, site, instance, cell, port and the delay cells in front of an output
+set plan [dict create]
+set channel [open [require_env PAD_PLAN]]
+foreach line [split [read $channel] "\n"] {
+  if { [string match "#*" $line] || [string trim $line] == "" || [string match "side\t*" $line] } {
+    continue
+  }
+  lassign [split $line "\t"] side site instance cell port stagger
+  dict set plan $instance [list $side $site $cell $port $stagger]
+}
+close $channel
+
+# Name the stagger's delay cells between an output pad's c2p pin and the logic that drives it. Buffers
+# and hold cells that repair added on the way are passed over.
+proc pad_stagger { inst } {
+  set cells {}
+  set iterm [$inst findITerm c2p]
+  while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    set driver ""
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if { [$net_iterm getIoType] == "OUTPUT" } {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^sg13g2_(dlygate|buf)} [[$driver getMaster] getName]] } {
+      break
+    }
+    if { [string match u_stagger_* [$driver getName]] } {
+      set cells [linsert $cells 0 [[$driver getMaster] getName]]
+    }
+    set iterm [$driver findITerm A]
+  }
+  return [expr { [llength $cells] ? [join $cells +] : "-" }]
+}
 
 # Read the layout
 set output [file normalize [require_env PAD_LIST]]
@@ -72,7 +107,7 @@ foreach inst [$block getInsts] {
   } elseif { [dict exists $pad_port $name] } {
     set net [join [dict get $pad_port $name] ", "]
     if { [llength [dict get $pad_port $name]] == 1 && [dict exists $ports $net] } {
-      set function [lindex [dict get $ports $net] 2]
+      set function [lindex [dict get $ports $net] 1]
     } else {
       set function "not in the pad plan"
     }
@@ -82,15 +117,28 @@ foreach inst [$block getInsts] {
     set function "not connected to a port"
   }
   set along [expr { $side in {W E} ? $y : $x }]
-  lappend rows [list $side $along $name [format "%.2f" $x] [format "%.2f" $y] [$inst getOrient] $master $net $function]
+  set stagger [pad_stagger $inst]
+  if { ![dict exists $plan $name] } {
+    check 0 "pad $name is in the pad plan"
+  } else {
+    lassign [dict get $plan $name] plan_side plan_site plan_cell plan_port plan_stagger
+    check [expr { $side == $plan_side && $master == $plan_cell && $stagger == $plan_stagger }] \
+      "pad $name: $master on side $side, delay cells $stagger (plan: $plan_cell on side $plan_side, delay cells $plan_stagger)"
+  }
+  lappend rows [list $side $along $name [format "%.2f" $x] [format "%.2f" $y] [$inst getOrient] $master $net $stagger $function]
 }
 puts "Pad list: [llength $rows] pad cells"
+dict for {instance planned} $plan {
+  if { [$block findInst $instance] == "NULL" } {
+    check 0 "pad $instance of the pad plan is in the layout"
+  }
+}
 
 # Check every port against the plan
 puts "Pad list: checking the ports"
 set found [dict create]
-foreach { port plan } $ports {
-  lassign $plan side cell function
+foreach { port spec } $ports {
+  lassign $spec side function
   dict set found $port 1
   set bterm [$block findBTerm $port]
   if { $bterm == "NULL" } {
@@ -110,8 +158,7 @@ foreach { port plan } $ports {
   set pad [lindex $pads 0]
   set actual [side_of $pad]
   set master [[$pad getMaster] getName]
-  check [expr { $actual == $side && $master == $cell }] \
-    "port $port: [$pad getName], $master on side $actual (plan: $cell on side $side)"
+  check [expr { $actual == $side }] "port $port: [$pad getName], $master on side $actual (specification: side $side)"
 }
 foreach bterm [$block getBTerms] {
   if { ![dict exists $found [$bterm getName]] && [[$bterm getNet] getSigType] ni {POWER GROUND} } {
@@ -156,9 +203,10 @@ puts $channel "Pad list"
 puts $channel "========"
 puts $channel ""
 puts $channel "Pad cells of [file tail $layout_file], clockwise from the south-west corner. Positions are the\
-centres of the pad cells in um, with the origin at the die's lower left corner."
+centres of the pad cells in um, with the origin at the die's lower left corner. Stagger names the\
+delay cells between an output pad and the logic that drives it, in order from the logic."
 puts $channel ""
-set header {Side Instance "x (um)" "y (um)" Orientation Cell "Port or net" Function}
+set header {Side Instance "x (um)" "y (um)" Orientation Cell "Port or net" Stagger Function}
 rst_table $channel $header $table
 close $channel
 
