@@ -528,7 +528,7 @@ readback-case:
 # Pad supply current and ring drop, the project's own estimate
 io-supply:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/io_supply.py | tee $(CHECKS_DIR)/io_supply.txt; test $${PIPESTATUS[0]} -eq 0
+	PAD_PLAN=$(PAD_PLAN) python3 scripts/io_supply.py | tee $(CHECKS_DIR)/io_supply.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Strict antenna deck
 # The kit's antenna deck passes a gate as soon as any diffusion shares its net, even where only a

@@ -162,17 +162,18 @@ def read_pads(pad_list):
     return pads
 
 
-def supply_pads_per_side(pads_tcl):
-    with open(pads_tcl) as handle:
-        text = handle.read()
-    counts = {}
-    for side, letter in (("west", "W"), ("north", "N"), ("east", "E"), ("south", "S")):
-        sites = re.search(rf"set {side}_sites \{{(.*?)\}}", text, re.S)
-        if sites is None:
-            fail(f"no {side}_sites in {pads_tcl}")
-        names = sites.group(1).split()
-        counts[letter] = (sum(1 for name in names if "iovdd" in name), sum(1 for name in names if "iovss" in name))
-    return counts
+def supply_pads_per_side(pad_plan):
+    counts = {side: [0, 0] for side in "WNES"}
+    with open(pad_plan) as handle:
+        for line in handle:
+            words = line.rstrip("\n").split("\t")
+            if line.startswith("#") or words[0] == "side" or len(words) < 5:
+                continue
+            if words[3] == "sg13g2_IOPadIOVdd":
+                counts[words[0]][0] += 1
+            elif words[3] == "sg13g2_IOPadIOVss":
+                counts[words[0]][1] += 1
+    return {side: tuple(pair) for side, pair in counts.items()}
 
 
 def board_load(sdc_file):
@@ -222,7 +223,7 @@ def ring_drop(feeds, loads, ohms_per_um, loop):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pad-list", default="runs/pad_list.rst")
-    parser.add_argument("--pads-tcl", default="flow/pads.tcl")
+    parser.add_argument("--pad-plan", default=os.environ.get("PAD_PLAN", "flow/pad_plans/release13.tsv"))
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--line-mhz", type=float, default=2.048)
     parser.add_argument("--die-um", type=float, default=2440.0)
@@ -232,17 +233,17 @@ def main():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     load_pf = board_load(args.sdc)
     pads = read_pads(args.pad_list)
-    per_side = supply_pads_per_side(args.pads_tcl)
+    per_side = supply_pads_per_side(args.pad_plan)
     print(f"IO supply: {len(pads)} pads from {args.pad_list}, board load {load_pf} pF from {args.sdc}")
 
     # Count the pad supply pads per side and check them against the pad list
-    print("\nPad supply pads per side (flow/pads.tcl)")
+    print(f"\nPad supply pads per side ({args.pad_plan})")
     print(f"{'Side':<6}{'IOVDD':>7}{'IOVSS':>7}{'Outputs':>9}")
     for side in "WNES":
         listed = (sum(1 for pad in pads if pad["side"] == side and pad["cell"] == "sg13g2_IOPadIOVdd"),
                   sum(1 for pad in pads if pad["side"] == side and pad["cell"] == "sg13g2_IOPadIOVss"))
         if listed != per_side[side]:
-            fail(f"side {side}: the pad list has {listed} pad supply pads, the pad script {per_side[side]}")
+            fail(f"side {side}: the pad list has {listed} pad supply pads, the pad plan {per_side[side]}")
         outputs = sum(1 for pad in pads if pad["side"] == side and pad["cell"] == OUTPUT_PAD)
         print(f"{side:<6}{per_side[side][0]:>7}{per_side[side][1]:>7}{outputs:>9}")
 
