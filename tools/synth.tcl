@@ -43,8 +43,9 @@ set_layout_estimate -no_port_buffers
 read_slang -top acr_chip {*}$sources
 link_design acr_chip
 
-# Keep the cells that the wrappers place, even where their inputs are constant
-foreach master {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_mux2_1} {
+# Keep the cells that the wrappers place, even where their inputs are constant, and the stagger's
+# delay cells in front of the output pads, whose delay is designed
+foreach master {sg13g2_slgcp_1 sg13g2_mux2_2 sg13g2_mux2_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
   set placed [get_cells -hierarchical -quiet -filter "ref_name == $master"]
   puts "Keeping [llength $placed] instances of $master"
   if {[llength $placed]} {
