@@ -576,11 +576,13 @@ antenna-strict-case: $(STRICT_DIR)/strict.drc
 # run that commit's own `make signoff` there, comparing its figures with the commit's record.
 # Release 1.1's line ends at e51ba3a, commit 7a3f337 with its clean run's record and the ECO
 # script's tidy-up that left its final DEF unchanged; its `make signoff` rebuilds release 1.0 first.
-# Release 1.2's line ends at 9b2de10, whose clean build gives release 1.2's final DEF.
+# Release 1.2's line ends at 9b2de10, whose clean build gives release 1.2's final DEF. Release 1.3 is
+# da8ea5d, whose final DEF has the SHA-256 a390b6175e3978474adf715861b4523cfeb2961fbe497ad37c5bfdce66c98a0f.
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 = 25e151a
 RELEASE_COMMIT_1.1 = e51ba3a
 RELEASE_COMMIT_1.2 = 9b2de10
+RELEASE_COMMIT_1.3 = da8ea5d
 REBUILD_DIR = build/rebuild-$(RELEASE)
 rebuild-release:
 	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "no commit for release $(RELEASE)"; exit 1; }
