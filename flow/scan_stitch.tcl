@@ -91,7 +91,8 @@ foreach domain $domains {
   puts "Scan stitch: [llength $domain_flops($domain)] flops on $domain"
 }
 
-# Find the scan inputs and the free arms of the scan-out multiplexers
+# Find the scan inputs and the free arms of the scan-out multiplexers, behind any buffers and the
+# stagger's delay cells
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_port [expr { $chain < 16 ? "arr_data\[$chain\]" : "arr_valid" }]
   set in_pad [pad_of_port $block $in_port]
@@ -99,7 +100,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_y($chain) [lindex [location_of $in_pad $dbu] 1]
   set out_pad [pad_of_port $block "play_clk\[$chain\]"]
   set mux_out [driver_of [[$out_pad findITerm c2p] getNet]]
-  while { $mux_out != "NULL" && [string match sg13g2_buf_* [[[$mux_out getInst] getMaster] getName]] } {
+  while { $mux_out != "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$mux_out getInst] getMaster] getName]] } {
     set mux_out [driver_of [[[$mux_out getInst] findITerm A] getNet]]
   }
   if { $mux_out == "NULL" || ![string match sg13g2_mux2_* [[[$mux_out getInst] getMaster] getName]] } {

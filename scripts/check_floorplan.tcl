@@ -448,7 +448,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     continue
   }
   set mux [driver_of [[$out_pad findITerm c2p] getNet]]
-  while { $mux != "NULL" && [string match sg13g2_buf_* [[[$mux getInst] getMaster] getName]] } {
+  while { $mux != "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$mux getInst] getMaster] getName]] } {
     set mux [driver_of [[[$mux getInst] findITerm A] getNet]]
   }
   if { $mux == "NULL" || ![string match sg13g2_mux2_* [[[$mux getInst] getMaster] getName]] } {
