@@ -10,8 +10,9 @@ SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # inferred gate in reset and lists the gates. A register named among the ungated that synthesis
 # does not find stops it.
 CLOCK_GATING ?= 0
-SYNTH_INPUTS = tools/synth.tcl tools/flow.mk tools/reset_view.py tools/gate_netlist.py
+SYNTH_INPUTS = tools/synth.tcl tools/flow.mk
 ifeq ($(CLOCK_GATING),1)
+SYNTH_INPUTS += tools/reset_view.py tools/gate_netlist.py
 SYNTH_SOURCES = $(patsubst rtl/clock_reset.sv,$(SYNTH_DIR)/view/clock_reset.sv,$(RTL_FILES))
 define synthesize
 	mkdir -p $(SYNTH_DIR)/view
