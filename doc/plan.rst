@@ -428,7 +428,7 @@ In test mode the arrival and ring domains are clocked from ``core_clk`` through 
 
 The ``arr_clk`` tree stays short, with 3.5 ns insertion and 0.5 ns skew or less. Hold at the arrival and ring input pads is repaired with delay cells on those inputs.
 
-Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists every path left under its hold margin with both slacks (``hold_cells.rpt``) and stops if one of them fails. Hold buffers of every kind must stay under 8% of the standard-cell area, and releases 1.2 and 1.3 aim at 1.0%.
+Hold on core register-to-register paths is repaired on the capture side of paths with 1 ns or more of setup slack at the slow corner, and the repair never takes a path's setup slack below that. A miss on a path with less must be mended at the clock arrivals that cause it, or with a hold cell where no clock can move, and the flow makes neither change on its own. After each hold repair, at the clock tree, routing and ECO stages, the flow lists in ``hold_cells.rpt`` every hold cell that the repair added, with the path through it and its endpoint's hold slack before and after, then every path left under its hold margin with both slacks, and stops if one of them fails. Hold buffers of every kind must stay under 8% of the standard-cell area, and releases 1.2 and 1.3 aim at 1.0%.
 
 Clock gating
 ~~~~~~~~~~~~

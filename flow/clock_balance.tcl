@@ -785,18 +785,60 @@ proc trim_branch_sizes { name kind iterm sinks target } {
 }
 
 # Repair hold on the capture side of paths with setup slack to spare, keeping
-# 1 ns of setup slack or the caller's margin where that is larger. Paths left
-# under the margin are listed with both slacks. A failing one is to be mended
-# at the clock arrivals that cause it, so the flow stops on it.
+# 1 ns of setup slack or the caller's margin where that is larger. Each hold
+# cell is listed with the path it mends, and paths left under the margin with
+# both slacks. A failing one is to be mended at the clock arrivals that cause
+# it, so the flow stops on it.
 set ::hold_setup_slack 1.0
 proc repair_hold { hold_margin setup_margin report_file } {
   set setup_kept [expr { max($setup_margin, $::hold_setup_slack) }]
-  set cells_before [llength [[ord::get_db_block] getInsts]]
+
+  # Note the cells and the endpoints under the margin before the repair
+  set known [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set known [$inst getName] 1
+  }
+  set slack_before [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set slack_before [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_kept -verbose
-  set added [expr { [llength [[ord::get_db_block] getInsts]] - $cells_before }]
+
+  # List each hold cell with the path through it
+  set report [open $report_file a]
+  puts $report "Hold cells added on paths with $setup_kept ns of setup slack"
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $known [$inst getName]] } {
+      continue
+    }
+    incr added
+    set line [format "%-12s %-22s" [$inst getName] [[$inst getMaster] getName]]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [sta_pin $iterm]
+        break
+      }
+    }
+    set hold_paths {}
+    if { $input != "" } {
+      set hold_paths [find_timing_paths -path_delay min -through $input -group_path_count 1]
+    }
+    if { [llength $hold_paths] == 0 } {
+      puts $report "$line no timed path"
+      continue
+    }
+    set hold_path [lindex $hold_paths 0]
+    set end [get_full_name [get_property $hold_path endpoint]]
+    set before [expr { [dict exists $slack_before $end] ? [format %.3f [dict get $slack_before $end]]
+      : [format ">=%.3f" $hold_margin] }]
+    puts $report [format "%s %-50s %-60s hold %s to %.3f" $line [get_full_name [get_property $hold_path startpoint]] $end \
+      $before [get_property $hold_path slack]]
+  }
 
   # List the misses left
-  set report [open $report_file a]
   puts $report "Hold misses left after repair on paths with $setup_kept ns of setup slack"
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
   foreach path $paths {
