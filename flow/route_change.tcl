@@ -120,14 +120,14 @@ proc hold_in_place { before locked } {
 # Legalize and route again what a change touched, and return the number of
 # nets routed again. The change runs between the start of an incremental
 # global route and this. Repair may also take the wires off nets it only
-# looked at, and those count too.
+# looked at, and those count too. The gating flag is clock_balance.tcl's,
+# which every hook that routes a change sources too.
 proc route_change { before } {
-  set gated [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
-  if { $gated } {
+  if { $::clock_gating } {
     hold_in_place $before 1
   }
   detailed_placement
-  if { $gated } {
+  if { $::clock_gating } {
     hold_in_place $before 0
   }
   set nets [touched_nets $before]
