@@ -5,7 +5,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # Split a tree net that drives more loads than the Liberty fanout limit
 # The tree builder keeps the limit at its leaves only, and a tap with few
 # sinks can come out with a dozen leaf buffers on its own net. Those loads
-# are shared out by place among new buffers of the driver's strength.
+# are shared out by place among new buffers of the driver's strength. The
+# new buffers are placed by clock_tree.tcl's mean, which the tree stage
+# sources in this session before this hook: its procs carry over, its
+# variables do not.
 set block [ord::get_db_block]
 set wide_nets 0
 foreach net [$block getNets] {
