@@ -6,21 +6,10 @@ set corner [require_env CLOCK_CORNER]
 set report_file [file normalize [require_env BRANCH_REPORT]]
 set layout_file [layout_file]
 
-# Read the corner's views, the layout and its wires
-puts "Clock branches, $corner: reading $layout_file"
-read_corner_liberty $corner
-read_layout $layout_file
-read_sdc [file normalize [require_env LAYOUT_SDC]]
-set_propagated_clock [all_clocks]
-if { [info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) != "" } {
-  read_spef $::env(LAYOUT_SPEF)
-  set wires "SPEF [file tail $::env(LAYOUT_SPEF)]"
-} else {
-  set ::env(PLATFORM_DIR) [platform_dir]
-  source [file join [file dirname [info script]] .. flow parasitics.tcl]
-  estimate_parasitics -placement
-  set wires "placement estimate"
-}
+# Read the corner, estimating missing wires as the clock balance does
+set spef [expr { [info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : "" }]
+set wires [open_corner $corner $layout_file [list [file normalize [require_env LAYOUT_SDC]]] \
+  -label "Clock branches, $corner" -spef $spef -estimate flow]
 
 set block [ord::get_db_block]
 
@@ -105,7 +94,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lassign [branch_of $iterm] branch depth
   set master [[[$iterm getInst] getMaster] getName]
   set kind [expr { [string match RM_IHPSG13* $master] ? "sram" : "flop" }]
-  add_arrival "$kind $branch" [get_property $pin arrival_max_rise] $depth
+  add_arrival "$kind $branch" [pin_arrival $pin] $depth
 }
 
 # Time the test-mode branches with the core clock through the muxes
@@ -119,7 +108,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   lassign [branch_of $iterm] branch depth
   if { [string match mux_* $branch] } {
-    add_arrival "test $branch" [get_property $pin arrival_max_rise] $depth
+    add_arrival "test $branch" [pin_arrival $pin] $depth
   }
 }
 unset_case_analysis $test_pin

@@ -29,15 +29,7 @@ file mkdir $report_dir
 if { [info exists ::env(CLOCK_CORNER)] } {
   set corner $::env(CLOCK_CORNER)
 
-  # Read the libraries of the corner and the layout
-  puts "Clock report, $corner: reading the libraries"
-  read_corner_liberty $corner
-  puts "Clock report, $corner: reading $layout_file"
-  read_layout $layout_file
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
-  set rc_source [read_wires $corner]
-  puts "Clock report, $corner: wires from $rc_source"
+  set rc_source [open_corner $corner $layout_file [list $sdc_file] -label "Clock report, $corner"]
 
   # Read an SRAM's A_DIN setup and hold tables from its Liberty file
   proc group_end { text start } {
@@ -189,10 +181,7 @@ if { [info exists ::env(CLOCK_CORNER)] } {
     set effective {}
     set srams {}
     foreach pin $sinks {
-      set arrival [get_property $pin arrival_max_rise]
-      if { $arrival == "" || abs($arrival) > 1e9 } {
-        fail_now "[get_full_name $pin] has no clock arrival"
-      }
+      set arrival [pin_arrival $pin]
       lappend all_arrivals $arrival
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]

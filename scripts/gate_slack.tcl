@@ -11,14 +11,8 @@ set lead_file [file normalize [require_env GATE_LEAD_SDC]]
 set layout_file [layout_file]
 file mkdir [file dirname $report_file]
 
-# Read the corner, the layout and its wires
-puts "Gate slack: reading the $corner libraries"
-read_corner_liberty $corner
-puts "Gate slack: reading $layout_file"
-read_layout $layout_file
-read_sdc $sdc_file
-read_sdc $lead_file
-puts "Gate slack: wires from [read_wires $corner]"
+# Read the corner with ideal clocks, as the gates see them before the tree
+open_corner $corner $layout_file [list $sdc_file $lead_file] -label "Gate slack" -ideal 1
 
 # Take each gate's worst setup slack at its enable pin
 set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
@@ -28,11 +22,7 @@ if { [llength $gates] == 0 } {
 set rows {}
 foreach gate $gates {
   set pin [get_pins -of_objects $gate -filter "name == GATE"]
-  set slack [get_property $pin slack_max]
-  if { $slack == "" || abs($slack) > 1e9 } {
-    fail_now "[get_full_name $pin] is not timed"
-  }
-  lappend rows [list [get_full_name $gate] $slack]
+  lappend rows [list [get_full_name $gate] [pin_slack $pin]]
 }
 set rows [lsort -real -index 1 $rows]
 

@@ -8,43 +8,8 @@ set sdc_file [file normalize [require_env LAYOUT_SDC]]
 set layout_file [layout_file]
 file mkdir $out_dir
 
-# Read the corner, the layout and its wires. Without a SPEF the corner takes
-# its flow name, which the flow's wire estimates are keyed by.
-set spef_name [dict get [corner_views $corner] spef]
-set use_spef [expr { [info exists ::env($spef_name)] && $::env($spef_name) != "" }]
-if { !$use_spef } {
-  define_corners [lindex [split $corner _] 0]
-}
-puts "Gate trace: reading the $corner libraries"
-read_corner_liberty $corner
-puts "Gate trace: reading $layout_file"
-read_layout $layout_file
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# Estimated wires take the flow's own per-corner values, so that the trace
-# reads what the clock balance reads
-if { $use_spef } {
-  read_spef $::env($spef_name)
-  set wires "SPEF [file tail $::env($spef_name)]"
-} else {
-  if { ![info exists ::env(PLATFORM_DIR)] } {
-    set ::env(PLATFORM_DIR) [platform_dir]
-  }
-  source [file join [file dirname [info script]] .. flow parasitics.tcl]
-  estimate_parasitics -placement
-  set wires "flow estimate from placement"
-}
-puts "Gate trace: wires from $wires"
-
-proc arrival { iterm } {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set value [get_property [get_pins $name] arrival_max_rise]
-  if { $value == "" || abs($value) > 1e9 } {
-    fail_now "$name has no clock arrival"
-  }
-  return $value
-}
+# Read the corner, estimating missing wires as the clock balance does
+set wires [open_corner $corner $layout_file [list $sdc_file] -label "Gate trace" -estimate flow]
 
 proc driver_of { iterm } {
   if { $iterm == "NULL" } {
@@ -122,7 +87,7 @@ foreach cell $registers {
   if { $tap == "" } {
     fail_now "[$inst getName] reaches no clock tap"
   }
-  lappend flops [list $inst $kind $gate $leaf $tap $stages [arrival $clock_pin]]
+  lappend flops [list $inst $kind $gate $leaf $tap $stages [pin_arrival [iterm_pin $clock_pin]]]
 }
 puts "Gate trace: [llength $flops] core registers"
 
@@ -157,8 +122,8 @@ foreach name [lsort [array names leaf_times]] {
   lassign [span_of $leaf_times($name)] low high
   set input [input_of $leaf]
   puts $channel [format "%s\t%s\t%s\t%d\t%d\t%.4f\t%.4f\t%.4f\t%.4f" $name [[$leaf getMaster] getName] $leaf_tap($name) \
-    $leaf_stages($name) [llength $leaf_times($name)] [expr { $input == "NULL" ? 0 : [arrival $input] }] $low $high \
-    [expr { $high - $low }]]
+    $leaf_stages($name) [llength $leaf_times($name)] [expr { $input == "NULL" ? 0 : [pin_arrival [iterm_pin $input]] }] \
+    $low $high [expr { $high - $low }]]
 }
 close $channel
 
@@ -173,8 +138,8 @@ set slacks {}
 set leads {}
 foreach name [lsort [array names gate_times]] {
   set gate [$block findInst $name]
-  set clock [arrival [$gate findITerm CLK]]
-  set output [arrival [$gate findITerm GCLK]]
+  set clock [pin_arrival [iterm_pin [$gate findITerm CLK]]]
+  set output [pin_arrival [iterm_pin [$gate findITerm GCLK]]]
   set load [expr { 1000.0 * [get_property [get_nets [[[$gate findITerm GCLK] getNet] getName]] capacitance] }]
   lassign [span_of $gate_times($name)] low high
   set xs {}
@@ -192,10 +157,7 @@ foreach name [lsort [array names gate_times]] {
   set middle [expr { ($low + $high) / 2 }]
   lappend offsets [expr { $middle - $free_middle }]
   lappend gated_all {*}$gate_times($name)
-  set slack [get_property [get_pins "$name/GATE"] slack_max]
-  if { $slack == "" || abs($slack) > 1e9 } {
-    fail_now "$name/GATE is not timed"
-  }
+  set slack [pin_slack [get_pins "$name/GATE"]]
   lappend slacks $slack
   lappend leads [expr { $middle - $clock }]
   puts $channel [format "%s\t%s\t%d\t%.1f\t%.0f\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f\t%.4f\t%s" $name $tap \

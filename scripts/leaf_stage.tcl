@@ -10,22 +10,7 @@ set sdc_file [file normalize [require_env LAYOUT_SDC]]
 set layout_file [layout_file]
 file mkdir [file dirname $report_file]
 
-# Read the corner, the layout and its wires
-puts "Leaf stage: reading the $corner libraries"
-read_corner_liberty $corner
-puts "Leaf stage: reading $layout_file"
-read_layout $layout_file
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-puts "Leaf stage: wires from [read_wires $corner]"
-
-proc arrival_of { pin edge } {
-  set arrival [get_property $pin arrival_max_$edge]
-  if { $arrival == "" || abs($arrival) > 1e9 } {
-    fail_now "[get_full_name $pin] has no clock arrival"
-  }
-  return $arrival
-}
+open_corner $corner $layout_file [list $sdc_file] -label "Leaf stage"
 
 # Measure each flop's last stage: the buffer or inverter that drives its clock pin
 set rows {}
@@ -51,7 +36,7 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered
   # Take the falling edge at an inverter's input, the one that makes the flop's rising edge
   set input [get_pins -of_objects $driver_cell -filter "direction == input"]
   set edge [expr { [string match sg13g2_inv_* $master] ? "fall" : "rise" }]
-  set stage [expr { [arrival_of $pin rise] - [arrival_of $input $edge] }]
+  set stage [expr { [pin_arrival $pin rise] - [pin_arrival $input $edge] }]
   lappend stages $stage
   lappend rows [list [get_full_name $cell] $master [format %.4f $stage]]
 }

@@ -6,6 +6,7 @@ set corners {
   fast_1p32V_m40C {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C spef LAYOUT_SPEF_FAST}
 }
 set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set session_dir [file dirname [file normalize [info script]]]
 
 proc kit_ref {} {
   return $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -73,16 +74,97 @@ proc read_layout { file } {
   read_def $file
 }
 
-# Take the wires from the corner's SPEF, or estimate them from the placement, and return which
-proc read_wires { corner } {
+# Find the corner's SPEF in its LAYOUT_SPEF_ variable, or return nothing
+proc corner_spef { corner } {
   set spef_name [dict get [corner_views $corner] spef]
   if { [info exists ::env($spef_name)] && $::env($spef_name) != "" } {
-    read_spef $::env($spef_name)
-    return "SPEF [file tail $::env($spef_name)]"
+    return $::env($spef_name)
+  }
+  return ""
+}
+
+# Take the wires from the corner's SPEF, or estimate them from the placement, and return which
+proc read_wires { corner } {
+  set spef [corner_spef $corner]
+  if { $spef != "" } {
+    read_spef $spef
+    return "SPEF [file tail $spef]"
   }
   source [platform_dir]/setRC.tcl
   estimate_parasitics -placement
   return "platform RC estimate from placement"
+}
+
+# Open a corner of the layout for timing and return where its wires came from. The options:
+# -label, the prefix of the progress lines; -ideal, to keep the clocks ideal; -spef, a SPEF file
+# that replaces the corner's LAYOUT_SPEF_ variable; -estimate flow, to estimate missing wires by
+# the flow's own layer values and corner factors instead of the platform's.
+proc open_corner { corner layout sdc_files args } {
+  set options [dict merge {-label Session -ideal 0 -spef "" -estimate platform} $args]
+  set label [dict get $options -label]
+  set spef [dict get $options -spef]
+  if { $spef == "" } {
+    set spef [corner_spef $corner]
+  }
+  set flow_estimate [expr { $spef == "" && [dict get $options -estimate] == "flow" }]
+
+  # Name the corner as the flow does, since its wire estimates are keyed by that name
+  if { $flow_estimate } {
+    define_corners [lindex [split $corner _] 0]
+  }
+
+  puts "$label: reading the $corner libraries"
+  read_corner_liberty $corner
+  puts "$label: reading $layout"
+  read_layout $layout
+  foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+  }
+  if { ![dict get $options -ideal] } {
+    set_propagated_clock [all_clocks]
+  }
+
+  # Read or estimate the wires
+  if { $spef != "" } {
+    read_spef $spef
+    set wires "SPEF [file tail $spef]"
+  } elseif { $flow_estimate } {
+    if { ![info exists ::env(PLATFORM_DIR)] } {
+      set ::env(PLATFORM_DIR) [platform_dir]
+    }
+    uplevel #0 [list source [file join $::session_dir .. flow parasitics.tcl]]
+    estimate_parasitics -placement
+    set wires "flow estimate from placement"
+  } else {
+    source [platform_dir]/setRC.tcl
+    estimate_parasitics -placement
+    set wires "platform RC estimate from placement"
+  }
+  puts "$label: wires from $wires"
+  return $wires
+}
+
+# Find the timer's pin of a database pin
+proc iterm_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Take a pin's late arrival of an edge, which must be timed
+proc pin_arrival { pin { edge rise } } {
+  set arrival [get_property $pin arrival_max_$edge]
+  if { $arrival == "" || abs($arrival) > 1e9 } {
+    fail_now "[get_full_name $pin] has no clock arrival"
+  }
+  return $arrival
+}
+
+# Take a pin's setup slack, which must be timed
+proc pin_slack { pin } {
+  set slack [get_property $pin slack_max]
+  if { $slack == "" || abs($slack) > 1e9 } {
+    fail_now "[get_full_name $pin] is not timed"
+  }
+  return $slack
 }
 
 # Find the die edge nearest to a pad cell
