@@ -14,14 +14,12 @@ proc fail_now { message } {
   exit 1
 }
 
-# Turn the bond pads' pins in a SPEF into inner nodes of their nets. The netlist leaves the bond
-# pads out, as cells with no logic, so a reader would find pins of unknown instances. Each net keeps
-# every node, resistor and capacitor.
-proc drop_bond_pads { spef_file } {
+# Turn the bond pads' pins in a SPEF's text into inner nodes of their nets. The netlist leaves the
+# bond pads out, as cells with no logic, so a reader would find pins of unknown instances. Each net
+# keeps every node, resistor and capacitor.
+proc drop_bond_pads { text spef_name } {
   global bond_master
-  set channel [open $spef_file]
-  set lines [split [read $channel] "\n"]
-  close $channel
+  set lines [split $text "\n"]
 
   # Find the name map entries of the bond pads and the net of each
   set bond_names {}
@@ -63,10 +61,8 @@ proc drop_bond_pads { spef_file } {
     }
     lappend output $line
   }
-  set channel [open $spef_file w]
-  puts -nonewline $channel [join $output "\n"]
-  close $channel
-  puts "Views: [dict size $owner] bond pad pins made inner nodes in [file tail $spef_file]"
+  puts "Views: [dict size $owner] bond pad pins made inner nodes in $spef_name"
+  return [join $output "\n"]
 }
 
 foreach name {VIEW_CORNER VIEW_MODE VIEW_DIR LAYOUT_DB LAYOUT_SDC} {
@@ -133,27 +129,47 @@ if { $slowest && $mode == "func" } {
 if { $mode == "func" } {
   set rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   puts "Views, $corner: extracting with [file tail $rules]"
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+
+  # Check that every via carries its resistance per cut from the technology LEF
+  set vias {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] != "CUT" } {
+      continue
+    }
+    if { [$layer getResistance] <= 0 } {
+      fail_now "via layer [$layer getName] has no resistance in the technology"
+    }
+    lappend vias "[$layer getName] [$layer getResistance]"
   }
+  puts "Views, $corner: via resistances per cut (ohm) [join $vias {, }]"
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
-  set spef_file $out_dir/${design}_$corner.spef
-  write_spef $spef_file
 
-  # Scale the capacitance unit
-  set factor [dict get $views capacitance]
-  set channel [open $spef_file]
+  # Read the extraction once and scale its capacitance unit
+  set spef_file $out_dir/${design}_$corner.spef
+  set scratch $out_dir/${design}_$corner.extracted.spef
+  write_spef $scratch
+  set channel [open $scratch]
   set text [read $channel]
   close $channel
+  set factor [dict get $views capacitance]
   if { ![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text] } {
-    fail_now "no C_UNIT line of 1 PF in $spef_file"
+    fail_now "no C_UNIT line of 1 PF in the extraction of $corner"
   }
-  set channel [open $spef_file w]
+  puts "Views, $corner: capacitance unit $factor PF"
+
+  # Time the model on the wires with the bond pads' pins, and write the hand-off SPEF without
+  # them, as the netlist has no bond pads. Timed on the hand-off SPEF, the typical model moves in
+  # the last digit of some loads and delays, since the pins are then inner nodes of the wire.
+  set channel [open $scratch w]
   puts -nonewline $channel $text
   close $channel
-  puts "Views, $corner: capacitance unit $factor PF"
-  read_spef $spef_file
+  set channel [open $spef_file w]
+  puts -nonewline $channel [drop_bond_pads $text [file tail $spef_file]]
+  close $channel
+  unset text
+  read_spef $scratch
+  file delete $scratch
   set_clock_latency -source 0 [all_clocks]
   puts "Views, $corner: writing the timing model"
   set lib_file $out_dir/${design}_$corner.lib
@@ -171,8 +187,5 @@ if { $mode == "func" } {
   set channel [open $lib_file w]
   puts -nonewline $channel $text
   close $channel
-
-  # Leave the bond pads out of the SPEF, as out of the netlist, once the model has been written
-  drop_bond_pads $spef_file
 }
 puts "Views, $corner $mode: done"
