@@ -488,6 +488,7 @@ clean:
 # them. READBACK_VIEWS may name another folder of views, which is how the bad-input case runs.
 READBACK_VIEWS ?= $(HANDOFF_DIR)
 READBACK_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+READBACK_LAYOUT ?= $(FINAL_DB)
 READBACK_DIR ?= $(CHECKS_DIR)/readback
 READBACK_SUMMARY ?= $(CHECKS_DIR)/readback.txt
 READBACK_MODES = func shift capture
@@ -499,8 +500,8 @@ readback_step = echo "== read-back: $(1)"; if $(2) > $(READBACK_DIR)/$(1).log 2>
 readback:
 	@rm -rf $(READBACK_DIR)
 	@mkdir -p $(READBACK_DIR)
-	@$(call readback_step,lef,env READBACK_LEF=$(READBACK_VIEWS)/$(DESIGN).lef READBACK_REPORT=$(READBACK_DIR)/lef.txt \
-	  $(LAYOUT_SCRIPT) scripts/read_back_lef.tcl)
+	@$(call readback_step,lef,env READBACK_LEF=$(READBACK_VIEWS)/$(DESIGN).lef READBACK_LAYOUT=$(READBACK_LAYOUT) \
+	  READBACK_REPORT=$(READBACK_DIR)/lef.txt $(LAYOUT_SCRIPT) scripts/read_back_lef.tcl)
 	@$(call readback_step,gds,python3 scripts/read_back_gds.py $(READBACK_GDS) --report $(READBACK_DIR)/gds.txt)
 	@for corner in $(VIEW_CORNERS); do \
 	  $(call readback_step,liberty_$$corner,env READBACK_LIBERTY=$(READBACK_VIEWS)/$(DESIGN)_$$corner.lib \
@@ -515,12 +516,17 @@ readback:
 	  --gds-copy $(READBACK_VIEWS)/$(DESIGN).gds --gds $(READBACK_GDS) --known-warnings tools/readback_warnings.tsv \
 	  -o $(READBACK_SUMMARY)
 
-# A SPEF with one loaded net taken out must make the read-back fail
+# A SPEF with one loaded net taken out must make the read-back fail, and so must an abstract with a
+# VDD pin moved off its supply pad's bond pad
 readback-case:
-	rm -rf $(CASES_DIR)/readback_spef
+	rm -rf $(CASES_DIR)/readback_spef $(CASES_DIR)/supply_pin_off_pad
 	tests/cases/spef_net_missing/make_case.sh $(HANDOFF_DIR) $(CASES_DIR)/readback_spef/views
 	@$(call expect_failure,readback_spef,$(MAKE) --no-print-directory readback READBACK_VIEWS=$(CASES_DIR)/readback_spef/views \
 	  READBACK_DIR=$(CASES_DIR)/readback_spef/reads READBACK_SUMMARY=$(CASES_DIR)/readback_spef/readback.txt)
+	tests/cases/supply_pin_off_pad/make_case.sh $(HANDOFF_DIR)/$(DESIGN).lef $(CASES_DIR)/supply_pin_off_pad/$(DESIGN).lef
+	@$(call expect_failure,supply_pin_off_pad,env READBACK_LEF=$(CASES_DIR)/supply_pin_off_pad/$(DESIGN).lef \
+	  READBACK_LAYOUT=$(READBACK_LAYOUT) READBACK_REPORT=$(CASES_DIR)/supply_pin_off_pad/lef.txt \
+	  $(LAYOUT_SCRIPT) scripts/read_back_lef.tcl,not on a supply pad)
 
 # Pad supply current and ring drop, the project's own estimate
 io-supply:

@@ -576,7 +576,7 @@ views read back").
      - in KLayout: one top cell, 57 layers of the kit, the seal ring, fill on nine layers
    * - ``acr_chip.lef``
      - all
-     - over the technology LEF: class BLOCK, 2,440 x 2,440 um, 58 signal pins and four supply pins
+     - over the technology LEF: class BLOCK, 2,440 x 2,440 um, 58 signal pins and four supply pins, each supply pin on exactly the bond pads of its supply pads in the final layout
    * - ``acr_chip.v``
      - all
      - linked over the kit's Liberty and LEF at each corner, 183,776 instances, none unlinked
@@ -595,8 +595,11 @@ views read back").
 
 What the views do not hold:
 
-- The abstract blocks Metal1 to TopMetal2 over the whole die. Its VDD and VSS
-  pins are at the core-side feeds of the supply pads, not on their bond pads.
+- The abstract blocks Metal1 to TopMetal2 over the whole die. Its VDD, VSS,
+  IOVDD and IOVSS pins lie on the TopMetal2 of their supply pads' bond pads,
+  four pads each, where the board bonds them. The layout itself keeps VDD and
+  VSS at the feeds into the core ring, so the DEF's pins differ from the
+  abstract's.
 - The netlist leaves out the bond pads, the pad ring's corner and filler
   cells, and keeps the core's fill and decap cells, which have Liberty views.
 - The timing models hold the functional mode only, with ``test_mode`` and
@@ -663,7 +666,8 @@ These stand open at release 1.3 (commit da8ea5d), in the same words as the READM
   board delay or ``ring_clk`` skew; only the layout's margins do.
 - The hand-off timing models cover the func mode only, carry no power, and
   give the output pads a capacitance limit below the 10 pF board load. The
-  LEF's VDD and VSS pins are not on the bond pads.
+  release's LEF has its VDD and VSS pins at the core-side feeds, not on the
+  bond pads. Views written after the release carry them on the bond pads.
 - ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
   RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
   its bench case reaches it only with the clock phases of one seed.

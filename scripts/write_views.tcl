@@ -65,6 +65,41 @@ proc drop_bond_pads { text spef_name } {
   return [join $output "\n"]
 }
 
+# Put each supply pin on the bond pads that its net reaches, where the board bonds the chip. The
+# layout keeps the VDD and VSS pins at the feeds into the core ring, inside the pad ring, where no
+# bond wire lands. Only this session's copy of the database changes.
+proc bond_supply_pins { } {
+  global bond_master
+  set block [ord::get_db_block]
+  set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+  foreach net_name {VDD VSS IOVDD IOVSS} {
+    set bterm [$block findBTerm $net_name]
+    if { $bterm == "NULL" } {
+      fail_now "no supply port $net_name"
+    }
+    set bond_pads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getName] == $bond_master } {
+        lappend bond_pads [list [$inst getName] $inst]
+      }
+    }
+    if { ![llength $bond_pads] } {
+      fail_now "no bond pad on $net_name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach item [lsort -index 0 $bond_pads] {
+      set box [[lindex $item 1] getBBox]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+    }
+    puts "Views: $net_name pins on [llength $bond_pads] bond pads"
+  }
+}
+
 foreach name {VIEW_CORNER VIEW_MODE VIEW_DIR LAYOUT_DB LAYOUT_SDC} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     fail_now "$name is not set"
@@ -109,6 +144,7 @@ if { $slowest } {
 # Write the corner-free views once, from the slow corner
 if { $slowest && $mode == "func" } {
   puts "Views: writing the abstract and the netlist"
+  bond_supply_pins
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
