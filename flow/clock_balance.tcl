@@ -11,20 +11,20 @@ set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
 
 # The gated build's tree, whose gated groups the whole-stage balance cannot
-# hold, trims its SRAM branch and, on the routed layout, its flop branches by
-# finer steps of size. The ungated build keeps release 1.2's balance.
+# hold, trims its routed flop branches by finer steps of size as well
 set ::clock_gating [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
-if { $::clock_gating } {
-  set ::clock_sram_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-} else {
-  set ::clock_sram_sizes {sg13g2_buf_8 sg13g2_buf_16}
-  set ::clock_sram_stage_sizes {sg13g2_buf_8 sg13g2_buf_16}
-}
 
 # Sizes that trim a flop or test branch after its count of stages
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
+
+# Sizes that trim the SRAM branch: its stages, the trim stage of each channel
+# and the channel's driver. A driver below buf_8 would add about 0.1 ns to
+# its channel at the slow corner, more than the trim stage spans.
+set ::clock_sram_stage_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_trim_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_sram_driver_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_tolerance 0.004
+set ::clock_sram_spread 0.01
 
 
 # The SRAM branch's stages bring it up to a stage ahead of its target, and
@@ -236,36 +236,39 @@ proc table_value { table clock_slew data_slew } {
 
 # Derive the SRAM lead from the slow Liberty. The SRAM latches A_DIN at the
 # middle of its setup and hold window, half the window's width after the
-# pin. Leading the middle of the flops by half that latency makes the skew by
-# pin arrival equal to the skew with the latency added.
+# pin. Leading the middle of the flops by half the largest SRAM's latency
+# makes the skew by pin arrival equal to the skew with the latency added,
+# as the clock report takes that latency for its bound.
 proc sram_lead { sram_pins } {
   set channel [open [lindex $::env(ADDITIONAL_SLOW_LIBS) 0]]
   set text [read $channel]
   close $channel
-  set sum 0.0
-  set count 0
+  set tables {}
   foreach edge {rise fall} {
-    set setup [din_table $text setup_rising $edge]
-    set hold [din_table $text hold_rising $edge]
-    foreach iterm $sram_pins {
-      set inst [$iterm getInst]
-      set clock_slew [get_property [sta_pin $iterm] slew_max_rise]
+    lappend tables [din_table $text setup_rising $edge] [din_table $text hold_rising $edge] $edge
+  }
+  set largest 0.0
+  foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    set clock_slew [get_property [sta_pin $iterm] slew_max_rise]
+    set sum 0.0
+    set count 0
+    foreach { setup hold edge } $tables {
       foreach data [$inst getITerms] {
         if { [$data getNet] == "NULL" || ![string match {A_DIN*} [[$data getMTerm] getName]] } {
           continue
         }
         set data_slew [get_property [sta_pin $data] slew_max_$edge]
-        set latency [expr { ([table_value $hold $clock_slew $data_slew]
+        set sum [expr { $sum + ([table_value $hold $clock_slew $data_slew]
           - [table_value $setup $clock_slew $data_slew]) / 2.0 }]
-        set sum [expr { $sum + $latency }]
         incr count
       }
     }
+    set largest [expr { max($largest, $sum / $count) }]
   }
-  set latency [expr { $sum / $count }]
-  puts [format "Clock balance: SRAM latency %.3f ns from the slow Liberty, lead %.3f ns" $latency \
-    [expr { $latency / 2.0 }]]
-  return [expr { $latency / 2.0 }]
+  puts [format "Clock balance: largest SRAM latency %.3f ns from the slow Liberty, lead %.3f ns" $largest \
+    [expr { $largest / 2.0 }]]
+  return [expr { $largest / 2.0 }]
 }
 
 # Balance every branch on estimated wires, the flop branches first, since
@@ -285,13 +288,9 @@ proc balance_branches { branches flop_target } {
       pad_branch $name $kind $iterm $sinks $target
     }
   }
-  trim_sram_branch [dict get [branch_targets $branches $flop_target] sram] estimated
+  balance_sram_branch [dict get [branch_targets $branches $flop_target] sram] estimated
 }
 
-# Trim the SRAM branch in steps finer than a stage: the nine pins together
-# by the size of the branch's stages, each channel's one or two pins by the
-# size of its driver. The trials are timed on estimated wires, or on the
-# routed layout's extracted ones, which a change of size leaves in place.
 proc sram_drivers { } {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -329,107 +328,61 @@ proc sram_stages { } {
   return $stages
 }
 
+# Give the stages that may be resized. The first stage loads the trunk ahead
+# of the hub, so its size would move every flop after their balance. The
+# root drives the long feed to the channels, which a resize on the routed
+# layout would have routed anew.
+proc sram_trim_stages { wires } {
+  set stages {}
+  foreach inst [sram_stages] {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match core_clk_sram_* [[$driver getInst] getName]]
+      || ($wires != "estimated" && [$inst getName] == "core_clk_sram_root") } {
+      continue
+    }
+    lappend stages $inst
+  }
+  return $stages
+}
+
+proc channel_trim { driver } {
+  return [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+}
+
 proc retime { wires } {
   if { $wires == "estimated" } {
     estimate_parasitics -placement
   }
 }
 
-# Take one step at a time, each time the one that brings the pins nearest
-# the target, while that helps: a stage of the branch resized, or a stage
-# added or taken back. The drivers are sized on estimated wires only, since
-# a resized driver takes the long wire between the channels into the
-# routing change, and the routed layout resizes no stage that drives it.
-proc trim_sram_branch { target wires } {
+# Trim the SRAM branch by size: each channel's pins by its trim stage and
+# driver to the latest channel at full size, and then the nine pins together
+# by the branch's stages to the target
+proc balance_sram_branch { target wires } {
   set drivers [sram_drivers]
-  if { $wires == "estimated" } {
-    equalize_sram_drivers $drivers $wires
-  }
-  set pin [[[ord::get_db_block] findInst core_clk_sram_root] findITerm A]
-  for { set step 0 } { $step < 8 } { incr step } {
-    set now [expr { abs([sram_middle] - $target) }]
-    set best ""
-    foreach inst [sram_stages] {
-      if { $wires != "estimated" && [$inst getName] == "core_clk_sram_root" } {
-        continue
-      }
-      set original [[$inst getMaster] getName]
-      foreach other [lsearch -all -inline -not $::clock_sram_stage_sizes $original] {
-        swap_stage_master $inst $other
-        retime $wires
-        set error [expr { abs([sram_middle] - $target) }]
-        if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
-          set best [list swap [$inst getName] $other]
-          set best_error $error
-        }
-        swap_stage_master $inst $original
-        retime $wires
-      }
-    }
-    set inst [add_stage $pin sram]
-    retime $wires
-    set error [expr { abs([sram_middle] - $target) }]
-    if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
-      set best [list add]
-      set best_error $error
-    }
-    remove_stage $pin $inst
-    retime $wires
-    set inst [stage_in_front $pin sram]
-    if { $inst != "NULL" } {
-      set master [[$inst getMaster] getName]
-      remove_stage $pin $inst
-      retime $wires
-      set error [expr { abs([sram_middle] - $target) }]
-      if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
-        set best [list remove]
-        set best_error $error
-      }
-      swap_stage_master [add_stage $pin sram] $master
-      retime $wires
-    }
-    if { $best == "" } {
-      break
-    }
-    switch [lindex $best 0] {
-      swap { swap_stage_master [[ord::get_db_block] findInst [lindex $best 1]] [lindex $best 2] }
-      add { add_stage $pin sram }
-      remove { remove_stage $pin [stage_in_front $pin sram] }
-    }
-    retime $wires
-  }
-  set stages [sram_stages]
-  set sizes [lmap inst $drivers { string range [[$inst getMaster] getName] 7 end }]
-  set counts [dict create]
-  foreach inst $stages {
-    dict incr counts [string range [[$inst getMaster] getName] 7 end]
-  }
-  puts [format "Clock balance: SRAM drivers %s, stages %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
-    [join $sizes " "] [join [lmap {master count} $counts { string cat $count " " $master }] ", "] [sram_middle] $target \
-    [sram_spread] $wires]
-}
-
-# Size the drivers for equal arrivals, from the latest of them at full size
-proc equalize_sram_drivers { drivers wires } {
-  foreach inst $drivers {
-    swap_stage_master $inst [lindex $::clock_sram_sizes end]
+  foreach driver $drivers {
+    swap_stage_master $driver [lindex $::clock_sram_driver_sizes end]
+    swap_stage_master [channel_trim $driver] [lindex $::clock_sram_trim_sizes end]
   }
   retime $wires
-  set latest [tcl::mathfunc::max {*}[lmap inst $drivers { sram_middle $inst }]]
-  foreach inst $drivers {
-    set best ""
-    foreach master $::clock_sram_sizes {
-      swap_stage_master $inst $master
-      retime $wires
-      set error [expr { abs([sram_middle $inst] - $latest) }]
-      if { $best == "" || $error < $best_error } {
-        set best $master
-        set best_error $error
-      }
-    }
-    swap_stage_master $inst $best
-    retime $wires
+  set latest [tcl::mathfunc::max {*}[lmap driver $drivers { sram_middle $driver }]]
+  foreach driver $drivers {
+    set choices [list [channel_trim $driver] $::clock_sram_trim_sizes $driver $::clock_sram_driver_sizes]
+    trim_sizes $choices $latest [list sram_middle $driver] $wires [string range [$driver getName] 9 end]
   }
+  trim_sizes [trim_choices [sram_trim_stages $wires] $::clock_sram_stage_sizes] $target sram_middle $wires sram
+
+  # Report the sizes
+  set counts [dict create]
+  foreach inst [sram_stages] {
+    dict incr counts [string range [[$inst getMaster] getName] 7 end]
+  }
+  set channels [lmap driver $drivers {
+    string cat [string range [[[channel_trim $driver] getMaster] getName] 7 end] "/" \
+      [string range [[$driver getMaster] getName] 7 end] }]
+  puts [format "Clock balance: SRAM trims/drivers %s, stages %s, pins at %.3f ns (target %.3f), %.3f ns apart on %s wires" \
+    [join $channels " "] [join [lmap {master count} $counts { string cat $count " " $master }] ", "] [sram_middle] $target \
+    [sram_spread] $wires]
 }
 
 proc swap_stage_master { inst master_name } {
@@ -531,19 +484,8 @@ proc pad_branch { name kind iterm sinks target } {
   set trimmed ""
   set cell [trim_cell $iterm]
   if { $kind != "sram" && $cell != "NULL" } {
-    set best ""
-    foreach master $::clock_trim_sizes {
-      swap_stage_master $cell $master
-      estimate_parasitics -placement
-      set error [expr { abs([branch_arrival $kind $sinks] - $target) }]
-      if { $best == "" || $error < $best_error } {
-        set best $master
-        set best_error $error
-      }
-    }
-    swap_stage_master $cell $best
-    estimate_parasitics -placement
-    set trimmed ", [$cell getName] $best"
+    trim_sizes [trim_choices [list $cell] $::clock_trim_sizes] $target [list branch_arrival $kind $sinks] estimated "" 0.0
+    set trimmed ", [$cell getName] [[$cell getMaster] getName]"
   }
   puts [format "Clock balance: %-12s %.3f ns, %+d stages to %.3f ns (target %.3f)%s" \
     $name $before $added [branch_arrival $kind $sinks] $target $trimmed]
@@ -752,36 +694,54 @@ proc branch_cells { name } {
   return $cells
 }
 
-proc trim_branch_sizes { name kind iterm sinks target } {
-  set before [branch_arrival $kind $sinks]
-  set cells [branch_cells $name]
+proc trim_choices { cells sizes } {
+  set choices {}
+  foreach inst $cells {
+    lappend choices $inst $sizes
+  }
+  return $choices
+}
+
+# Trim by cell size, one change at a time: each step takes the change that
+# brings the measure nearest its target, while it gains more than the given
+# margin. The choices pair each cell with its sizes, and the measure is a
+# command that gives the arrival. On the routed layout the trials are timed
+# on the extracted wires, which a change of size leaves in place.
+proc trim_sizes { choices target measure wires { name "" } { gain 0.002 } } {
+  set before [{*}$measure]
   set swaps 0
   for { set step 0 } { $step < 8 } { incr step } {
-    set now [expr { abs([branch_arrival $kind $sinks] - $target) }]
+    set now [expr { abs([{*}$measure] - $target) }]
     set best ""
-    foreach inst $cells {
+    foreach { inst sizes } $choices {
       set original [[$inst getMaster] getName]
-      foreach master $::clock_branch_sizes {
+      foreach master $sizes {
         if { $master == $original } {
           continue
         }
         swap_stage_master $inst $master
-        set error [expr { abs([branch_arrival $kind $sinks] - $target) }]
-        if { $error < $now - 0.002 && ($best == "" || $error < $best_error) } {
+        retime $wires
+        set error [expr { abs([{*}$measure] - $target) }]
+        if { $error < $now - $gain && ($best == "" || $error < $best_error) } {
           set best [list $inst $master]
           set best_error $error
         }
-        swap_stage_master $inst $original
       }
+      swap_stage_master $inst $original
+      retime $wires
     }
     if { $best == "" } {
       break
     }
     swap_stage_master {*}$best
+    retime $wires
     incr swaps
   }
-  puts [format "Clock balance: %-12s %.3f ns, %d cells resized to %.3f ns (target %.3f)" $name $before $swaps \
-    [branch_arrival $kind $sinks] $target]
+  if { $name != "" } {
+    puts [format "Clock balance: %-12s %.3f ns, %d cells resized to %.3f ns (target %.3f)" $name $before $swaps \
+      [{*}$measure] $target]
+  }
+  return $swaps
 }
 
 # Repair hold on the capture side of paths with setup slack to spare, keeping

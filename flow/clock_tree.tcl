@@ -396,8 +396,8 @@ foreach iterm $muxes {
 
 # Build the SRAM branch from the last trunk stage ahead of the hub, whose
 # eight taps fill the Liberty fanout limit: a chain of stages to the middle
-# of the channels and a driver at the west mouth of each channel, sized to
-# its one or two clock pins
+# of the channels and, at the west mouth of each channel, a feed stage, a
+# trim stage and a driver for its one or two clock pins
 set channel_ys [lmap channel $channels { channel_y $channel }]
 set sram_y [expr { ([tcl::mathfunc::min {*}$channel_ys] + [tcl::mathfunc::max {*}$channel_ys]) / 2 }]
 set sram_x [expr { $column_x0 - $halo - 20.0 }]
@@ -410,11 +410,19 @@ set sram_root [lindex $sram_chain end]
 foreach inst $sram_chain {
   lappend trunk_nets [output_net $inst]
 }
+
+# The channels are trimmed by the sizes of their trim stage and driver on the
+# routed layout as well. Only the feed stages load the long net from the
+# SRAM root, and they keep their size and stand with the root west of the
+# halo, away from the write bus at the channel mouths, so that such a trim
+# never has that net routed anew, which would move every channel.
 set index 0
 foreach channel $channels {
   set x [expr { $column_x0 - 2.0 }]
   set y [channel_y $channel]
-  set driver [add_buffer core_clk_sram_$index sg13g2_buf_8 $x $y [output_net $sram_root]]
+  set feed [add_buffer core_clk_sram_feed_$index $::clock_stage_cell $sram_x $y [output_net $sram_root]]
+  set trim [add_buffer core_clk_sram_trim_$index $::clock_stage_cell $x $y [output_net $feed]]
+  set driver [add_buffer core_clk_sram_$index sg13g2_buf_8 $x $y [output_net $trim]]
   move_loads [lmap pin $channel { lindex $pin 0 }] [output_net $driver]
   puts [format "Clock tree: SRAM driver %d at (%.0f, %.0f), %d clock pins" $index $x $y [llength $channel]]
   incr index

@@ -66,7 +66,8 @@ for { set round 1 } { $::clock_gating && $round <= 2 } { incr round } {
   foreach branch $branches {
     lassign $branch name kind iterm sinks
     if { $kind == "flops" && abs([branch_arrival $kind $sinks] - [dict get $targets $name]) > $::clock_trim_tolerance } {
-      trim_branch_sizes $name $kind $iterm $sinks [dict get $targets $name]
+      trim_sizes [trim_choices [branch_cells $name] $::clock_branch_sizes] [dict get $targets $name] \
+        [list branch_arrival $kind $sinks] extracted $name
     }
   }
   route_change $before
@@ -76,12 +77,12 @@ for { set round 1 } { $::clock_gating && $round <= 2 } { incr round } {
 # Trim the SRAM branch by size on extracted wires, and route the change
 for { set round 1 } { $round <= 2 } { incr round } {
   set target [dict get [branch_targets $branches middle] sram]
-  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance } {
+  if { abs([sram_middle] - $target) <= $::clock_sram_tolerance && [sram_spread] <= $::clock_sram_spread } {
     break
   }
   set before [layout_state]
   global_route -start_incremental
-  trim_sram_branch $target extracted
+  balance_sram_branch $target extracted
   route_change $before
   extract_wires $wires
 }
