@@ -10,10 +10,6 @@
 set ::clock_stage_cell sg13g2_buf_16
 set ::clock_stage_steps 12
 
-# The gated build's tree, whose gated groups the whole-stage balance cannot
-# hold, trims its routed flop branches by finer steps of size as well
-set ::clock_gating [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
-
 # Sizes that trim a flop or test branch after its count of stages
 set ::clock_trim_sizes {sg13g2_buf_8 sg13g2_buf_16}
 

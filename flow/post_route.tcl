@@ -58,7 +58,10 @@ for { set round 1 } { $round <= 2 } { incr round } {
 
 # Trim the gated groups and then the flop branches by size on extracted
 # wires, and route the change
-for { set round 1 } { $::clock_gating && $round <= 2 } { incr round } {
+# A whole stage is 0.08 to 0.1 ns, so the padding above leaves a branch up to
+# half of that off its target. The sizes of the branch's own cells take up
+# the rest, in both builds.
+for { set round 1 } { $round <= 2 } { incr round } {
   set before [layout_state]
   global_route -start_incremental
   trim_gated_groups extracted
