@@ -672,10 +672,9 @@ proc trim_gated_groups { wires } {
   }
 }
 
-# Trim a flop branch by the size of its own cells: its chain from the hub,
-# its tap and the stages that the balance put in front of it, each of which
-# moves the whole branch. On the routed layout the trials are timed on the
-# extracted wires, which a change of size leaves in place.
+# Cells that trim a flop branch on the routed layout, and their sizes: its
+# chain from the hub, its tap and the stages that the balance put in front
+# of it, each of which moves the whole branch
 set ::clock_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc branch_cells { name } {

@@ -415,7 +415,7 @@ foreach inst $sram_chain {
 # routed layout as well. Only the feed stages load the long net from the
 # SRAM root, and they keep their size and stand with the root west of the
 # halo, away from the write bus at the channel mouths, so that such a trim
-# never has that net routed anew, which would move every channel.
+# leaves the route of that net, which would move every channel.
 set index 0
 foreach channel $channels {
   set x [expr { $column_x0 - 2.0 }]
