@@ -369,3 +369,33 @@ commit 66a3929 and release 1.3 commit da8ea5d, in the rows so marked.
      - 0
      - 1,048,382 (standard cells)
      - ``release13.rst`` (release 1.3)
+   * - ungated, SRAM feed stages at the channel mouths, trimmed on the routed layout
+     - working tree after 12a462e
+     - hand-off views and clock report only: SRAM pins 0.079 ns apart, spread 0.161 ns
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``sram_channels.rst``
+   * - ungated, SRAM feed stages west of the halo, one greedy trim by size
+     - 7420299
+     - hand-off views and clock report only: SRAM pins 0.004 ns apart, worse skew 0.009 ns over its bound, spread 0.152 ns
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``sram_channels.rst``
+   * - ungated, routed flop branches trimmed by size too
+     - db44d0a
+     - hand-off views and clock report: SRAM pins 0.004 ns apart, worse skew 0.016 ns over its bound, spread 0.137 / 0.097 / 0.084 ns; sign-off's slack, electrical and clocks checks pass
+     - +0.682
+     - 0.00
+     - +0.064
+     - none
+     - not run
+     - n/a
+     - ``sram_channels.rst``
