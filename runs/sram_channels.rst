@@ -145,7 +145,8 @@ Open and unchecked
 - The pins lead the flops by 0.470 ns in the clock report where half the
   largest latency is 0.456 ns, so the skew by pin stays 0.029 ns above the
   skew with latency. The flow times its balance with the flow platform's
-  copy of the slow Liberty, and the clock report with the kit's. On the same
+  copy of the slow standard-cell Liberty (revision 0.1.3), and the clock
+  report with the kit's (revision 0.1.4). On the same
   routed layout and wires the kit's Liberty reads the flop branches 0.03 to
   0.04 ns later and the SRAM branch 0.017 ns later, so the lead that the
   flow centres at 0.458 ns reads 0.470 ns in the report.
