@@ -22,6 +22,9 @@ set ::clock_sram_driver_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_sram_tolerance 0.004
 set ::clock_sram_spread 0.01
 
+# The gated build legalizes the cells that a routed change moves with every other cell locked, since
+# its gated groups leave no room to move the rest; the ungated build keeps release 1.2's legalization
+set ::clock_gating [expr { [info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) == 1 }]
 
 # The SRAM branch's stages bring it up to a stage ahead of its target, and
 # the trim by size takes up the rest
