@@ -118,16 +118,40 @@ foreach inst [$block getInsts] {
   }
   set along [expr { $side in {W E} ? $y : $x }]
   set stagger [pad_stagger $inst]
-  if { ![dict exists $plan $name] } {
-    check 0 "pad $name is in the pad plan"
-  } else {
-    lassign [dict get $plan $name] plan_side plan_site plan_cell plan_port plan_stagger
-    check [expr { $side == $plan_side && $master == $plan_cell && $stagger == $plan_stagger }] \
-      "pad $name: $master on side $side, delay cells $stagger (plan: $plan_cell on side $plan_side, delay cells $plan_stagger)"
-  }
   lappend rows [list $side $along $name [format "%.2f" $x] [format "%.2f" $y] [$inst getOrient] $master $net $stagger $function]
 }
 puts "Pad list: [llength $rows] pad cells"
+
+# Number the sites from a full side, whose 20 pads span the site pitch 19 times, and check every pad's
+# side, site, cell and delay cells against the plan
+set full_side {}
+foreach side {W N E S} {
+  set positions [lsort -real [lmap row $rows { expr { [lindex $row 0] == $side ? [lindex $row 1] : [continue] } }]]
+  if { [llength $positions] == 20 } {
+    set full_side $positions
+    break
+  }
+}
+if { $full_side == {} } {
+  check 0 "a side holds 20 pads, from which the sites are numbered"
+  set first 0.0
+  set pitch 1.0
+} else {
+  set first [lindex $full_side 0]
+  set pitch [expr { ([lindex $full_side end] - $first) / 19.0 }]
+}
+foreach row $rows {
+  lassign $row side along name x y orient master net stagger
+  set site [expr { round(($along - $first) / $pitch) }]
+  if { ![dict exists $plan $name] } {
+    check 0 "pad $name is in the pad plan"
+    continue
+  }
+  lassign [dict get $plan $name] plan_side plan_site plan_cell plan_port plan_stagger
+  check [expr { $side == $plan_side && $site == $plan_site && $master == $plan_cell && $stagger == $plan_stagger }] \
+    "pad $name: $master at site $site of side $side, delay cells $stagger\
+    (plan: $plan_cell at site $plan_site of side $plan_side, delay cells $plan_stagger)"
+}
 dict for {instance planned} $plan {
   if { [$block findInst $instance] == "NULL" } {
     check 0 "pad $instance of the pad plan is in the layout"
