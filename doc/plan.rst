@@ -407,7 +407,7 @@ Clock tree
 
 ``core_clk`` enters at the south side's westmost signal pad, at the south-west corner, nearly a core diagonal away from the north-east NCOs. A trunk on Metal4 and Metal5, at double width and spacing, runs from the pad to a hub at the west mouth of the column's middle channel, one stage every 500 um. The core's middle lies inside the SRAM column, where Metal1 to Metal4 are blocked, so the split stays at the mouth. From the hub, branches run to eight taps: each of the column's four pair channels, the middle of the west strip, the column's east mouth and the inner edge of each NCO band. Insertion must stay at 3.5 ns or less at the slow corner.
 
-Every part of the trunk and its branches is built from one stage, ``sg13g2_buf_16``, repeated at most 250 um apart along the wire. A shorter branch therefore differs from a longer one only in wire and in the count of stages. The delay of a weak cell grows with the corner far more than that of a 16x stage driving a long wire, so branches matched with weak cells at the slow corner part at the fast one (release 1.1: flop spread 0.136 ns slow, 0.209 ns fast). Branches built from one stage keep their match at every corner. After the tree, each flop branch is balanced by whole stages toward the latest, and again on extracted wires after routing, where each branch is then trimmed by the size of its own cells. The tree builder makes the leaves under each tap, at most 8 loads to a net. Leaves differ in depth from tap to tap, so the figure to hold is the spread of flop arrivals: 0.15 ns or less at every corner, and no larger at the fast corner than at the slow.
+Every part of the trunk and its branches is built from one stage, ``sg13g2_buf_16``, repeated at most 250 um apart along the wire. A shorter branch therefore differs from a longer one only in wire and in the count of stages. The delay of a weak cell grows with the corner far more than that of a 16x stage driving a long wire, so branches matched with weak cells at the slow corner part at the fast one (release 1.1: flop spread 0.136 ns slow, 0.209 ns fast). Branches built from one stage keep their match at every corner. After the tree, each flop branch is balanced by whole stages toward the latest. On the routed layout the branches are balanced again on extracted wires, to targets that are taken once before the first change, so that the middle of the flops does not follow the branches that a round has just moved. A change of size can slow a branch at full size by a stage or more but hardly speed it up, so each flop branch is given the count of stages that leaves it at its target or early by no more than the sizes of its own cells can take up, and those sizes then slow it onto the target. Where the sizes cannot reach that far, the branch takes the count that lands it nearer its target. A branch's own cells are its tap and the chain in front of its tap or NCO gate, up to the first net that also feeds another branch. The chain ahead of that net is shared: a tap's chain also feeds the NCO gates of its band, and a resize there moves them all with the tap. The balance stages stand together at the pin that they feed and drive almost no wire, so besides ``sg13g2_buf_4`` to ``sg13g2_buf_16`` they may take ``sg13g2_buf_2`` and ``sg13g2_buf_1``, which slow a stage by up to 0.11 ns at the slow corner with a slew of 0.13 ns at most. The NCO gates of a band hang in groups of eight on a buffer each, and the first stage in front of a gate loads the group's net. A smaller first stage speeds up that net and the group's other gates with it, by up to 0.06 ns for a whole group, so the branches are trimmed again until no change of size remains, and a third round only trims (run record "Flop spread of the core clock"). The tree builder makes the leaves under each tap, at most 8 loads to a net. Leaves differ in depth from tap to tap, so the figure to hold is the spread of flop arrivals: 0.15 ns or less at every corner, and no larger at the fast corner than at the slow.
 
 The SRAM clock pins hang on a branch of the same stages that leaves the trunk at its last stage ahead of the hub. Its root drives one long net down the column's west side to a feed stage for each channel, and each feed stage drives the channel's trim stage and driver at the channel's mouth. An early SRAM clock gains read setup and write hold at once. The SRAM Liberty has no latency attribute, but the macro's internal clock lags its pin, so the clock report gives skew twice: by pin arrival, and with an internal latency L added at each SRAM, read from its Liberty as the midpoint of the ``A_DIN`` setup and hold window (0.918 ns at the slow corner). For a lead x of the SRAM pins on the middle of the flops and a flop spread S, the skew by pin is about x + S/2 and the skew with latency about L - x + S/2. The two are equal at x = L/2, about 0.46 ns, where both reach the bound (S + L)/2, 0.53 ns for S = 0.148 ns, within 0.6 ns. L is the largest latency of the nine, as in the clock report's bound. The pins should arrive within 0.01 ns of each other. The channels lie 50 to 650 um from the root along the long net, so each channel is brought to the latest of them at full size by the sizes of its trim stage and driver, and the nine pins together to the lead by the sizes of the branch's stages, on estimated wires after the tree and on extracted wires after routing. The feed stages keep their size, and the branch's first stage, a load of the trunk, and its root keep theirs on the routed layout, so that a trim there routes neither the trunk nor the long net anew. The feed stages stand west of the halo with the root, away from the write bus at the channel mouths, where a routed trim once moved two channels' arrivals on the long net by 0.08 ns (run record "SRAM clock channels"). Write hold that remains is repaired with delay cells on the write-bus trunks before they fan out to the SRAM pins.
 
@@ -444,7 +444,7 @@ Placement weight
    Global placement is given each gate with its registers as one cluster, which it keeps together as it spreads the cells. The registers behind a gate then span 62 um at most (half the perimeter of their box), against 1,325 um in release 1.2's placed netlist, and no gate is copied after placement. Copies per 100 um group had lost 21 enables to setup in release 1.2's trial, because each enable then fans out to all of its copies.
 
 Balance at the registers
-   The tree builder balances each gate's clock pin together with the delay behind it. After the tree, each gated group is brought to the middle of its tap's free flops by its leaf buffer's size, on estimated wires after the tree and on extracted wires after routing. The branches are balanced by whole stages after the tree and after routing, and on the routed layout each flop branch is then trimmed by the size of its own cells (its chain from the hub, its tap and the stages in front of it), on extracted wires, which a change of size leaves in place, as in the ungated build. The SRAM branch is trimmed as described above. A change on the routed layout legalizes only the cells that it added, resized or moved, so that their neighbours, clock cells among them, keep their places and wires.
+   The tree builder balances each gate's clock pin together with the delay behind it. After the tree, each gated group is brought to the middle of its tap's free flops by its leaf buffer's size, on estimated wires after the tree and on extracted wires after routing. The branches are balanced by whole stages after the tree and after routing, and on the routed layout each flop branch is then trimmed by the size of its own cells (its tap and the chain in front of it up to the first net that also feeds another branch), on extracted wires, which a change of size leaves in place, as in the ungated build. The SRAM branch is trimmed as described above. A change on the routed layout legalizes only the cells that it added, resized or moved, so that their neighbours, clock cells among them, keep their places and wires.
 
 Spread budget
    The 0.15 ns spread target is split into a budget for the free flops and one for the gated groups' residual offset, held at every corner. The registers behind one gate arrive within 0.006 ns of each other, and the leaf sizes move a group in steps of 0.01 to 0.03 ns, so a group can be held within 0.05 ns of its tap's middle. The free flops get 0.13 ns, which release 1.2's ungated tree already met at the typical and fast corners and missed by 0.018 ns at the slow one. The gated groups may then reach 0.01 ns beyond the free flops' earliest and latest arrivals, which leaves the sum within 0.15 ns. The fast corner takes the same budget and must stay no larger than the slow.

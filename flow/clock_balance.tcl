@@ -445,13 +445,71 @@ proc stage_in_front { iterm branch } {
   return [$driver getInst]
 }
 
-# Bring a branch to its target by whole stages, on estimated wires. A stage
-# is added while it brings the arrival nearer the target, and one that the
-# balance added before is taken out while that does.
-proc pad_branch { name kind iterm sinks target } {
+# Bring a branch to its target by whole stages, on estimated wires. By the
+# nearest rule a stage is added while it brings the arrival nearer the
+# target, and one that the balance added before is taken out while that
+# does. The routed layout uses the early rule, since the trim by size that
+# follows can slow a branch but hardly speed it up: the branch is left at
+# its target or early by what the trim can take up. Where the trim cannot
+# reach that far, a stage that makes the branch late is kept only if it
+# lands nearer. The first routed round gives the branch's own cells their
+# full size before it counts the stages.
+proc pad_branch { name kind iterm sinks target { rule nearest } { restore 0 } } {
   set before [branch_arrival $kind $sinks]
   set now $before
   set added 0
+  if { $rule == "early" } {
+    if { $restore } {
+      restore_branch $name $iterm
+      estimate_parasitics -placement
+      set now [branch_arrival $kind $sinks]
+    }
+
+    # Take stages out while the branch is late
+    while { $now > $target + $::clock_trim_tolerance } {
+      set inst [stage_in_front $iterm $name]
+      if { $inst == "NULL" } {
+        break
+      }
+      remove_stage $iterm $inst
+      estimate_parasitics -placement
+      set trial [branch_arrival $kind $sinks]
+      set early [expr { $target - $trial }]
+      if { $early - [trim_reach $name $kind $iterm $sinks $early] > $now - $target } {
+        add_stage $iterm $name
+        estimate_parasitics -placement
+        break
+      }
+      set now $trial
+      incr added -1
+    }
+
+    # Add stages while the branch stays early, and one more where the trim
+    # cannot take up the early residual and the late one is smaller
+    for { set step 0 } { $step < $::clock_stage_steps && $now < $target - $::clock_trim_tolerance } { incr step } {
+      set inst [add_stage $iterm $name]
+      estimate_parasitics -placement
+      set trial [branch_arrival $kind $sinks]
+      if { $trial <= $target + $::clock_trim_tolerance } {
+        set now $trial
+        incr added
+        continue
+      }
+      remove_stage $iterm $inst
+      estimate_parasitics -placement
+      set early [expr { $target - $now }]
+      if { $trial - $target < $early - [trim_reach $name $kind $iterm $sinks $early] } {
+        add_stage $iterm $name
+        estimate_parasitics -placement
+        set now $trial
+        incr added
+      }
+      break
+    }
+    puts [format "Clock balance: %-12s %.3f ns, %+d stages to %.3f ns (target %.3f, early rule)" \
+      $name $before $added $now $target]
+    return
+  }
   for { set step 0 } { $step < $::clock_stage_steps } { incr step } {
     if { $now < $target } {
       set inst [add_stage $iterm $name]
@@ -675,21 +733,101 @@ proc trim_gated_groups { wires } {
   }
 }
 
-# Cells that trim a flop branch on the routed layout, and their sizes: its
-# chain from the hub, its tap and the stages that the balance put in front
-# of it, each of which moves the whole branch
+# Sizes of the tap and its chain when they trim a flop branch on the routed
+# layout
 set ::clock_branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc branch_cells { name } {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set inst_name [$inst getName]
-    if { $inst_name == "core_clk_tap_$name" || [string match "core_clk_tap_${name}_stage_*" $inst_name]
-      || [string match "core_clk_${name}_stage_*" $inst_name] } {
-      lappend cells $inst
+# The balance stages stand together at the pin that they feed and drive
+# almost no wire. In front of an NCO gate the sizes buf_4 to buf_16 of the
+# last stage span only 0.033 ns at the slow corner, so the stages also take
+# buf_2 and buf_1, which slow a stage that drives the next one by 0.05 and
+# 0.11 ns with a slew of 0.13 ns at most.
+set ::clock_balance_stage_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Give the cells that trim a branch alone, with their sizes: the tap, and the
+# chain in front of its pin up to the first net that also feeds another
+# branch. A tap's chain also feeds its band's NCO gates, and a resize there
+# moved all of them with the tap.
+proc branch_trim_choices { name iterm } {
+  set choices {}
+  set inst [$iterm getInst]
+  if { [string match core_clk_* [$inst getName]] } {
+    lappend choices $inst $::clock_branch_sizes
+  }
+  set net [$iterm getNet]
+  while { 1 } {
+    set loads [llength [lmap load [$net getITerms] { expr { [$load getIoType] == "INPUT" ? $load : [continue] } }]]
+    set driver [$net getFirstOutput]
+    if { $loads != 1 || $driver == "NULL" || ![string match core_clk_* [[$driver getInst] getName]] } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [string match "core_clk_${name}_stage_*" [$inst getName]] } {
+      lappend choices $inst $::clock_balance_stage_sizes
+    } else {
+      lappend choices $inst $::clock_branch_sizes
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $choices
+}
+
+# Give the NCO gate groups: each buffer that feeds a group of gates, with
+# the branches behind it whose own cells end at its net
+proc gate_group_branches { branches } {
+  set groups [dict create]
+  foreach branch $branches {
+    lassign $branch name kind iterm sinks
+    if { $kind != "flops" || ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach { inst sizes } [branch_trim_choices $name $iterm] {
+      set net [[$inst findITerm A] getNet]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [string match core_clk_gates_* [[$driver getInst] getName]] } {
+      dict lappend groups [[$driver getInst] getName] $branch
     }
   }
-  return $cells
+  return $groups
+}
+
+proc latest_branch { branches } {
+  return [tcl::mathfunc::max {*}[lmap branch $branches { branch_arrival [lindex $branch 1] [lindex $branch 3] }]]
+}
+
+# Give a branch's own cells their full size again
+proc restore_branch { name iterm } {
+  foreach { inst sizes } [branch_trim_choices $name $iterm] {
+    swap_stage_master $inst $::clock_stage_cell
+  }
+}
+
+# Give how far the sizes of a branch's own cells can slow it, cell by cell,
+# until that reaches the need
+proc trim_reach { name kind iterm sinks need } {
+  set base [branch_arrival $kind $sinks]
+  set reach 0.0
+  foreach { inst sizes } [branch_trim_choices $name $iterm] {
+    set original [[$inst getMaster] getName]
+    set most 0.0
+    foreach master $sizes {
+      if { $master == $original } {
+        continue
+      }
+      swap_stage_master $inst $master
+      estimate_parasitics -placement
+      set most [expr { max($most, [branch_arrival $kind $sinks] - $base) }]
+    }
+    swap_stage_master $inst $original
+    set reach [expr { $reach + $most }]
+    if { $reach >= $need } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return $reach
 }
 
 proc trim_choices { cells sizes } {

@@ -21,17 +21,26 @@ repair_hold $::env(ROUTE_HOLD_MARGIN) 0.0 $::env(REPORTS_DIR)/hold_cells.rpt
 route_change $before
 extract_wires $wires
 
-# Measure the branches on extracted wires, and pad them on estimated wires by
-# the shortfall on extracted ones, under an incremental route. A second round
-# takes up what the first left.
+# Balance the branches on extracted wires to targets taken once, before the
+# first change, so that the branches that a round leaves early do not pull
+# the middle of the flops, and with it the target, after them
 set branches [clock_branches]
-for { set round 1 } { $round <= 2 } { incr round } {
-  set targets [branch_targets $branches reachable]
+set targets [branch_targets $branches reachable]
+
+# Pad each branch by whole stages on estimated wires by its shortfall on
+# extracted ones, under an incremental route, and trim the flop branches by
+# size on extracted wires. A flop branch is padded by the early rule. The
+# third round only trims, since a resized first cell moves the other loads
+# of its net, those of an NCO gate group above all.
+for { set round 1 } { $round <= 3 } { incr round } {
   set shortfalls [dict create]
   foreach branch $branches {
     lassign $branch name kind iterm sinks
     set shortfall [expr { [dict get $targets $name] - [branch_arrival $kind $sinks] }]
-    puts [format "Clock balance: %-12s %+.3f ns from its target on extracted wires" $name $shortfall]
+    puts [format "Clock balance: %-12s %+.3f ns from its target on extracted wires, round %d" $name $shortfall $round]
+    if { $round == 3 } {
+      continue
+    }
     if { $kind == "sram" } {
       if { $shortfall < -$::clock_tolerance || $shortfall > $::clock_sram_early + 2 * $::clock_tolerance } {
         dict set shortfalls $name [expr { $shortfall - $::clock_sram_early }]
@@ -40,37 +49,53 @@ for { set round 1 } { $round <= 2 } { incr round } {
       dict set shortfalls $name $shortfall
     }
   }
-  if { [dict size $shortfalls] == 0 } {
-    break
-  }
-  estimate_parasitics -placement
-  set before [layout_state]
-  global_route -start_incremental
-  foreach branch $branches {
-    lassign $branch name kind iterm sinks
-    if { [dict exists $shortfalls $name] } {
-      pad_branch $name $kind $iterm $sinks [expr { [branch_arrival $kind $sinks] + [dict get $shortfalls $name] }]
-    }
-  }
-  route_change $before
-  extract_wires $wires
-}
 
-# Trim the gated groups and then the flop branches by size on extracted
-# wires, and route the change
-# A whole stage is 0.08 to 0.1 ns, so the padding above leaves a branch up to
-# half of that off its target. The sizes of the branch's own cells take up
-# the rest, in both builds.
-for { set round 1 } { $round <= 2 } { incr round } {
+  # Pad the branches that lie off their targets
+  if { [dict size $shortfalls] > 0 } {
+    estimate_parasitics -placement
+    set before [layout_state]
+    global_route -start_incremental
+    foreach branch $branches {
+      lassign $branch name kind iterm sinks
+      if { ![dict exists $shortfalls $name] } {
+        continue
+      }
+      set shortfall [dict get $shortfalls $name]
+      set target [expr { [branch_arrival $kind $sinks] + $shortfall }]
+      pad_branch $name $kind $iterm $sinks $target [expr { $kind == "flops" ? "early" : "nearest" }] [expr { $round == 1 }]
+    }
+    route_change $before
+    extract_wires $wires
+  }
+
+  # Trim the gated groups and then the flop branches by size. A resize
+  # moves the other loads of the net in front of the resized cell: smaller
+  # first stages in an NCO gate group speed up the group's net and took its
+  # other gates up to 0.06 ns earlier. Each group's buffer therefore first
+  # brings the group's latest branch to the target, and the branches are
+  # trimmed again until no trim changes a size.
   set before [layout_state]
   global_route -start_incremental
   trim_gated_groups extracted
-  set targets [branch_targets $branches reachable]
-  foreach branch $branches {
-    lassign $branch name kind iterm sinks
-    if { $kind == "flops" && abs([branch_arrival $kind $sinks] - [dict get $targets $name]) > $::clock_trim_tolerance } {
-      trim_sizes [trim_choices [branch_cells $name] $::clock_branch_sizes] [dict get $targets $name] \
-        [list branch_arrival $kind $sinks] extracted $name
+  set gate_groups [gate_group_branches $branches]
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set swaps 0
+    dict for { buffer members } $gate_groups {
+      set inst [[ord::get_db_block] findInst $buffer]
+      set target [dict get $targets [lindex $members 0 0]]
+      incr swaps [trim_sizes [list $inst $::clock_branch_sizes] $target [list latest_branch $members] extracted \
+        [string range $buffer 9 end]]
+    }
+    foreach branch $branches {
+      lassign $branch name kind iterm sinks
+      if { $kind == "flops" && abs([branch_arrival $kind $sinks] - [dict get $targets $name]) > $::clock_trim_tolerance } {
+        incr swaps [trim_sizes [branch_trim_choices $name $iterm] [dict get $targets $name] \
+          [list branch_arrival $kind $sinks] extracted $name]
+      }
+    }
+    puts "Clock balance: round $round, trim pass $pass, $swaps cells resized"
+    if { $swaps == 0 } {
+      break
     }
   }
   route_change $before
@@ -98,7 +123,7 @@ route_change $before
 extract_wires $wires
 
 # Report the result
-set targets [branch_targets $branches reachable]
+dict set targets sram [dict get [branch_targets $branches middle] sram]
 foreach branch $branches {
   lassign $branch name kind iterm sinks
   puts [format "Clock balance: %-12s %.3f ns on extracted wires (target %.3f)" $name \
