@@ -399,3 +399,43 @@ commit 66a3929 and release 1.3 commit da8ea5d, in the rows so marked.
      - not run
      - n/a
      - ``sram_channels.rst``
+   * - ungated with the stagger, routed flop branches by the early rule, every cell from the hub trimmed
+     - working tree after aacfeef
+     - route stage only: the east tap's trim moved the east NCO gates 0.03 to 0.07 ns late, stopped
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``flop_spread.rst``
+   * - ungated with the stagger, shared chains kept, sizes restored before every padding
+     - working tree after aacfeef
+     - route stage only: flop branches 0.057 ns early to 0.052 ns late on the flow's wires, stopped
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``flop_spread.rst``
+   * - ungated with the stagger, trim passes until no resize
+     - working tree after aacfeef
+     - route stage only: flop branches 0.001 ns early to 0.091 ns late on the flow's wires, stopped
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not run
+     - n/a
+     - ``flop_spread.rst``
+   * - ungated with the stagger, sizes restored in the first round only
+     - e4df4ac
+     - hand-off views and clock report: spread 0.104 / 0.097 / 0.097 ns, worse skew 0.027 ns over its bound, SRAM pins 0.015 ns apart; sign-off's slack, electrical and clocks checks pass
+     - +0.879
+     - 0.00
+     - +0.061
+     - none
+     - not run
+     - n/a
+     - ``flop_spread.rst``
