@@ -32,7 +32,7 @@ export DONT_BUFFER_PORTS = 1
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
-export PAD_PLAN = $(FLOW_DIR)/pad_plans/release13.tsv
+export PAD_PLAN = $(FLOW_DIR)/pad_plans/release14.tsv
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
