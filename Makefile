@@ -527,6 +527,29 @@ io-supply:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/io_supply.py | tee $(CHECKS_DIR)/io_supply.txt; test $${PIPESTATUS[0]} -eq 0
 
+# Simultaneous switching of the output pads
+# A plan is a named pad plan under flow/pad_plans/ or a layout's pad list. The full sweep takes
+# longer than sign-off can carry, so the release run calls it as a target of its own.
+PAD_PLAN ?= flow/pad_plans/release13.tsv
+SWITCHING_DIR = $(BUILD)/switching/$(basename $(notdir $(PAD_PLAN)))
+SWITCHING_FLAGS ?=
+
+pad-switching:
+	@mkdir -p $(SWITCHING_DIR)
+	@start=$$SECONDS; python3 scripts/pad_switching.py $(PAD_PLAN) --out $(SWITCHING_DIR) --threads $(THREADS) \
+	  $(SWITCHING_FLAGS) 2>&1 | tee $(SWITCHING_DIR).log; status=$${PIPESTATUS[0]}; \
+	echo "pad switching: $(PAD_PLAN) exit $$status after $$((SECONDS - start)) s at $(THREADS) threads" | tee -a $(SWITCHING_DIR).log; \
+	test $$status -eq 0
+
+# Bad input: one IO supply pair for the whole north side at twice the stated lead inductance
+pad-switching-case:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,pad_switching_one_pair,$(MAKE) --no-print-directory pad-switching \
+	  PAD_PLAN=tests/cases/pad_switching_one_pair/one_pair.tsv \
+	  SWITCHING_FLAGS="--corners fast --sweep stated --stated-nh 10 --cases N15_fall_low_far",cases miss their budget)
+
+.PHONY: pad-switching pad-switching-case
+
 # Strict antenna deck
 # The kit's antenna deck passes a gate as soon as any diffusion shares its net, even where only a
 # higher metal joins the two. This copy counts a layer's metal only while no diffusion is joined at

@@ -103,14 +103,14 @@ def pad_figures(library, cell_name, pin_name, slew, load):
 
 
 # LEF bands of the pad ring's supply rails, per layer, in the cell's y
-def ring_bands(lef_file):
+def ring_bands(lef_file, rails=("iovdd", "iovss")):
     with open(lef_file) as handle:
         text = handle.read()
     macro = re.search(rf"MACRO {RING_CELL}\b(.*?)END {RING_CELL}", text, re.S)
     if macro is None:
         fail(f"no macro {RING_CELL} in {lef_file}")
     bands = {}
-    for rail in ("iovdd", "iovss"):
+    for rail in rails:
         pin = re.search(rf"PIN {rail}\b(.*?)END {rail}", macro.group(1), re.S)
         if pin is None:
             fail(f"no pin {rail} in {RING_CELL}")
