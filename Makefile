@@ -546,7 +546,7 @@ pad-switching-case:
 	@mkdir -p $(CASES_DIR)
 	@$(call expect_failure,pad_switching_one_pair,$(MAKE) --no-print-directory pad-switching \
 	  PAD_PLAN=tests/cases/pad_switching_one_pair/one_pair.tsv \
-	  SWITCHING_FLAGS="--corners fast --sweep stated --stated-nh 10 --cases N15_fall_low_far",cases miss their budget)
+	  SWITCHING_FLAGS="--corners fast --sweep stated --stated-nh 10 --cases 'N15_(fall_low|rise_high)_far'",misses its budget)
 
 .PHONY: pad-switching pad-switching-case
 

@@ -629,6 +629,7 @@ def main():
     table = os.path.join(args.out, "cases.tsv")
     failures = []
     with open(table, "w") as handle:
+        handle.write(f"# Cases of {args.plan} at {args.stated_nh:g} nH, written by scripts/pad_switching.py\n")
         handle.write("case\tcorner\tlargest_nh\tat_nh\tpass\tglitch_v\tglitch_limit_v\tglitch_at\tinput_v\t"
                      "input_limit_v\tinput_at\tpushout_ns\tpushout_limit_ns\tpushout_at\tgmin_s\n")
         for case in cases:
@@ -650,8 +651,11 @@ def main():
                 else:
                     at = args.stated_nh
                 if largest is None or largest < args.stated_nh:
+                    reason = ("did not run to the end" if "problems" in stated else
+                              f"misses its budget (glitch {stated['glitch']:.3f} V, input {stated['input']:.3f} V, "
+                              f"push-out {stated['pushout']:.3f} ns)")
                     failures.append(f"{case['name']} {corner}: largest passing "
-                                    f"{'none' if largest is None else f'{largest:g} nH'}")
+                                    f"{'none' if largest is None else f'{largest:g} nH'}, {reason}")
                 if "problems" in stated:
                     handle.write(f"{case['name']}\t{corner}\t{'-' if largest is None else f'{largest:g}'}\t{at:g}\t"
                                  f"no\t-\t-\t-\t-\t-\t-\t-\t-\t{'; '.join(stated['problems'])}\t{stated['gmin']:g}\n")
