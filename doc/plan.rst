@@ -527,3 +527,111 @@ Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncer
      - Scan inputs change 0 to 10 ns after the 40 ns edge, and scan outputs must be valid 10 ns before the next edge.
 
 The 10 pF board load is above the output pads' Liberty capacitance limit (2.6 pF for the 30 mA pad, slow) but inside their delay tables (2 to 30 pF). Each output pad's outside pin is therefore exempted from the capacitance check with that reason and held to the tables' range.
+
+Simultaneous switching of the output pads
+-----------------------------------------
+
+Every ``play_clk`` edge falls on a ``core_clk`` edge, so the 16 playout clocks of the north or the east side can switch on one edge, and in scan shift all 34 outputs can, because the chains hold every flop, the NCO output registers included. The current of these edges flows through the package leads of the IO supply pads and bounces the pad ring's IOVDD and IOVSS against the board. You see the bounce as a glitch on a quiet output, as a later edge on a switching one, and, through the input pads' protection diodes, at the input receivers. ``scripts/pad_switching.py`` (``make pad-switching``) measures it in a transient deck of the whole pad ring, and the limits below are the specification's.
+
+Deck
+~~~~
+
+The deck is built from the kit's SPICE netlists of the input, output and supply pads and the kit's device models, which it includes where they lie, and it runs in ngspice 45 through the kit's own start file. Each deck holds every pad of the plan at its site:
+
+- the pad ring's IOVDD, IOVSS, VDD and VSS rails as resistive and inductive segments between the pad positions and the die corners, with the resistance of the pad LEF's rail bands and the technology LEF's sheet resistance, as in the pad supply estimate of the integration notes (0.143, 0.125, 0.735 and 0.735 ohm/mm);
+- each supply pad through its own bond wire and package lead to the board planes, with board decoupling at each supply lead;
+- each output through its own bond wire and lead into 10 pF on the board, its ``c2p`` driven by a core-level ramp of 0.17 ns (10 to 90%) referred to its local core ground;
+- each input driven low or high from a board source through its own lead, its ``p2c`` loaded with 24 fF and observed against its local core rails;
+- the core supply, because the output pads' predrivers return their gate charge through core VSS: every VDD and VSS pad feeds a core grid node that holds the core's on-die capacitance and its DC current.
+
+A stagger is read from the plan's ``stagger`` column. The offset of a group is the sum of its delay cells' delays at that corner from the standard-cell Liberty, each cell loaded by the next cell's input and the last by the pad's ``c2p``, starting from the 0.17 ns core slew. For ``sg13g2_dlygate4sd3_1`` into a pad this gives 0.38 ns at the fast corner and 0.81 to 0.84 ns at the slow corner.
+
+The corners are slow (MOS ss, core 1.08 V, pad 3.0 V, 125 C), typical (tt, 1.20 V, 3.3 V, 25 C) and fast (ff, 1.32 V, 3.6 V, -40 C), with the kit's diode corner of the same name and its typical resistors.
+
+Package and board
+~~~~~~~~~~~~~~~~~
+
+The kit has no package model, so the package is an assumption. The chip goes into an 80-pin LQFP of 12 mm body.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Item
+     - Value
+     - Derivation
+   * - Bond wire
+     - 2.6 nH, 0.12 ohm
+     - 25 um gold wire of about 2.5 mm from the die's pads (2.44 mm die) to the lead tips. A round wire has L = 0.2 l (ln(2l/r) - 0.75) nH with l in mm, and gold gives 50 mohm/mm at this diameter.
+   * - Lead
+     - 2.5 nH, 2 mohm
+     - About 3.5 mm of copper lead, 0.22 x 0.127 mm, from its tip to the board. A flat strip has L = 0.2 l (ln(2l/(w+t)) + 0.5) nH.
+   * - Lead and bond wire, the stated LQFP figure
+     - 5.0 nH, 0.13 ohm
+     - The sum, taken for every lead, signal and supply alike. Corner leads are longer and middle leads shorter.
+   * - Mutual inductance between leads
+     - none
+     - Neighbouring leads whose currents flow the same way (outputs switching together) couple to a larger effective inductance, and a supply lead beside the signal lead whose return it carries couples to a smaller one. Neither is modelled. The sweep covers the uncertainty.
+   * - Pad ring rails
+     - 0.5 nH/mm, 1 fF/um
+     - A 50 um wide band of 1 mm has about 0.84 nH of partial self-inductance by the strip formula, less the mutual inductance of the neighbouring rail that carries the return current. The capacitance is that of the Metal3 to TopMetal1 bands over the field, placed from IOVDD to IOVSS, from VDD to VSS, and from IOVSS and VSS to the substrate.
+   * - Board decoupling
+     - 100 nF, 1 nH, 20 mohm at each supply lead
+     - One 0402 ceramic capacitor per supply pin, its inductance including its vias. Each lead reaches its plane through 0.2 nH of via, and each plane is fed by a regulator through 5 nH and 20 mohm with 10 uF of bulk capacitance.
+   * - Input source impedance
+     - 50 ohm
+     - An LVCMOS driver of about 25 ohm behind a 22 to 33 ohm series resistor. A higher impedance lets the pad follow the on-die rails more closely through its diodes.
+   * - Core
+     - 1 nF, 0.5 ohm, 62.8 mA, 0.2 ohm per pad
+     - 75.36 mW at 1.2 V is 62.8 mA. The switched capacitance is 75.36 mW / (1.2 V)^2 / 133.33 MHz = 0.39 nF per cycle, and the idle cells hold about two and a half times as much between the rails. Sign-off's static IR drop of 3.54 mV at 62.8 mA gives 56 mohm for the four pads in parallel, about 0.2 ohm for each pad's path into the grid.
+
+Every case is swept over a lead inductance of 0.5, 1, 2, 3, 4, 5, 6, 8 and 10 nH, applied to every lead, bond wire included. A case starts at the stated 5.0 nH, climbs the sweep while it passes and descends while it fails. The values below the first one that passes are taken to pass and are not run, unless ``--from-bottom`` is given. The result of a case and corner is the largest inductance at which it and the lower values run meet the budget.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Measure
+     - Limit
+     - Slow, typical, fast
+   * - Quiet output held low, peak above board ground
+     - Half of the 0.8 V that an LVCMOS 3.3 V receiver leaves below its input low limit
+     - 0.40, 0.40, 0.40 V
+   * - Quiet output held high, droop below the corner's pad supply
+     - Half of the margin above the receiver's 2.0 V input high limit, (VDDIO - 2.0) / 2
+     - 0.50, 0.65, 0.80 V
+   * - Input ``p2c``, deviation from its level against the local core rails
+     - Never crosses half the core supply
+     - 0.54, 0.60, 0.66 V
+   * - Push-out of a switching output's edge
+     - 12 - 0.45 - 8.37 - 1.05 x (largest group offset at the slow corner) - (the drive's extra delay at the slow corner)
+     - 3.18 ns with 30 mA pads and no stagger
+
+The push-out is the last 50% crossing of a switching output on the board, less the same crossing of an output of the same drive switching alone in the same deck, both measured from the core-side 50% point of the output's own ramp. The reference output is the one of its drive nearest to an IOVSS pad. The push-out adds to the clock-to-out, which must stay at 12 ns or less into 10 pF at the slow corner with the +0.45 ns setup goal kept, and 8.37 ns is release 1.3's slow-corner clock-to-out of ``play_clk``. The 16 mA pad is 0.16 ns slower than the 30 mA pad at 10 pF and the slow corner. The limit is applied at every corner, which is conservative.
+
+The stagger's room is set at the slow corner, where a delay cell is about 2.2 times slower than at the fast corner, 2.33 times with OCV. The fast-corner spread of all groups must therefore stay within
+
+   (12 - 0.45 - 8.37 - push-out - extra pad delay) / 2.33
+
+which is 1.36 ns before push-out with the 30 mA pad. One ``sg13g2_dlygate4sd3_1`` (0.38 ns fast, 0.84 ns slow) leaves 12 - 0.45 - 8.37 - 0.88 - 0.16 = 2.14 ns of push-out for 16 mA pads in two groups, and two in a chain (0.64 ns fast, 1.43 ns slow) leave 1.52 ns for three groups.
+
+Cases
+~~~~~
+
+Each plan runs these cases at the three corners:
+
+- per side with playout clocks, 15 outputs rising together and falling together, with the 16th held low and then high, once the output nearest to the side's IO supply pad of the held level's rail and once the farthest (a side without one counts from the nearest on the ring), with every input at the held level;
+- all 32 playout clocks together, rising and falling, with every input low and then high and ``irq`` and ``ring_out`` held at the inputs' level;
+- scan shift, all 34 outputs switching on one edge, with every input low and then high.
+
+Every input is a victim in every case, ``core_clk``, ``arr_clk``, ``ring_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode`` among them, and every quiet output is a victim as well. A case fails when any of them misses its budget, when any simulation fails or does not converge, or when any measurement is missing, and ``make pad-switching`` fails when any case's largest passing inductance is below 5.0 nH.
+
+Convergence
+~~~~~~~~~~~
+
+With ngspice's default settings the first transient of the 30 mA pad stops with the time step too small at the gate diode of its NMOS clamp (``XDGATE``, the kit's ``dantenna`` model). That model combines a soft breakdown (``nbv`` = 48.9) with a breakdown current that puts ngspice's fitted breakdown voltage below zero, so its breakdown branch switches on three thermal voltages into reverse bias with a step in current of about 37 pA for this diode (a DC sweep of the diode alone shows it between 75 and 80 mV). Behind the model's 714 kohm of series resistance the diode's internal node has no solution within Newton's tolerances while the clamp gate settles at IOVSS, and the time step shrinks to nothing. No tolerance, integration method or step limit helps on the diode alone. A gmin of 10 nS or more, which ngspice places across every junction, lets the iteration step across, and the larger diodes of the full deck need 100 nS. The deck therefore runs with Gear integration and gmin at 10 nS. A deck that fails, or that has not finished after 400 s, runs again at 100 nS and then at 1 uS. At 3.6 V that leaks 0.36 uA per diode element, under 0.5 mA over the whole ring. The case table records the gmin of each run.
+
+The full deck needs three more settings. The kit's resistors take their body to a node ``sub!`` that its netlist leaves floating, which makes the matrix singular, so the deck declares it global and ties it to board ground. Each ring node gets its rail capacitance, because a corner node joined only by two inductors failed to converge. The KLU solver factors the deck's matrix about 13 times faster than the default sparse solver (3.4 against 46 ms for each iteration).
