@@ -585,7 +585,7 @@ The kit has no package model, so the package is an assumption. The chip goes int
      - 1 nF, 0.5 ohm, 62.8 mA, 0.2 ohm per pad
      - 75.36 mW at 1.2 V is 62.8 mA. The switched capacitance is 75.36 mW / (1.2 V)^2 / 133.33 MHz = 0.39 nF per cycle, and the idle cells hold about two and a half times as much between the rails. Sign-off's static IR drop of 3.54 mV at 62.8 mA gives 56 mohm for the four pads in parallel, about 0.2 ohm for each pad's path into the grid.
 
-Every case is swept over a lead inductance of 0.5, 1, 2, 3, 4, 5, 6, 8 and 10 nH, applied to every lead, bond wire included. A case starts at the stated 5.0 nH, climbs the sweep while it passes and descends while it fails. The values below the first one that passes are taken to pass and are not run, unless ``--from-bottom`` is given. The result of a case and corner is the largest inductance at which it and the lower values run meet the budget.
+Every case is swept over a lead inductance of 0.5, 1, 2, 3, 4, 5, 6, 8 and 10 nH, applied to every lead, bond wire included. A case starts at the stated 5.0 nH, climbs the sweep while it passes and descends while it fails. The values below the first one that passes are taken to pass and are not run, unless ``--from-bottom`` is given. The result of a case and corner is the largest inductance at which it and the lower values run meet the budget. A deck takes 80 to 250 s, so one corner at one inductance (24 cases and the reference edges) takes about 14 minutes at 8 threads, the three corners at the stated inductance about 45 minutes, and the full sweep several hours. ``make pad-switching`` therefore runs outside ``make signoff``, and the release run calls it as a target of its own.
 
 Budgets
 ~~~~~~~
