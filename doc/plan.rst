@@ -538,11 +538,11 @@ Deck
 
 The deck is built from the kit's SPICE netlists of the input, output and supply pads and the kit's device models, which it includes where they lie, and it runs in ngspice 45 through the kit's own start file. Each deck holds every pad of the plan at its site:
 
-- the pad ring's IOVDD, IOVSS, VDD and VSS rails as resistive and inductive segments between the pad positions and the die corners, with the resistance of the pad LEF's rail bands and the technology LEF's sheet resistance, as in the pad supply estimate of the integration notes (0.143, 0.125, 0.735 and 0.735 ohm/mm);
-- each supply pad through its own bond wire and package lead to the board planes, with board decoupling at each supply lead;
-- each output through its own bond wire and lead into 10 pF on the board, its ``c2p`` driven by a core-level ramp of 0.17 ns (10 to 90%) referred to its local core ground;
-- each input driven low or high from a board source through its own lead, its ``p2c`` loaded with 24 fF and observed against its local core rails;
-- the core supply, because the output pads' predrivers return their gate charge through core VSS: every VDD and VSS pad feeds a core grid node that holds the core's on-die capacitance and its DC current.
+- The pad ring's IOVDD, IOVSS, VDD and VSS rails as resistive and inductive segments between the pad positions and the die corners, with the resistance of the pad LEF's rail bands and the technology LEF's sheet resistance, as in the pad supply estimate of the integration notes (0.143, 0.125, 0.735 and 0.735 ohm/mm).
+- Each supply pad through its own bond wire and package lead to the board planes, with board decoupling at each supply lead.
+- Each output through its own bond wire and lead into 10 pF on the board, its ``c2p`` driven by a core-level ramp of 0.17 ns (10 to 90%) referred to its local core ground.
+- Each input driven low or high from a board source through its own lead, its ``p2c`` loaded with 24 fF and observed against its local core rails.
+- The core supply, because the output pads' predrivers return their gate charge through core VSS: every VDD and VSS pad feeds a core grid node that holds the core's on-die capacitance and its DC current.
 
 A stagger is read from the plan's ``stagger`` column. The offset of a group is the sum of its delay cells' delays at that corner from the standard-cell Liberty, each cell loaded by the next cell's input and the last by the pad's ``c2p``, starting from the 0.17 ns core slew. For ``sg13g2_dlygate4sd3_1`` into a pad this gives 0.38 ns at the fast corner and 0.81 to 0.84 ns at the slow corner.
 
@@ -623,9 +623,9 @@ Cases
 
 Each plan runs these cases at the three corners:
 
-- per side with playout clocks, 15 outputs rising together and falling together, with the 16th held low and then high, once the output nearest to the side's IO supply pad of the held level's rail and once the farthest (a side without one counts from the nearest on the ring), with every input at the held level;
-- all 32 playout clocks together, rising and falling, with every input low and then high and ``irq`` and ``ring_out`` held at the inputs' level;
-- scan shift, all 34 outputs switching on one edge, with every input low and then high.
+- Per side with playout clocks, 15 outputs rising together and falling together, with the 16th held low and then high, once the output nearest to the side's IO supply pad of the held level's rail and once the farthest (a side without one counts from the nearest on the ring), with every input at the held level.
+- All 32 playout clocks together, rising and falling, with every input low and then high and ``irq`` and ``ring_out`` held at the inputs' level.
+- Scan shift, all 34 outputs switching on one edge, with every input low and then high.
 
 Every input is a victim in every case, ``core_clk``, ``arr_clk``, ``ring_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode`` among them, and every quiet output is a victim as well. A case fails when any of them misses its budget, when any simulation fails or does not converge, or when any measurement is missing, and ``make pad-switching`` fails when any case's largest passing inductance is below 5.0 nH.
 

@@ -3,7 +3,6 @@
 
 import argparse
 import concurrent.futures
-import math
 import os
 import re
 import shutil
@@ -351,7 +350,7 @@ def write_deck(path, pads, case, corner, lead_nh, geometry, offsets, gmin):
                 lines.append(f"Rfeed_{name} {own} core_{kind} {CORE_FEED_OHM}")
         elif pad["cell"] in OUTPUT_CELLS:
             lines.append(f"X{name} {' '.join(rails)} c2p_{name} {bond} {pad['cell']}")
-            lines += lead + [f"Cload_{name} board_{name} 0 {io_supply_load()}p"]
+            lines += lead + [f"Cload_{name} board_{name} 0 {board_load_pf()}p"]
             vss_local, vdd_local = rails[0], rails[1]
             if pad["instance"] in switching:
                 start = EDGE_START_NS + offsets[pad["instance"]][case["edge"]]
@@ -392,7 +391,7 @@ def write_deck(path, pads, case, corner, lead_nh, geometry, offsets, gmin):
 LOAD_PF = [None]
 
 
-def io_supply_load():
+def board_load_pf():
     return LOAD_PF[0]
 
 
@@ -454,6 +453,7 @@ def judge(case, corner, values, pads, offsets, alone, budget):
             if value is None:
                 result["missing"].append(f"input_{name}")
                 continue
+            result.setdefault("inputs", {})[pad["port"]] = value
             if value > result["input"] or result["input_at"] == "-":
                 result.update(input=value, input_at=pad["port"])
         elif pad["instance"] in switching and alone is not None:
@@ -676,6 +676,10 @@ def main():
                      f"{spread['fast']:.3f} ns fast, extra pad delay {extra:.3f} ns)\n"
                      f"runs {len(rows) + len(references) * len(reference_runs)}, wall {seconds:.0f} s at {args.threads} threads, "
                      f"simulated {simulated:.0f} s\n")
+        for port in FIRST_VICTIMS:
+            seen = [row["inputs"][port] for row in rows.values() if port in row.get("inputs", {})]
+            if seen:
+                handle.write(f"{port}: largest p2c deviation {max(seen):.3f} V over {len(seen)} runs\n")
         for line in failures:
             handle.write(f"below the stated inductance: {line}\n")
         for line in errors:
