@@ -335,6 +335,10 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	@$(call expect_failure,unloaded_cell,$(call check_loads,$(CASES_DIR)/unloaded_cell.def,$(CASES_DIR)/unloaded_cell.txt),2 standard cells)
 	@$(call expect_failure,hold_miss,CASE_DIR=$(CASES_DIR)/hold_miss \
 	  $(LAYOUT_SCRIPT) tests/cases/hold_miss/run_case.tcl,Hold misses left after repair)
+	python3 tests/cases/push_out_large/make_case.py $(SWITCHING_DIR)/cases.tsv $(CASES_DIR)/push_out_large.tsv
+	@$(call expect_failure,push_out_large,python3 scripts/port_paths.py build/signoff/$(SIGNOFF_NAME)/timing \
+	  --pad-list $(HANDOFF_DIR)/$(DESIGN).pads.rst --push-out $(CASES_DIR)/push_out_large.tsv \
+	  -o $(CASES_DIR)/push_out_large.rst,push-out >)
 	tests/cases/clock_missing/make_case.sh constraints/func.sdc $(CASES_DIR)/clock_missing.sdc
 	@$(call expect_failure,clock_missing,CLOCK_REPORT=$(CASES_DIR)/clock_missing.rst \
 	  LAYOUT_SDC=$(CASES_DIR)/clock_missing.sdc LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SPEFS) $(LAYOUT_SCRIPT) scripts/clock_report.tcl)
@@ -444,7 +448,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
 SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew gate-trace \
-  pad-list tm2-spacing floorplan-final unloaded-cells scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
+  pad-list port-paths tm2-spacing floorplan-final unloaded-cells scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
@@ -537,9 +541,10 @@ io-supply:
 	PAD_PLAN=$(PAD_PLAN) python3 scripts/io_supply.py | tee $(CHECKS_DIR)/io_supply.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Simultaneous switching of the output pads
-# A plan is a named pad plan under flow/pad_plans/ or a layout's pad list. The full sweep takes
-# longer than sign-off can carry, so the release run calls it as a target of its own.
-PAD_PLAN ?= flow/pad_plans/release13.tsv
+# A plan is a named pad plan under flow/pad_plans/ or a layout's pad list, by default the plan that the
+# layout places, which the pad list holds the final layout to. The full sweep takes longer than
+# sign-off can carry, so the release run calls it as a target of its own, ahead of make signoff,
+# whose port paths add its push-out.
 SWITCHING_DIR = $(BUILD)/switching/$(basename $(notdir $(PAD_PLAN)))
 SWITCHING_FLAGS ?=
 
@@ -557,7 +562,14 @@ pad-switching-case:
 	  PAD_PLAN=tests/cases/pad_switching_one_pair/one_pair.tsv \
 	  SWITCHING_FLAGS="--corners fast --sweep stated --stated-nh 10 --cases 'N15_(fall_low|rise_high)_far'",misses its budget)
 
-.PHONY: pad-switching pad-switching-case
+# Clock-to-out of every output by stagger group, at every corner and mode, from sign-off's timing, with
+# the worst push-out at the slow corner from the switching analysis of the layout's plan added
+port-paths:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/port_paths.py build/signoff/$(SIGNOFF_NAME)/timing --pad-list $(HANDOFF_DIR)/$(DESIGN).pads.rst \
+	  --push-out $(SWITCHING_DIR)/cases.tsv -o $(CHECKS_DIR)/port_paths.rst
+
+.PHONY: pad-switching pad-switching-case port-paths
 
 # Strict antenna deck
 # The kit's antenna deck passes a gate as soon as any diffusion shares its net, even where only a

@@ -1,7 +1,7 @@
 Rovereto-ACR design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. R13-1 to R13-6 come from the review of release 1.3, which recovers power by clock gating on the same function and outline. The fixes are part of the Rovereto-ACR plan and interface specification.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. R13-1 to R13-6 come from the review of release 1.3, which recovers power by clock gating on the same function and outline. R14-1 to R14-5 come from the review of release 1.4, which measures the simultaneous switching of the output pads and designs it out at the same outline. The fixes are part of the Rovereto-ACR plan and interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,28 @@ The plan was reviewed against the requirements before design work began, by work
      - medium
      - The limit stands, the routing row stays pending as a ``tool:`` row that says the command cannot serve a padded chip, and the project's floorplan check of the final layout holds the signal layers.
      - ``make floorplan-final`` and its bad input ``high_metal``, and ``signoff/pending``
+   * - R14-1
+     - The stagger's room was quoted at the slow corner but its offsets were sized at the fast one. A delay cell is about 2.2 times slower at the slow corner, 2.33 with OCV, so two 16 mA groups one fast edge apart gave 8.37 + 0.16 + 1.73 x 2.33 = 12.56 ns of clock-to-out at the slow corner, over 12 ns before any push-out.
+     - high
+     - The fast-corner spread of the stagger is derived first from the slow corner's room, (12 - 0.45 - 8.37 - push-out - extra pad delay) / 2.33, and drive, group count and supply plan are chosen together.
+     - the derivation in the plan (section "Simultaneous switching of the output pads"), the port paths per group at every corner from sign-off's timing (``make port-paths``, run record "Release 1.4") and sign-off's setup at the slow corner
+   * - R14-2
+     - The case list missed the worst cases. With 15 north outputs switching and one disabled flow's ``play_clk`` held low, the quiet victim shares the north IOVSS node with 15 falling edges, and in scan shift all 34 outputs can switch on one edge, not 17.
+     - high
+     - 15-plus-one cases per side, the victim next to and farthest from the side's IO supply pads, held low and high, and a shift case with all 34 outputs switching.
+     - the deck's case table (``make pad-switching``, run record "Simultaneous switching of the output pads")
+   * - R14-3
+     - The input pads were left out as victims. The input receivers run on the core supply, but the pad and the receiver node are tied to IOVDD and IOVSS through protection diodes, so a bounce of IOVSS by a diode drop above a low input reaches the receiver, and the west side, which has no IO supply pad, follows.
+     - high
+     - Every input is driven from a board source of stated impedance through its own lead in every case, and no ``p2c`` may cross half the core supply.
+     - the deck's input victims in every case (``make pad-switching``)
+   * - R14-4
+     - A pad supply move could leave the south and west sides unfed and escape the deck, and moving the north and east core pads away takes the predrivers' return, which flows in core VSS.
+     - high
+     - The deck holds the core VDD and VSS rails, pads and leads, a plan keeps the requirements' table (74 pads, four each of VDD, VSS, IOVDD and IOVSS, the core clock pad at the south-west corner) and is judged with every victim, the inputs included.
+     - the deck on the chosen pad plan, the pad list's check against the plan (``make pad-list``) and sign-off's IR drop
+   * - R14-5
+     - Results per nanohenry cannot be applied later: the bounce is not linear in inductance once the drivers lose gate drive and the lead rings, and a target that the deck must fail on release 1.3 would fix the result before the assumption is made.
+     - high
+     - Each case is swept over a stated range of lead inductance and reports the largest inductance that meets its budget, which must be at least the stated LQFP figure. Release 1.3's plan is reported as it comes, and the check's bad input is built to fail.
+     - the deck's sweep table and its bad input (``make pad-switching-case``)
