@@ -7,15 +7,10 @@ import re
 import sys
 from collections import defaultdict
 
-from io_supply import children, parse_liberty, table_value
+from pad_switching import Timing
 
-CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+CORNERS = {"slow_1p08V_125C": "slow", "typ_1p20V_25C": "typ", "fast_1p32V_m40C": "fast"}
 MODES = ["func", "shift", "capture"]
-STDCELL_LIB = "sg13g2_stdcell_{}.lib"
-
-# Slew into the first delay cell and the load of the last, where the pad's c2p pin takes over
-INPUT_SLEW_NS = 0.1
-PAD_PIN_PF = 0.006
 
 
 def fail(message):
@@ -65,31 +60,6 @@ def read_timing(path):
     return periods, setup_margin, hold_margin, delays, setups, holds
 
 
-# Delay of a chain of delay cells at a corner, each into the next cell's input and the last into the pad
-def stagger_delay(libraries, stagger):
-    if stagger == "-":
-        return 0.0
-    cells = stagger.split("+")
-    total = 0.0
-    slew = INPUT_SLEW_NS
-    for index, name in enumerate(cells):
-        cell = children(libraries, "cell", name)
-        if not cell:
-            fail(f"no cell {name} in the standard-cell library")
-        if index + 1 < len(cells):
-            next_pin = children(children(libraries, "cell", cells[index + 1])[0], "pin", "A")[0]
-            load = float(next_pin[2]["capacitance"])
-        else:
-            load = PAD_PIN_PF
-        timing = children(children(cell[0], "pin", "X")[0], "timing")[0]
-        rise = table_value(children(timing, "cell_rise")[0], slew, load)
-        fall = table_value(children(timing, "cell_fall")[0], slew, load)
-        total += (rise + fall) / 2
-        slew = (table_value(children(timing, "rise_transition")[0], slew, load)
-                + table_value(children(timing, "fall_transition")[0], slew, load)) / 2
-    return total
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", help="sign-off's timing folder")
@@ -103,7 +73,7 @@ def main():
     pads = read_pad_list(args.pad_list)
     outputs = sorted((port for port, pad in pads.items() if pad["cell"].startswith("sg13g2_IOPadOut")),
                      key=lambda port: [int(text) if text.isdigit() else text for text in re.split(r"(\d+)", port)])
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib")
+    timing = Timing()
     print(f"Port paths: {len(outputs)} outputs from {args.pad_list}")
 
     # Read the deck's worst push-out at the slow corner
@@ -138,7 +108,6 @@ def main():
             if not os.path.exists(path):
                 fail(f"no sign-off timing table {path}")
             periods, setup_margin, hold_margin, delays, setups, holds = read_timing(path)
-            libraries = parse_liberty(os.path.join(kit, STDCELL_LIB.format(corner)))
             latest = defaultdict(list)
             for port in outputs:
                 if (port, "-max") not in delays or port not in setups or port not in holds:
@@ -151,27 +120,28 @@ def main():
                 rows.append([mode, corner, port, pad["side"], pad["stagger"], f"{setups[port]:.3f}", f"{late:.3f}",
                              f"{holds[port]:.3f}", f"{early:.3f}"])
                 if port.startswith("play_clk"):
-                    latest[(pad["side"], pad["stagger"])].append(late)
+                    latest[(pad["side"], pad["stagger"], pad["cell"])].append(late)
 
                 # Hold the slow corner's clock-to-out, push-out added, to the limit less the goal
-                if mode == "func" and corner == CORNERS[0] and clock == "core_clk":
+                if mode == "func" and CORNERS[corner] == "slow" and clock == "core_clk":
                     total = late + (push_out or 0.0)
                     if total > args.limit - args.goal:
                         failures.append(f"{port}: {late:.3f} ns clock-to-out + {push_out or 0.0:.3f} ns push-out "
                                         f"> {args.limit - args.goal:.2f} ns")
 
-            # Set each group's measured offset beside its designed delay
-            for side in sorted({side for side, _ in latest}):
-                base = [values for (group_side, stagger), values in latest.items()
-                        if group_side == side and stagger == "-"]
+            # Set each group's measured offset beside the switching analysis's offset, the mean of its
+            # rising and falling delay
+            for side in sorted({key[0] for key in latest}):
+                base = [values for key, values in latest.items() if key[0] == side and key[1] == "-"]
                 if not base:
                     continue
                 reference = sum(base[0]) / len(base[0])
-                for (group_side, stagger), values in sorted(latest.items()):
+                for (group_side, stagger, cell), values in sorted(latest.items()):
                     if group_side != side:
                         continue
                     measured = sum(values) / len(values) - reference
-                    designed = stagger_delay(libraries, stagger)
+                    offsets = timing.stagger(CORNERS[corner], stagger, cell)
+                    designed = (offsets["rise"] + offsets["fall"]) / 2
                     group_rows.append([mode, corner, side, stagger, str(len(values)), f"{min(values):.3f}",
                                        f"{max(values):.3f}", f"{measured:.3f}", f"{designed:.3f}"])
 
@@ -183,7 +153,7 @@ def main():
                      "uncertainty and the setup slack (late), or the hold slack plus the output delay and the "
                      "hold uncertainty (early), measured from the clock port.\n\n")
         write_table(handle, ["Mode", "Corner", "Side", "Stagger", "Outputs", "Earliest late (ns)",
-                             "Latest late (ns)", "Offset, measured (ns)", "Offset, designed (ns)"], group_rows)
+                             "Latest late (ns)", "Offset, measured (ns)", "Offset, analysis (ns)"], group_rows)
         handle.write("\n")
         write_table(handle, ["Mode", "Corner", "Port", "Side", "Stagger", "Setup slack (ns)", "Late (ns)",
                              "Hold slack (ns)", "Early (ns)"], rows)
