@@ -39,13 +39,13 @@ The chip has 74 pads on an 80-site ring (20 sites a side). Every signal pad uses
    * - ``play_clk[15:0]``
      - out
      - E
-     - ``sg13g2_IOPadOut30mA``
+     - ``sg13g2_IOPadOut16mA``
      - playout clocks of flows 0 to 15
      - scan out, chains 0 to 15
    * - ``play_clk[31:16]``
      - out
      - N
-     - ``sg13g2_IOPadOut30mA``
+     - ``sg13g2_IOPadOut16mA``
      - playout clocks of flows 16 to 31
      - ``play_clk[16]`` is scan out of chain 16, the rest keep their function
    * - ``core_clk``
@@ -75,7 +75,7 @@ The chip has 74 pads on an 80-site ring (20 sites a side). Every signal pad uses
    * - ``ring_out``
      - out
      - S
-     - ``sg13g2_IOPadOut30mA``
+     - ``sg13g2_IOPadOut16mA``
      - register ring data out
      - none
    * - ``test_mode``
@@ -93,11 +93,13 @@ The chip has 74 pads on an 80-site ring (20 sites a side). Every signal pad uses
    * - ``irq``
      - out
      - S
-     - ``sg13g2_IOPadOut30mA``
+     - ``sg13g2_IOPadOut16mA``
      - interrupt, active high level
      - none
 
-The 16 supply pads are placed as follows.
+The 16 supply pads are placed as follows. The north and east sides, which hold the 32 playout
+clocks, each have two IO supply pairs, and the core supply pads stand on the west and south sides.
+The sites of every pad are in the pad list (``runs/pad_list.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -115,23 +117,59 @@ The 16 supply pads are placed as follows.
      - 0
      - 20
    * - N
-     - 1
-     - 1
-     - 1
-     - 1
+     - 0
+     - 0
+     - 2
+     - 2
      - 20
    * - E
-     - 1
-     - 1
-     - 1
-     - 1
+     - 0
+     - 0
+     - 2
+     - 2
      - 20
    * - S
-     - 1
-     - 1
-     - 2
-     - 2
+     - 3
+     - 3
+     - 0
+     - 0
      - 14
+
+Release 1.4 moved eight supply pads against release 1.3. The signal pads kept their sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side and site
+     - Release 1.3
+     - Release 1.4
+   * - N 9
+     - VSS
+     - IOVDD
+   * - N 10
+     - VDD
+     - IOVSS
+   * - E 9
+     - VDD
+     - IOVSS
+   * - E 10
+     - VSS
+     - IOVDD
+   * - S 6
+     - IOVDD
+     - VDD
+   * - S 8
+     - IOVSS
+     - VSS
+   * - S 10
+     - IOVDD
+     - VDD
+   * - S 12
+     - IOVSS
+     - VSS
+
+Sites count from west to east on the north and south sides and from south to north on the west and
+east sides, from 0.
 
 Pad timing
 ~~~~~~~~~~
@@ -164,6 +202,47 @@ All figures are at the pads and refer to the rising edge of the named clock. Eve
      - valid 10 ns before the next edge
 
 ``arr_clk`` and ``ring_clk`` are asynchronous to ``core_clk`` and to each other.
+
+The outputs driven from ``core_clk`` leave the chip in four groups, so that the edges of one side do
+not all draw on its IO supply at once. Each group has the same number of playout clocks on the north
+and on the east side, interleaved along the side, and follows the one before by one delay cell
+(``sg13g2_dlygate4sd3_1``) between the output register and the pad. The offsets below are the
+delays of those cells into the pad at each corner, as the switching analysis takes them. Sign-off's
+timing of the port paths measures them again on the final layout, and the run record of release 1.4
+sets the two side by side. The 12 ns limit above holds for the latest group, offset and the
+switching push-out included. Scan outputs in shift keep their group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outputs
+     - Offset, fast (ns)
+     - Offset, typical (ns)
+     - Offset, slow (ns)
+   * - 0
+     - ``play_clk`` 0, 7, 9, 12, 19, 22, 24, 31, and ``ring_out``
+     - 0
+     - 0
+     - 0
+   * - 1
+     - ``play_clk`` 1, 4, 10, 13, 18, 21, 27, 30, and ``irq``
+     - 0.387
+     - 0.546
+     - 0.822
+   * - 2
+     - ``play_clk`` 2, 5, 11, 14, 17, 20, 26, 29
+     - 0.632
+     - 0.906
+     - 1.396
+   * - 3
+     - ``play_clk`` 3, 6, 8, 15, 16, 23, 25, 28
+     - 0.877
+     - 1.267
+     - 1.970
+
+``ring_out`` is timed from ``ring_clk`` and changes only in the register ring's frames, so it stays in
+group 0, where its 12 ns clock-to-out keeps its setup margin. In shift it switches with group 0.
 
 Arrival port
 ------------
