@@ -229,6 +229,21 @@ point from a 10 nS solution into a larger-gmin run with ``.nodeset`` ran out
 of memory, and neither the default sparse solver nor trapezoidal integration
 passed the point where the time step collapsed.
 
+Slow corner
+-----------
+
+A start at the slow corner ran ``paired16_g3``'s all-32 and shift cases at
+5.0 nH (``--corners slow --cases 'play32|shift34'``), to measure the push-out
+where its limit is set. Every deck there ran past the 400 s limit at 10 nS of
+gmin. The rising reference edge then finished at 100 nS (``play_clk[11]``
+alone, 4.015 ns from its core-side ramp to the board, against the Liberty's
+4.29 ns for the 16 mA pad with its internal edge), but the falling reference
+and all five of the cases that had finished (both all-32 falling cases, the
+all-32 rising cases and one shift case) failed at every step of the ladder:
+the time step collapsed at 100 nS and the operating point was not found at
+1 uS. The run was stopped there, after 16 minutes, with three shift cases
+unfinished.
+
 Bad input
 ---------
 
@@ -266,8 +281,10 @@ Open items
   smaller package, or double bonds on the IOVSS pads, which the requirements'
   table does not allow today) or fewer outputs switching on one edge can close
   it.
-- The slow and typical corners were not run, so the push-out has not been
-  measured where its limit is set.
+- The typical corner was not run. At the slow corner the falling decks do
+  not converge with the ladder, and its decks need more than the 400 s that
+  an attempt is given, so the push-out has not been measured where its limit
+  is set. The check fails there, as it must, until the convergence is solved.
 - The sweep ran only below the stated inductance, and only for the two worst
   cases of the best candidate. Values below the first passing one are taken
   to pass.
