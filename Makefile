@@ -206,8 +206,8 @@ SPEF_OF = $(HANDOFF_DIR)/$(DESIGN)_$(1).spef
 LAYOUT_SPEFS = LAYOUT_SPEF_SLOW=$(call SPEF_OF,slow_1p08V_125C) LAYOUT_SPEF_TYP=$(call SPEF_OF,typ_1p20V_25C) \
   LAYOUT_SPEF_FAST=$(call SPEF_OF,fast_1p32V_m40C)
 
-# The pad plan that the layout places, from the layout settings
-PAD_PLAN = $(call flow_setting,PAD_PLAN)
+# The pad plan that the layout places, read from the layout settings once, on first use
+PAD_PLAN = $(eval PAD_PLAN := $(shell $(LAYOUT_MAKE) print-PAD_PLAN | sed -n 's/^PAD_PLAN: //p'))$(PAD_PLAN)
 
 pad-list:
 	PAD_PLAN=$(PAD_PLAN) PAD_LIST=$(HANDOFF_DIR)/$(DESIGN).pads.rst LAYOUT_DB=$(FINAL_DB) $(LAYOUT_SCRIPT) scripts/pad_list.tcl
