@@ -80,7 +80,7 @@ south to north and north and south from west to east:
      - ``arr_data[6]``
      - ``play_clk[26]``
      - ``play_clk[5]``
-     - IOVDD
+     - VDD
    * - 8
      - ``arr_data[7]``
      - ``play_clk[25]``
@@ -90,17 +90,17 @@ south to north and north and south from west to east:
      - VDD
      - ``play_clk[24]``
      - ``play_clk[7]``
-     - IOVSS
+     - VSS
    * - 10
      - ``arr_clk``
-     - VSS
-     - VDD
+     - IOVDD
+     - IOVSS
      - ``irq``
    * - 11
      - VSS
-     - VDD
-     - VSS
+     - IOVSS
      - IOVDD
+     - VDD
    * - 12
      - ``arr_valid``
      - ``play_clk[23]``
@@ -110,7 +110,7 @@ south to north and north and south from west to east:
      - ``arr_data[8]``
      - ``play_clk[22]``
      - ``play_clk[9]``
-     - IOVSS
+     - VSS
    * - 14
      - ``arr_data[9]``
      - ``play_clk[21]``
@@ -158,9 +158,9 @@ Every pad is a cell of the kit's SG13G2 IO library.
    * - ``sg13g2_IOPadIn``
      - 24: ``arr_clk``, ``arr_valid``, ``arr_data[15:0]``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_in``, ``test_mode``, ``scan_en``
      - input
-   * - ``sg13g2_IOPadOut30mA``
+   * - ``sg13g2_IOPadOut16mA``
      - 34: ``play_clk[31:0]``, ``ring_out``, ``irq``
-     - output, 30 mA drive, rated for a 10 pF board load
+     - output, 16 mA drive, rated for a 10 pF board load
    * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
      - 4 each
      - core supply VDD and ground VSS
@@ -184,23 +184,27 @@ Every pad is a cell of the kit's SG13G2 IO library.
      - 0
      - 0
    * - North
-     - 1
-     - 1
-     - 1
-     - 1
+     - 0
+     - 0
+     - 2
+     - 2
      - 16
    * - East
-     - 1
-     - 1
-     - 1
-     - 1
+     - 0
+     - 0
+     - 2
+     - 2
      - 16
    * - South
-     - 1
-     - 1
+     - 3
+     - 3
+     - 0
+     - 0
      - 2
-     - 2
-     - 2
+
+Release 1.4 moved eight supply pads against release 1.3 (north and east sites 10 and 11 from the
+core supply to the pad supply, south sites 7, 9, 11 and 13 from the pad supply to the core supply,
+counted from 1 as above). The interface specification, section Pads, lists each one.
 
 The core supply is 1.20 V nominal (1.08 V at the slow corner, 1.32 V at the
 fast one) and the pad supply 3.3 V nominal (3.0 V and 3.6 V).

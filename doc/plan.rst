@@ -635,3 +635,40 @@ Convergence
 With ngspice's default settings the first transient of the 30 mA pad stops with the time step too small at the gate diode of its NMOS clamp (``XDGATE``, the kit's ``dantenna`` model). That model combines a soft breakdown (``nbv`` = 48.9) with a breakdown current that puts ngspice's fitted breakdown voltage below zero, so its breakdown branch switches on three thermal voltages into reverse bias with a step in current of about 37 pA for this diode (a DC sweep of the diode alone shows it between 75 and 80 mV). Behind the model's 714 kohm of series resistance the diode's internal node has no solution within Newton's tolerances while the clamp gate settles at IOVSS, and the time step shrinks to nothing. No tolerance, integration method or step limit helps on the diode alone. A gmin of 10 nS or more, which ngspice places across every junction, lets the iteration step across, and the larger diodes of the full deck need 100 nS. The deck therefore runs with Gear integration and gmin at 10 nS. A deck that fails, or that has not finished after 400 s, runs again at 100 nS and then at 1 uS. At 3.6 V that leaks 0.36 uA per diode element, under 0.5 mA over the whole ring. The case table records the gmin of each run.
 
 The full deck needs three more settings. The kit's resistors take their body to a node ``sub!`` that its netlist leaves floating, which makes the matrix singular, so the deck declares it global and ties it to board ground. Each ring node gets its rail capacitance, because a corner node joined only by two inductors failed to converge. The KLU solver factors the deck's matrix about 13 times faster than the default sparse solver (3.4 against 46 ms for each iteration).
+
+Release 1.4 pad ring
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 uses 16 mA output pads, staggers the playout clocks in four groups and gives each of the
+north and east sides two IO supply pairs. The deck decided each step (run record "Pad switching"):
+two pairs on each playout side with 16 mA pads halve the glitch of 15 falling outputs on a quiet
+output held low against release 1.3, and each further group takes some of what is left, less each
+time, because a 16 mA edge into 10 pF takes about 1 ns at the fast corner and the groups' edges
+overlap more as the spread grows. Four groups leave 0.38 V on the north side, 0.41 to 0.42 V on the
+east side and 0.69 V with all 32 falling, at the fast corner and 5.0 nH.
+
+A group's offset is a chain of ``sg13g2_dlygate4sd3_1`` between the scan-out multiplexer and the pad,
+one cell more for each group, so the four groups are 0, 0.39, 0.63 and 0.88 ns apart at the fast
+corner and 0, 0.82, 1.40 and 1.97 ns at the slow corner. Every playout side holds four outputs of
+each group, interleaved along the side so that no two neighbouring outputs switch together. The latest group at the slow corner with OCV takes 1.05 x 1.97 = 2.07 ns, and the
+16 mA pad 0.16 ns more than the 30 mA pad, which leaves 12 - 0.45 - 8.37 - 2.07 - 0.16 = 0.90 ns of
+push-out, against 0.37 ns measured at the fast corner. Release 1.3's sign-off put the latest
+``play_clk`` at 7.85 ns and ``irq`` at 8.31 ns, so the 8.37 ns of the budget holds for both.
+
+``irq`` takes one delay cell and switches with group 1. ``ring_out`` stays in group 0: it is timed from
+``ring_clk``, with 1.98 ns of setup slack at the slow corner in release 1.3, which a chain of three
+cells and the slower pad (2.23 ns) would take. The synthesis script and the floorplan keep the delay
+cells (dont-touch), and the NCO band places them with their NCO, next to the pad.
+
+The eight supply pads that move keep the requirements' table: the north and east sides trade their
+core pads for a second IO supply pair, and the south side takes three core pairs in the sites of its
+two IO pairs. The west and south inputs then have no IO supply pad on their side, and the deck holds
+them as victims in every case. Sign-off's IR drop check measures the core feed from the west and
+south pads.
+
+No plan judged meets the budget at the stated 5.0 nH: the falling cases with a quiet output held low
+miss it, most of all with all 32 playout clocks falling, because the four IOVSS leads carry the
+return of every falling edge whatever side they sit on, and the stagger's room is used up. Only a
+smaller lead inductance or fewer outputs switching on one edge close it. The target stays open in
+``signoff/pending`` with the largest inductance that each case meets (run record "Release 1.4").
+
