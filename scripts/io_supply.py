@@ -9,7 +9,6 @@ import sys
 
 import numpy
 
-OUTPUT_PAD = "sg13g2_IOPadOut30mA"
 INPUT_PAD = "sg13g2_IOPadIn"
 RING_CELL = "sg13g2_Filler10000"
 BOND_SIDE_UM = 140.0
@@ -233,6 +232,10 @@ def main():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     load_pf = board_load(args.sdc)
     pads = read_pads(args.pad_list)
+    output_cells = {pad["cell"] for pad in pads if pad["cell"].startswith("sg13g2_IOPadOut")}
+    if len(output_cells) != 1:
+        fail(f"the pad list holds {len(output_cells)} kinds of output pad, and the estimate takes one")
+    output_pad = output_cells.pop()
     per_side = supply_pads_per_side(args.pad_plan)
     print(f"IO supply: {len(pads)} pads from {args.pad_list}, board load {load_pf} pF from {args.sdc}")
 
@@ -244,7 +247,7 @@ def main():
                   sum(1 for pad in pads if pad["side"] == side and pad["cell"] == "sg13g2_IOPadIOVss"))
         if listed != per_side[side]:
             fail(f"side {side}: the pad list has {listed} pad supply pads, the pad plan {per_side[side]}")
-        outputs = sum(1 for pad in pads if pad["side"] == side and pad["cell"] == OUTPUT_PAD)
+        outputs = sum(1 for pad in pads if pad["side"] == side and pad["cell"] == output_pad)
         print(f"{side:<6}{per_side[side][0]:>7}{per_side[side][1]:>7}{outputs:>9}")
 
     # Toggle rates as square-wave frequencies in MHz: one rise and one fall per period. A data output
@@ -270,7 +273,7 @@ def main():
             operation[port], shift[port] = 25.0, 0.0
         elif port == "ring_in":
             operation[port], shift[port] = 12.5, 0.0
-        elif pad["cell"] in (OUTPUT_PAD, INPUT_PAD):
+        elif pad["cell"] in (output_pad, INPUT_PAD):
             operation[port], shift[port] = 0.0, 0.0
 
     # Rails of the pad ring
@@ -289,7 +292,7 @@ def main():
     summary = []
     for corner, (lib_name, volts) in CORNERS.items():
         library = parse_liberty(os.path.join(kit, lib_name))
-        out_energy, out_transition = pad_figures(library, OUTPUT_PAD, "pad", CORE_SLEW_NS, load_pf)
+        out_energy, out_transition = pad_figures(library, output_pad, "pad", CORE_SLEW_NS, load_pf)
         in_energy, _ = pad_figures(library, INPUT_PAD, "p2c", INPUT_SLEW_NS, INPUT_LOAD_PF)
         per_output_ma_mhz = (load_pf * volts + out_energy / volts) * 1e-3
         per_input_ma_mhz = (in_energy / volts) * 1e-3
@@ -301,7 +304,7 @@ def main():
             currents = {}
             for pad in pads:
                 rate = rates.get(pad["port"], 0.0)
-                if pad["cell"] == OUTPUT_PAD:
+                if pad["cell"] == output_pad:
                     currents[pad["instance"]] = rate * per_output_ma_mhz
                 elif pad["cell"] == INPUT_PAD:
                     currents[pad["instance"]] = rate * per_input_ma_mhz
@@ -321,7 +324,7 @@ def main():
     print(f"{'Corner':<7}{'Scenario':<12}{'Outputs mA':>11}{'Inputs mA':>10}{'Total mA':>9}"
           f"{'IOVDD drop mV':>15}{'IOVSS drop mV':>15}{'Thick only mV':>15}")
     for corner, volts, scenario, currents, *_ in summary:
-        outputs = sum(currents[pad["instance"]] for pad in pads if pad["cell"] == OUTPUT_PAD)
+        outputs = sum(currents[pad["instance"]] for pad in pads if pad["cell"] == output_pad)
         total = sum(currents.values())
         drops = {}
         for rail, cell in (("iovdd", "sg13g2_IOPadIOVdd"), ("iovss", "sg13g2_IOPadIOVss")):
