@@ -632,6 +632,10 @@ Every input is a victim in every case, ``core_clk``, ``arr_clk``, ``ring_clk``, 
 Convergence
 ~~~~~~~~~~~
 
-With ngspice's default settings the first transient of the 30 mA pad stops with the time step too small at the gate diode of its NMOS clamp (``XDGATE``, the kit's ``dantenna`` model). That model combines a soft breakdown (``nbv`` = 48.9) with a breakdown current that puts ngspice's fitted breakdown voltage below zero, so its breakdown branch switches on three thermal voltages into reverse bias with a step in current of about 37 pA for this diode (a DC sweep of the diode alone shows it between 75 and 80 mV). Behind the model's 714 kohm of series resistance the diode's internal node has no solution within Newton's tolerances while the clamp gate settles at IOVSS, and the time step shrinks to nothing. No tolerance, integration method or step limit helps on the diode alone. A gmin of 10 nS or more, which ngspice places across every junction, lets the iteration step across, and the larger diodes of the full deck need 100 nS. The deck therefore runs with Gear integration and gmin at 10 nS. A deck that fails, or that has not finished after 400 s, runs again at 100 nS and then at 1 uS. At 3.6 V that leaks 0.36 uA per diode element, under 0.5 mA over the whole ring. The case table records the gmin of each run.
+The clamps' gate diodes (``XDGATE``) and the pads' ESD diodes use the kit's ``dantenna`` and ``dpantenna`` models. Their breakdown parameters (``bv`` 11.64 V and 12.14 V, soft with ``nbv`` up to 48.9) cannot be fitted by ngspice at these diode sizes. The fitted breakdown voltage comes out below zero, so the breakdown branch switches on three thermal voltages into reverse bias with a step in current. At -40 C the step is about 37 pA for a clamp's gate diode, and behind the model's 714 kohm of series resistance it already stalls Newton's iteration while the clamp gate settles at IOVSS. At 125 C the step is ten times larger, from 0.3 pA at 100 mV of reverse bias to 380 pA at 110 mV. A DC sweep of one gate diode alone at 125 C from 200 mV of reverse bias fails gmin and source stepping at its first point and then stalls (tried with gmin at 1 fS and 1 pS), and the full deck either stops with the time step too small or crawls at steps of about 0.1 ps (the falling reference edge had reached 4.3 ns of 12 ns after 900 s).
+
+The deck therefore defines ``dantenna`` and ``dpantenna`` itself, ahead of the kit's library, which ngspice then ignores. The definitions are written at run time from the kit's model file, with the same geometry and every parameter kept except ``bv``, ``ibv``, ``nbv`` and ``tcv``. No diode in the ring sees more than the pad supply and its bounce in reverse, far below either breakdown voltage, so dropping the branch removes only the fitting artefact. With the kit's model the gate diode carries 2.1 nA at 3.0 V and 125 C, nearly all of it from this branch. Without the branch a DC sweep from 3.6 V of reverse bias converges and carries only the current of its gmin.
+
+The deck runs with Gear integration and gmin at 10 nS. A deck that fails, or that has not finished after 400 s, runs again at 100 nS and then at 1 uS. At 3.6 V that leaks 0.36 uA per diode element, under 0.5 mA over the whole ring. The case table records the gmin of each run.
 
 The full deck needs three more settings. The kit's resistors take their body to a node ``sub!`` that its netlist leaves floating, which makes the matrix singular, so the deck declares it global and ties it to board ground. Each ring node gets its rail capacitance, because a corner node joined only by two inductors failed to converge. The KLU solver factors the deck's matrix about 13 times faster than the default sparse solver (3.4 against 46 ms for each iteration).

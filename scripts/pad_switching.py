@@ -19,6 +19,7 @@ PAD_NETLIST = os.path.join(KIT, "libs.ref", "sg13g2_io", "spice", "sg13g2_io.spi
 PAD_LIBERTY = os.path.join(KIT, "libs.ref", "sg13g2_io", "lib")
 CELL_LIBERTY = os.path.join(KIT, "libs.ref", "sg13g2_stdcell", "lib")
 START_FILE = os.path.join(KIT, "libs.tech", "ngspice", ".spiceinit")
+DIODE_MODELS = os.path.join(MODELS, "diodes.lib")
 
 CORNERS = {
     "slow": {"mos": "mos_ss", "diode": "dio_ss", "core": 1.08, "pad": 3.0, "temp": 125,
@@ -276,6 +277,34 @@ def node(name):
     return re.sub(r"[^A-Za-z0-9_]", "_", name)
 
 
+# Antenna diodes without their breakdown branch
+def antenna_diodes():
+    with open(DIODE_MODELS) as handle:
+        text = handle.read()
+    models = {match.group(1).lower(): match.group(0)
+              for match in re.finditer(r"^\.model\s+(\w+)\s+D\s*\(.*?\)", text, re.M | re.I | re.S)}
+    lines = []
+    for diode in ("dantenna", "dpantenna"):
+        block = re.search(rf"^\.subckt\s+{diode}\s.*?^\.ends\b.*?$", text, re.M | re.I | re.S)
+        if block is None:
+            fail(f"no subcircuit {diode} in {DIODE_MODELS}")
+        body = []
+        for line in block.group(0).splitlines():
+            words = line.split()
+            if line.upper().startswith("D") and len(words) > 3:
+                model = words[3].lower()
+                if model not in models:
+                    fail(f"no model {model} in {DIODE_MODELS}")
+                stripped = re.sub(r"\b(bv|ibv|nbv|tcv)\s*=\s*[-+0-9.eE]+", "", models[model], flags=re.I)
+                stripped = re.sub(rf"^\.model\s+{model}\b", f".model {model}_nobv", stripped, flags=re.I)
+                lines.append(" ".join(stripped.split()))
+                words[3] = f"{model}_nobv"
+                line = " ".join(words)
+            body.append(line)
+        lines += body
+    return lines
+
+
 # One deck
 def write_deck(path, pads, case, corner, lead_nh, geometry, offsets, gmin):
     settings = CORNERS[corner]
@@ -283,6 +312,10 @@ def write_deck(path, pads, case, corner, lead_nh, geometry, offsets, gmin):
     switching = {pad["instance"] for pad in case["switching"]}
     held_high = case["level"] == "high"
     lines = [f"* {case['name']} at the {corner} corner, {lead_nh} nH per lead",
+             "* The antenna diodes are defined ahead of the kit's, which ngspice then ignores. Their breakdown",
+             "* branch is dropped, because its fit fails and stalls the time step at 125 C, and the real",
+             "* breakdown lies far above the ring's supply.",
+             *antenna_diodes(),
              f".lib {MODELS}/cornerMOSlv.lib {settings['mos']}",
              f".lib {MODELS}/cornerMOShv.lib {settings['mos']}",
              f".lib {MODELS}/cornerDIO.lib {settings['diode']}",
