@@ -636,6 +636,8 @@ The clamps' gate diodes (``XDGATE``) and the pads' ESD diodes use the kit's ``da
 
 The deck therefore defines ``dantenna`` and ``dpantenna`` itself, ahead of the kit's library, which ngspice then ignores. The definitions are written at run time from the kit's model file, with the same geometry and every parameter kept except ``bv``, ``ibv``, ``nbv`` and ``tcv``. No diode in the ring sees more than the pad supply and its bounce in reverse, far below either breakdown voltage, so dropping the branch removes only the fitting artefact. With the kit's model the gate diode carries 2.1 nA at 3.0 V and 125 C, nearly all of it from this branch. Without the branch a DC sweep from 3.6 V of reverse bias converges and carries only the current of its gmin.
 
-The deck runs with Gear integration and gmin at 10 nS. A deck that fails, or that has not finished after 400 s, runs again at 100 nS and then at 1 uS. At 3.6 V that leaks 0.36 uA per diode element, under 0.5 mA over the whole ring. The case table records the gmin of each run.
+In the slow-corner run of release 1.4's pad plan at 5.0 nH (``--corners slow --sweep stated`` at 3 threads, 1850 s wall, every case passing), the reference edges and every case with a rising edge or the inputs low finished at 10 nS in 118 to 189 s. The falling cases with the inputs held high still stop with the time step too small at 10 nS and finish at 100 nS, in 327 to 371 s with the failed attempt. That second cause has not been traced. At the fast corner the new diodes leave the figures of ``N15_rise_high_next`` and of both reference edges within 0.06%.
+
+The deck runs with Gear integration and gmin at 10 nS, the settings of the fast-corner figures in the run records. A deck that fails, or that has not finished after 400 s, runs again at 100 nS and then at 1 uS. At 3.6 V that leaks 0.36 uA per diode element, under 0.5 mA over the whole ring. The case table records the gmin of each run.
 
 The full deck needs three more settings. The kit's resistors take their body to a node ``sub!`` that its netlist leaves floating, which makes the matrix singular, so the deck declares it global and ties it to board ground. Each ring node gets its rail capacitance, because a corner node joined only by two inductors failed to converge. The KLU solver factors the deck's matrix about 13 times faster than the default sparse solver (3.4 against 46 ms for each iteration).
