@@ -458,9 +458,81 @@ Power
      - 20.39 mA at 3.3 V
      - ``scripts/io_supply.py``
 
-IOVDD and IOVSS feed only the pad ring and were not analysed by sign-off. The
-figures below are the project's own estimate from ``scripts/io_supply.py``
-(``make io-supply``), not sign-off figures. It takes the 10 pF load of each
+IOVDD and IOVSS feed only the pad ring, and sign-off does not analyse them. Their average current is
+small, but their peak sets what the board sees: every ``play_clk`` edge falls on a ``core_clk``
+edge, so the 16 playout clocks of the north or east side can switch in one cycle, and in scan shift
+all 34 outputs can switch on one edge. The switching analysis (``make pad-switching``, the plan's
+section "Simultaneous switching of the output pads") simulates the whole pad ring for this, with the
+kit's netlists of every pad, the ring's four rails between the pad sites, a package lead and bond
+wire on every pad, board decoupling at each supply lead, 10 pF on every output and a 50 ohm source
+on every input. It takes 5.0 nH and 0.13 ohm for each lead with its bond wire, an assumption for an
+80-pin LQFP of 12 mm body that the plan derives, and 100 nF with 1 nH at each supply lead.
+
+The release 1.4 pad plan, run at the three corners and 5.0 nH (run record
+"Release 1.4"), gives these worst figures. A quiet output held low may rise
+0.40 V above board ground, one held high may droop by half of its margin above
+the receiver's 2.0 V input high level (0.50, 0.65 and 0.80 V at the slow,
+typical and fast corners), and no input's ``p2c`` may cross half the core
+supply.
+
+.. list-table:: Switching of the release 1.4 pad ring at 5.0 nH a lead
+   :header-rows: 1
+
+   * - Case
+     - Slow
+     - Typical
+     - Fast
+     - Largest passing lead
+   * - 15 outputs of a side fall, a quiet output held low
+     - 0.085 V
+     - 0.221 V
+     - 0.425 V
+     - 4 nH (east), 5 nH or more (north)
+   * - 15 outputs of a side rise, a quiet output held high (droop)
+     - 0.072 V
+     - 0.176 V
+     - 0.336 V
+     - 5 nH or more
+   * - All 32 playout clocks fall, quiet outputs held low
+     - 0.141 V
+     - 0.350 V
+     - 0.689 V
+     - 2 nH
+   * - All 32 playout clocks rise, quiet outputs held high (droop)
+     - 0.121 V
+     - 0.281 V
+     - 0.530 V
+     - 5 nH or more
+   * - Scan shift, all 34 outputs on one edge
+     - no quiet output
+     - no quiet output
+     - no quiet output
+     - 5 nH or more
+   * - Any input's ``p2c`` in any case
+     - 0.006 V
+     - 0.005 V
+     - 0.011 V
+     - 5 nH or more
+   * - Push-out of a switching edge, worst
+     - 0.230 ns
+     - 0.316 ns
+     - 0.377 ns
+     - within 0.90 ns at 5 nH
+
+Two limits follow for the board. A quiet output held low can rise above the 0.40 V that the
+analysis allows (half the margin an LVCMOS receiver leaves below 0.8 V) when many outputs fall
+together, so keep the lead and bond wire of every IOVSS pad short, give each supply lead its own
+decoupling capacitor next to the package, and prefer a package whose leads stay at or below the
+inductance that the table gives for the falling cases. The inputs hold their level in every case,
+with at most a few millivolts at ``p2c``, and the push-out of a switching edge stays far inside the
+room that the clock-to-out budget leaves for it.
+
+Cross-check: the analytic estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are the project's older analytic estimate from
+``scripts/io_supply.py`` (``make io-supply``), kept as a cross-check of the
+switching analysis and not sign-off figures. It takes the 10 pF load of each
 output from the functional constraints, the output pad's switching energy and
 edges at that load from the kit's pad Liberty at each corner, and the rails of
 the pad ring from the pad LEF (IOVDD 2 x 25.5 um on Metal3 to TopMetal1 and
@@ -473,8 +545,8 @@ takes 2.048 MHz (E1) for every playout clock. ``ring_out`` is taken at its
 worst case, a change on every 25 MHz ``ring_clk`` edge, which is a 12.5 MHz
 square wave, and ``irq`` as still. In scan shift every output may change on
 every 25 MHz edge. The kit's Liberty gives the input pads no energy on IOVDD.
-Each output draws 0.048 mA per MHz at the typical corner (0.042 slow, 0.054
-fast), so you can scale the playout share to another line rate.
+Each 16 mA output draws 0.0375 mA per MHz at the typical corner (0.0339 slow,
+0.0412 fast), so you can scale the playout share to another line rate.
 
 .. list-table:: Average pad supply current and static drop in the pad ring
    :header-rows: 1
@@ -486,42 +558,42 @@ fast), so you can scale the playout share to another line rate.
      - IOVSS drop (mV)
    * - slow (3.0 V)
      - operation
-     - 3.31
-     - 0.075
-     - 0.046
+     - 2.64
+     - 0.088
+     - 0.094
    * - slow
      - scan shift
-     - 18.00
-     - 0.457
-     - 0.279
+     - 14.40
+     - 0.239
+     - 0.275
    * - typ (3.3 V)
      - operation
-     - 3.74
-     - 0.085
-     - 0.052
+     - 2.92
+     - 0.097
+     - 0.104
    * - typ
      - scan shift
-     - 20.39
-     - 0.517
-     - 0.316
+     - 15.92
+     - 0.264
+     - 0.304
    * - fast (3.6 V)
      - operation
-     - 4.21
-     - 0.095
-     - 0.058
+     - 3.22
+     - 0.107
+     - 0.114
    * - fast
      - scan shift
-     - 22.94
-     - 0.582
-     - 0.356
+     - 17.51
+     - 0.291
+     - 0.334
 
-With TopMetal1 and TopMetal2 alone the worst drop rises to 0.738 mV. The
-average drop is therefore negligible, even though the west side has no pad
-supply pad.
+With TopMetal1 and TopMetal2 alone the worst drop rises to 0.426 mV. The
+average drop is therefore negligible, even though the west and south sides
+have no pad supply pad.
 
 The peak is another matter. Every ``play_clk`` edge falls on a ``core_clk``
 edge, so the 16 playout clocks of the north or east side can all switch in the
-same cycle, and they share one IOVDD and one IOVSS pad. The estimate takes
+same cycle, and they share two IOVDD and two IOVSS pads. The estimate takes
 each edge's peak current as C x 0.8 x IOVDD / t, with t the 10 to 90% edge
 time of the pad at 10 pF from the Liberty, and lets the current of the 16
 edges rise over half an edge time for the inductive term.
@@ -536,25 +608,25 @@ edges rise over half an edge time for the inductive term.
      - Per nH of shared supply lead (mV)
    * - slow
      - 0.48
-     - 157
-     - 8.5
-     - 129
+     - 108
+     - 3.0
+     - 61
    * - typ
      - 0.53
-     - 260
-     - 14.0
-     - 321
+     - 186
+     - 5.1
+     - 165
    * - fast
      - 0.58
-     - 390
-     - 21.0
-     - 661
+     - 286
+     - 7.8
+     - 354
 
-The resistive drop stays small, but each nanohenry of bond wire and lead
-shared by those 16 outputs adds 0.3 V (typical) to 0.7 V (fast) of bounce on
-IOVDD or IOVSS. The package and board inductance has not been analysed. Keep
-the IOVDD and IOVSS leads of the north and east sides short, and decouple them
-on the board close to the package.
+The estimate takes no account of the stagger, and scales the bounce with the
+lead inductance, which the switching analysis shows it does not do: at high
+bounce the drivers lose gate drive and the leads ring. Read it as an upper
+bound of the order of magnitude, and the switching analysis above as the
+figures.
 
 Hand-off views
 --------------

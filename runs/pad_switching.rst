@@ -281,10 +281,12 @@ Open items
   smaller package, or double bonds on the IOVSS pads, which the requirements'
   table does not allow today) or fewer outputs switching on one edge can close
   it.
-- The typical corner was not run. At the slow corner the falling decks do
-  not converge with the ladder, and its decks need more than the 400 s that
-  an attempt is given, so the push-out has not been measured where its limit
-  is set. The check fails there, as it must, until the convergence is solved.
+- In these runs the typical corner was not run, and at the slow corner the
+  decks did not converge. The kit's antenna diode models were then redefined
+  in each deck without their breakdown branch, whose fit fails at 125 C (the
+  plan's section Convergence), after which every slow deck of the release
+  plan converged. The release plan's run at the three corners is in the
+  record "Release 1.4". The candidates here were not run again.
 - The sweep ran only below the stated inductance, and only for the two worst
   cases of the best candidate. Values below the first passing one are taken
   to pass.

@@ -79,6 +79,8 @@ def main():
     # Read the deck's worst push-out at the slow corner
     push_out = None
     if args.push_out:
+        if not os.path.exists(args.push_out):
+            fail(f"no switching case table {args.push_out}: run make pad-switching first")
         push_out = 0.0
         with open(args.push_out) as handle:
             rows = [line.rstrip("\n").split("\t") for line in handle if not line.startswith("#")]
