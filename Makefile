@@ -328,6 +328,9 @@ cases: $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(PLACED_DIR)/$(D
 	@$(call expect_failure,pad_swap_pad_list,PAD_PLAN=$(PAD_PLAN) PAD_LIST=$(CASES_DIR)/pad_swap.rst LAYOUT_DEF=$(CASES_DIR)/pad_swap.def \
 	  $(LAYOUT_SCRIPT) scripts/pad_list.tcl)
 	$(MAKE) --no-print-directory gating-cases
+	CASE_INPUT=$(FINAL_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/scan_en_inverted.def \
+	  openroad -no_init -exit tests/cases/scan_en_inverted/make_case.tcl
+	@$(call expect_failure,scan_en_inverted,$(call check_floorplan,$(CASES_DIR)/scan_en_inverted.def,final),pairs of inverters (1 not))
 	python3 tests/cases/high_metal/make_case.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/high_metal.def
 	@$(call expect_failure,high_metal,$(call check_floorplan,$(CASES_DIR)/high_metal.def,final))
 	CASE_INPUT=$(FINAL_DIR)/$(DESIGN).def CASE_OUTPUT=$(CASES_DIR)/unloaded_cell.def \

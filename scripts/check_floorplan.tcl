@@ -300,9 +300,9 @@ check [expr { [array size port_side] == [llength $expected_sides] / 2 }] \
 
 set supply_expected {
   W {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
-  N {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
-  E {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 1 sg13g2_IOPadIOVss 1}
-  S {sg13g2_IOPadVdd 1 sg13g2_IOPadVss 1 sg13g2_IOPadIOVdd 2 sg13g2_IOPadIOVss 2}
+  N {sg13g2_IOPadVdd 0 sg13g2_IOPadVss 0 sg13g2_IOPadIOVdd 2 sg13g2_IOPadIOVss 2}
+  E {sg13g2_IOPadVdd 0 sg13g2_IOPadVss 0 sg13g2_IOPadIOVdd 2 sg13g2_IOPadIOVss 2}
+  S {sg13g2_IOPadVdd 3 sg13g2_IOPadVss 3 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
 }
 set side_pads [dict create W {} N {} E {} S {}]
 foreach inst [$block getInsts] {
@@ -523,21 +523,26 @@ if { [llength $chain_lengths] > 0 } {
   puts "note: chain lengths [join $chain_lengths { }]"
 }
 
-# Scan enable tree
+# Scan enable tree. Timing repair may replace a buffer by two inverters, so an even count of
+# inverters on the way passes and an odd one fails.
 set scan_en_pad [pad_of_port scan_en]
 set scan_en_root [[$scan_en_pad findITerm p2c] getNet]
 set tree_nets [dict create]
 proc reaches_scan_en { iterm } {
   set net [$iterm getNet]
+  set inverted 0
   for { set depth 0 } { $depth < 40 && $net != "NULL" && $net != $::scan_en_root } { incr depth } {
     dict set ::tree_nets [$net getName] $net
     set driver [driver_of $net]
-    if { $driver == "NULL" || ![regexp {^sg13g2_(buf_|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+    if { $driver == "NULL" || ![regexp {^sg13g2_(buf_|dlygate|inv_)} [[[$driver getInst] getMaster] getName]] } {
       return 0
+    }
+    if { [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] } {
+      set inverted [expr { !$inverted }]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return [expr { $net == $::scan_en_root }]
+  return [expr { $net == $::scan_en_root && !$inverted }]
 }
 set unreached 0
 foreach inst $scan_flops {
@@ -546,7 +551,7 @@ foreach inst $scan_flops {
   }
 }
 check [expr { $unreached == 0 }] \
-  "every scan enable pin is reached from the scan_en pad through buffers and delay cells ($unreached not)"
+  "every scan enable pin is reached from the scan_en pad through buffers, delay cells and pairs of inverters ($unreached not)"
 
 # Every clock gate's test enable, found by cell type, so that its registers shift
 set gates 0
