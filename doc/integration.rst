@@ -11,11 +11,11 @@ interface specification, and these notes refer to its sections rather than
 repeat them.
 
 Every figure below names the run that gave it. Today that is the release run
-of release 1.3 (run record "Release 1.3"), whose hand-off views were read back
-on the same build. Release 1.3 is a new layout of release 1.1's function:
-the pads, ports, outline, macro places and power grid are release 1.1's, and
-the clock tree is release 1.2's. Clock gating is built but off, as in
-release 1.2. The tables hold the
+of release 1.4 (run record "Release 1.4"), whose hand-off views were read back
+on the same build. Release 1.4 is a new layout of release 1.1's function at
+release 1.3's outline, core, macro places and power grid, with 16 mA output
+pads in four staggered groups and eight supply pads moved against release 1.3
+(section Package and pads). Clock gating is built but off. The tables hold the
 figures, so that you can refresh them from a later run.
 
 Package and pads
@@ -250,10 +250,10 @@ the specification itself leaves no room for flight time or for skew of
 clocks and ``irq`` are timed from the ``core_clk`` pad, which is the
 westmost signal pad of the south side.
 
-The read-back of the views gives the margin at each group of pads in the
-functional mode (worst slack in ns, setup / hold, read back in release
-1.3's release run, run record "Release 1.3"). Sign-off met every port budget at every corner and mode of the
-sign-off run.
+Sign-off's timing gives the margin at each group of pads in the functional
+mode (worst slack in ns, setup / hold, release 1.4's release run, run record
+"Release 1.4"). Sign-off met every port budget at every corner and mode. The
+``play_clk`` setup margin is that of the latest stagger group.
 
 .. list-table::
    :header-rows: 1
@@ -263,25 +263,25 @@ sign-off run.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``arr_data``, ``arr_valid``
-     - +1.058 / +2.210
-     - +2.169 / +1.727
-     - +2.775 / +1.481
+     - +1.284 / +2.302
+     - +2.307 / +1.766
+     - +2.878 / +1.484
    * - ``ring_in``
-     - +23.111 / +4.783
-     - +24.769 / +3.663
-     - +25.678 / +3.068
+     - +24.007 / +4.266
+     - +25.357 / +3.350
+     - +26.091 / +2.865
    * - ``ring_out``
-     - +1.711 / +6.672
-     - +5.569 / +3.098
-     - +7.561 / +1.346
+     - +1.223 / +6.682
+     - +5.366 / +3.054
+     - +7.544 / +1.287
    * - ``play_clk``
-     - +3.628 / +6.526
-     - +6.685 / +3.865
-     - +8.232 / +2.587
+     - +2.112 / +6.459
+     - +5.762 / +3.815
+     - +7.631 / +2.544
    * - ``irq``
-     - +3.172 / +7.191
-     - +6.447 / +4.230
-     - +8.101 / +2.810
+     - +3.057 / +7.482
+     - +6.391 / +4.420
+     - +8.091 / +2.938
 
 In release 1.2's run, whose margins differ from these by up to 0.3 ns, ``ring_out`` changed between 3.4 ns (fast) and
 10.4 ns (slow) after the
@@ -289,9 +289,11 @@ In release 1.2's run, whose margins differ from these by up to 0.3 ns, ``ring_ou
 before its edge (fast) and as late as 35.3 ns after it (slow). Between two of
 these devices, the receiver's ``ring_clk`` may therefore lag the sender's by
 up to 4.3 ns more than the flight time of ``ring_out``. ``play_clk`` and
-``irq`` change between 2.6 ns (fast) and 8.6 ns (slow) after the ``core_clk``
-edge at the pad. The arrival bus has the least margin, 1.058 ns of setup at the
-slow corner in release 1.3, so keep the skew between ``arr_clk`` and its data lines well
+``irq`` change between 2.6 ns (fast) and 9.7 ns (slow) after the ``core_clk``
+edge at the pad, in four groups (interface specification, section Pad timing),
+and the switching analysis adds up to 0.23 ns of push-out at the slow corner.
+The arrival bus has the least margin, 1.284 ns of setup at the slow corner in
+release 1.4, so keep the skew between ``arr_clk`` and its data lines well
 below that.
 
 Clocks and resets
@@ -446,16 +448,16 @@ Power
      - Value
      - Run
    * - Core power on the workload (typical corner)
-     - 75.36 mW, of which clock trees 17.60 mW and SRAMs 7.78 mW
-     - release run of release 1.3
+     - 75.51 mW, of which clock trees 17.85 mW and SRAMs 7.78 mW
+     - release run of release 1.4
    * - Static IR drop, fed at the supply pads, limit 3%
-     - 0.295% (3.54 mV) on the worse rail
-     - release run of release 1.3
+     - 0.590% (7.07 mV) on the worse rail, from the west and south core pads
+     - release run of release 1.4
    * - Pad supply current in operation (typical corner)
-     - 3.74 mA at 3.3 V
-     - ``scripts/io_supply.py`` on the pad list of the release-candidate run
+     - 2.92 mA at 3.3 V
+     - ``scripts/io_supply.py`` on release 1.4's pad list
    * - Pad supply current in scan shift (typical corner)
-     - 20.39 mA at 3.3 V
+     - 15.92 mA at 3.3 V
      - ``scripts/io_supply.py``
 
 IOVDD and IOVSS feed only the pad ring, and sign-off does not analyse them. Their average current is
@@ -690,29 +692,40 @@ What the views do not hold:
 Open items
 ----------
 
-These stand open at release 1.3 (commit da8ea5d), in the same words as the README:
+These stand open at release 1.4 (commit f9bd92d), in the same words as the README:
 
-- Workload power is 75.36 mW against the goal of 67.5 mW, a row of
-  ``signoff/pending``. Seven gated layouts were built (``runs/release13.rst``).
-  The best, G2, drew 65.65 mW and met the flop spread at every corner (0.133,
-  0.111 and 0.108 ns), but its core skew by pin was 0.602 ns, one tap drove 13
-  loads and setup missed the goal by 3 ps. The fixes of the later layouts each
-  mended their item, while the spread moved between 0.159 and 0.254 ns from
-  run to run with the balance of the NCO branches and of the routed flop
-  branches, whose finest steps (a stage, a cell size) are as coarse as the
-  room left. Sign-off's full run never ran on a gated layout.
-- The worse core skew is 0.567 ns, 0.033 ns over the clock report's bound
-  against a target of 0.03 ns, and the nine SRAM clock pins arrive 0.043 ns
-  apart, against release 1.2's 0.028 ns and the aim of 0.01 ns. The loose
-  ends moved the placement, and the SRAM trim's coarse steps left the pins
-  apart; the finer SRAM sizes run only in the gated build, whose steps the
-  ungated builds did not bear out as a whole.
+- The switching analysis misses its budget at the stated lead inductance of
+  5.0 nH in three of 26 cases, all at the fast corner with a quiet output
+  held low: 15 east outputs falling (0.415 and 0.425 V against 0.40 V, met up
+  to 4 nH) and all 32 playout clocks falling (0.689 V, met up to 2 nH). The
+  four IOVSS leads carry the return of every falling edge, and the four
+  groups use up the stagger's room at the slow corner. The analysis's
+  offsets are about 30% larger than sign-off measures on the chip, so these
+  figures lean to the optimistic side. The row is in ``signoff/pending``.
+- The analysis gives each attempt 400 s of wall time, so a heavily loaded
+  machine turns slow-corner decks into failures: three did so in the release
+  plan's run and passed when run again alone. The sweep above 5.0 nH was not
+  run, so the cases that pass there are known to pass up to 5.0 nH only.
+- Workload power is 75.51 mW against the goal of 67.5 mW, a row of
+  ``signoff/pending``. Release 1.3's seven gated layouts and release 1.2's
+  five did not meet every clock target at once (``runs/release13.rst``), and
+  release 1.4 is built without gating.
+- Sign-off's mutants check catches 25 of 30 mutants of its main draw,
+  83.3% against 85%, a row of ``signoff/pending``. Mutant 1, the guard of a
+  flow under initialization in the holdover entry of ``loop_engine``, was
+  proved equivalent in release 1.3's run, and its proof now ends at the
+  check's time limit. It is equivalent by the reasoning in the row: a flow
+  waiting for its initialization is always in ``MODE_OFF``.
+- Workload power rose by 0.15 mW against release 1.3, to 75.51 mW, so the
+  target of no more than release 1.3's 75.36 mW is missed. Most of it is the
+  clock tree (17.85 mW against 17.60 mW), which now has fixed feed and trim
+  stages on the SRAM channels.
 - The routing check cannot serve a padded chip, because it counts the bond
   pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
   open as a ``tool:`` row, and the floorplan check of the final layout holds
   the specification's layers.
 - The flow's wire factors were fitted on release 1.0's layout and checked on
-  release 1.3's (``make correlation``); the typical corner is not correlated,
+  release 1.4's (``make correlation``); the typical corner is not correlated,
   since the flow has no typical corner.
 - With clock gating on, synthesis reads a copy of the reset block without its
   soft-reset terms, and a netlist edit puts them back and opens every gate in
@@ -731,19 +744,13 @@ These stand open at release 1.3 (commit da8ea5d), in the same words as the READM
 - Sign-off's antenna check cannot see the 34 output pads' core-side pins and
   the 58 bond pads, whose LEF gives no gate area. The pad cells protect them
   inside (``runs/pad_antennas.rst``), and the kit's stricter antenna deck,
-  which sees them, runs apart from sign-off; on release 1.3's GDS it found
+  which sees them, runs apart from sign-off; on release 1.4's GDS it found
   nothing. The diffusion that protects the output pads' inputs is not in the
   kit's netlist of the pad, so LVS would not notice its loss.
-- IOVDD and IOVSS reach only the pad ring. The project's own estimate
-  (``scripts/io_supply.py``) gives under 0.1 mV of average drop, but 260 to
-  390 mA peaks when a side's 16 playout clocks switch together, and package
-  inductance is not analysed.
 - The specified windows of ``ring_out`` and ``ring_in`` leave no budget for
   board delay or ``ring_clk`` skew; only the layout's margins do.
 - The hand-off timing models cover the func mode only, carry no power, and
-  give the output pads a capacitance limit below the 10 pF board load. The
-  release's LEF has its VDD and VSS pins at the core-side feeds, not on the
-  bond pads. Views written after the release carry them on the bond pads.
+  give the output pads a capacitance limit below the 10 pF board load.
 - ECO 1's bound of 146 core cycles on a loop SRAM access is asserted in the
   RTL runs of the bench (``access_bound`` in ``reg_file``), not proved, and
   its bench case reaches it only with the clock phases of one seed.

@@ -650,7 +650,7 @@ north and east sides two IO supply pairs. The deck decided each step (run record
 two pairs on each playout side with 16 mA pads halve the glitch of 15 falling outputs on a quiet
 output held low against release 1.3, and each further group takes some of what is left, less each
 time, because a 16 mA edge into 10 pF takes about 1 ns at the fast corner and the groups' edges
-overlap more as the spread grows. Four groups leave 0.38 V on the north side, 0.41 to 0.42 V on the
+overlap more as the spread grows. Four groups leave 0.38 V on the north side, 0.42 to 0.43 V on the
 east side and 0.69 V with all 32 falling, at the fast corner and 5.0 nH.
 
 A group's offset is a chain of ``sg13g2_dlygate4sd3_1`` between the scan-out multiplexer and the pad,
