@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
 Release 1.0 is commit 25e151a, release 1.1 commit 7a3f337, release 1.2
-commit 66a3929 and release 1.3 commit da8ea5d, in the rows so marked.
+commit 66a3929, release 1.3 commit da8ea5d and release 1.4 commit f9bd92d, in the rows so marked.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +439,33 @@ commit 66a3929 and release 1.3 commit da8ea5d, in the rows so marked.
      - not run
      - n/a
      - ``flop_spread.rst``
+   * - release 1.4 design, judged in a working clone (same DEF as the release)
+     - e58a96a
+     - hand-off views, clock report, sign-off's slack, electrical and clocks checks: spread 0.124 / 0.088 / 0.076 ns, SRAM pins 0.024 ns apart, worse skew 0.029 ns over its bound
+     - +0.862
+     - 0.00
+     - +0.056
+     - none
+     - not run
+     - 1,051,156
+     - ``release14.rst``
+   * - first release run of release 1.4, SIGNOFF FAIL (mutants, floorplan check, port paths)
+     - a91cf8a
+     - sign-off and the project's checks
+     - +0.862
+     - 0.00
+     - +0.056
+     - none
+     - 0
+     - 1,051,211
+     - ``release14.rst``
+   * - release run of release 1.4
+     - f9bd92d
+     - sign-off, SIGNOFF OPEN (routing tool row, power goal, mutants), all 20 of the project's checks pass
+     - +0.862
+     - 0.00
+     - +0.056
+     - none
+     - 0
+     - 1,051,211
+     - ``release14.rst`` (release 1.4)
