@@ -451,7 +451,7 @@ check_floorplan = CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -no_init -exit script
 # Full sign-off of the chip, followed by the project's own checks of its final layout. Every check
 # runs, and the target fails if any of them does.
 SIGNOFF_CHECKS = signoff-run worst-paths correlation correlation-case picture clock-report clock-branches clock-slew gate-trace \
-  pad-list port-paths tm2-spacing floorplan-final unloaded-cells scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset) readback cases readback-case
+  pad-list port-paths tm2-spacing floorplan-final unloaded-cells scan-final $(if $(wildcard tools/sim.mk),xcheck gatelevel-reset reset-skew reset-skew-case) readback cases readback-case
 
 signoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p $(CHECKS_DIR)
@@ -480,6 +480,8 @@ ci:
 	step "function" signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION); \
 	step "synthesis" $(MAKE) --no-print-directory synth; \
 	$(if $(wildcard tools/sim.mk),step "gate-level reset" $(MAKE) --no-print-directory gatelevel-reset;) \
+	$(if $(wildcard tools/sim.mk),step "reset skew" $(MAKE) --no-print-directory reset-skew;) \
+	$(if $(wildcard tools/sim.mk),step "reset skew case" $(MAKE) --no-print-directory reset-skew-case;) \
 	if step "placement" $(MAKE) --no-print-directory placed; then \
 	  step "equivalence" $(MAKE) --no-print-directory equivalence_placed; \
 	  step "early" $(MAKE) --no-print-directory early; \
