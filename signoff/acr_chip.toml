@@ -85,7 +85,7 @@ load_ff = 10000.0
 # output pads drive the board
 [[timing.macro_pin]]
 name = ["u_pad_play_clk_*/pad", "u_pad_ring_out/pad", "u_pad_irq/pad"]
-reason = "Every output drives a 10 pF board load. That is above the 30 mA pad's Liberty max_capacitance (2.6 pF at the slow corner) but inside its delay tables, which reach 30 pF."
+reason = "Every output drives a 10 pF board load through sg13g2_IOPadOut16mA. That is above the pad pin's Liberty max_capacitance (2.095 pF at the slow corner, 4.21 pF typical, 6.50 pF fast) but inside its delay tables, which reach 15 pF."
 
 # SRAM read data
 [[timing.macro_pin]]
@@ -103,18 +103,18 @@ reason = "Flops are swapped to scan flops after the floorplan and stitched after
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_time_base.now_gray", "u_core.u_arr_fifo.wr_gray", "u_core.u_arr_fifo.rd_gray", "u_core.u_arr_capture.cnt_flowid_gray", "u_core.u_arr_capture.cnt_partial_gray", "u_core.u_arr_fifo.cnt_full_gray", "u_core.u_reg_file.request", "u_core.u_reg_file.request_taken"]
-reason = "The Gray-coded time stamp, FIFO pointers and drop counters, and the toggles of the register command handshake, each enter a two-flop synchronizer."
+reason = "The Gray-coded time stamp, FIFO pointers and drop counters, and the toggles of the register command handshake, each enter a two-flop synchronizer. A reset that returns a Gray value to 0 moves several bits at once: the FIFO pointers are cleared only while the side that reads them is stopped or in reset, the time stamp at a core soft reset reaches only descriptors that the same reset empties from the FIFO, and the drop counters at an arrival soft reset settle long before a register read that follows the frame."
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_core.u_reg_file.arr_soft_reset", "u_core.u_reg_file.core_soft_reset", "u_core.u_clock_reset.core_up", "u_core.u_clock_reset.fifo_rd_up", "u_core.u_clock_reset.fifo_wr_up"]
+from = ["core_rst_n", "u_core.u_reg_file.arr_soft_reset", "u_core.u_reg_file.core_soft_reset", "u_core.u_reg_file.fifo_soft_reset", "u_core.u_clock_reset.core_up", "u_core.u_clock_reset.fifo_rd_up", "u_core.u_clock_reset.fifo_wr_up", "u_core.u_clock_reset.fifo_rd_stop"]
 modes = ["func"]
-reason = "The pad reset, the soft resets and the FIFO reset handshake assert domain resets asynchronously, and each domain releases them through its own reset synchronizer."
+reason = "The pad reset asserts every domain's reset asynchronously, when no domain runs. The core soft reset bit asserts the core's reset at once: what keeps running samples a core flop only through a synchronizer, the ring takes no register reply from the cycle in which it sets the bit, and the FIFO sides, which sample the core's pop, are reset by the same bit. The FIFO request, set by either soft reset bit, enters the read side's stop synchronizer on core_clk, whose flag stops the read side and then, through a synchronizer on arr_clk, the write side and the arrival framing. The reset requests of those two and of the read side's pointers assert only once their own domain's stop flag, or the write side's down flag, is set, so each domain's soft reset asserts in step with its clock. Each domain releases its reset through its own synchronizer as the bit clears, and each FIFO side runs once it has seen the other's up flag."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_arr_fifo.storage", "u_core.u_reg_file.bundle_addr", "u_core.u_reg_file.bundle_wdata", "u_core.u_reg_file.bundle_write", "u_core.u_reg_file.reply_data"]
-reason = "FIFO entries are read only after the Gray write pointer has passed its synchronizer, and the register command and reply are held stable behind their synchronized toggles."
+reason = "FIFO entries are read only after the Gray write pointer has passed its synchronizer, and a soft reset clears them only after the read side has stopped on core_clk, so the head that the core takes is never changing. The register command and reply are held stable behind their synchronized toggles, and the ring takes no reply from the ring_clk cycle in which it sets the core soft reset bit, so the reply's reset is never taken."
 
 [[crossing]]
 scheme = "other"
