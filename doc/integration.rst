@@ -327,8 +327,10 @@ slow corner, against a limit of 0.6 ns, and the flops' arrivals spread over
 inverters, clock gates and muxes only.
 
 There is one reset pad, ``core_rst_n``, active low and asynchronous, and two
-soft reset bits in ``CONTROL``. Each reset asserts at once and is released on
-the second edge of each domain's own clock after it ends.
+soft reset bits in ``CONTROL``. The pad reset asserts at once; a soft reset
+asserts in step with each domain's clock within a few cycles of the frame that
+sets it. Each reset is released on the second edge of each domain's own clock
+after it ends.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +381,9 @@ To start a flow f, in this order:
    setpoint in bits 31:16 of ``MEM_WDATA_LO``, ``MEM_CMD`` = 2). Read
    ``MEM_CMD`` in the next frame and check that ``MEM_CMD[1]`` is 0.
 #. Set ``IRQ_ENABLE`` for the events you want on ``irq``.
-#. Set bit f of ``FLOW_EN``, then wait 1 us before you send the flow's
-   traffic. Arrivals before its initialisation has run are dropped and
+#. Set bit f of ``FLOW_EN``, then allow 1 us after s(48) + 2 of the
+   ``FLOW_EN`` write, which has passed once its frame has come back to you,
+   before you send the flow's traffic. Arrivals before its initialisation has run are dropped and
    counted in ``CNT_DROP_DISABLED``.
 
 Watch ``FLOW_MODE_LO`` and ``FLOW_MODE_HI`` for acquisition, tracking and
@@ -683,9 +686,10 @@ What the views do not hold:
 - The timing models hold the functional mode only, with ``test_mode`` and
   ``scan_en`` at 0, carry no clock source latency and no power, and leave out
   the path exceptions that name ``-through`` or ``-to``. Their outputs keep the
-  pad's own capacitance limit (2.6 pF at the slow corner), below the 10 pF
-  board load, which sign-off exempts because the pad's delay tables reach
-  30 pF.
+  16 mA pad's own capacitance limit (2.095 pF at the slow corner, 4.21 pF
+  typical, 6.50 pF fast), below the 10 pF board load, which sign-off exempts
+  because the pad's delay tables reach 15 pF; they give 4.27 ns rising and
+  4.05 ns falling into 10 pF at the slow corner.
 - The three SPEFs carry the same parasitics, because the kit has one set of
   extraction rules. The bond pads' pins are inner nodes of their nets.
 

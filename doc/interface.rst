@@ -267,7 +267,7 @@ A descriptor is three beats on consecutive rising edges of ``arr_clk`` with ``ar
 
 ``ts`` is the sender's RTP timestamp. Descriptors may follow each other with ``arr_valid`` held high, in which case beat 0 of the next descriptor comes on the cycle after beat 2. The core takes one descriptor every 4 core cycles (30 ns), which matches the port's full rate.
 
-Each descriptor is stamped with the low 24 bits of core time, read through a synchronizer at the ``arr_clk`` edge after the one that samples beat 2. At the specified clocks the stamp runs 5 core cycles behind core time, constant to within one synchronizer step. The flow's base absorbs the constant part.
+Each descriptor is stamped with the low 24 bits of core time, read through a synchronizer at the ``arr_clk`` edge after the one that samples beat 2. At the specified clocks the stamp is 2 to 3 core cycles behind core time at that edge, constant to within one synchronizer step. The flow's base absorbs the constant part.
 
 Framing
 ~~~~~~~
@@ -295,7 +295,7 @@ A descriptor that the chip does not process is dropped for one of the reasons be
    * - beat during any reset that blocks the port (see `Resets`_), or before ``arr_valid`` was seen low after it
      - not counted
 
-The FIFO fills only if descriptors arrive faster than one every 4 core cycles for long enough, which the port at its specified clock cannot do, so ``CNT_DROP_FULL`` stays at 0 in normal operation.
+A flow number of 32 or above is counted in ``CNT_DROP_FLOWID``, also while the FIFO is full. The FIFO fills only if descriptors arrive faster than one every 4 core cycles for long enough, which the port at its specified clock cannot do, so ``CNT_DROP_FULL`` stays at 0 in normal operation.
 
 Register ring
 -------------
@@ -331,7 +331,7 @@ A frame is 49 bits, sent first bit first. It takes 1.96 us at 25 MHz. A 1 seen w
      - position of the target
      - 0 addresses the first device after the host
    * - 7 to 8
-     - cmd[1:0]
+     - cmd[1:0], MSB first
      - 00, 01 or 10
      - 00 none, 01 read, 10 write, 11 none
    * - 9 to 16
@@ -390,7 +390,7 @@ A command addressed to a device is executed unless its address is in the core sp
 * the device's core datapath is in reset, by the pad reset or by ``CONTROL.core_soft_reset``
 * the device's previous core-space command has not completed
 
-Ring-space addresses (0x00 to 0x0F) always execute. At the specified clocks a core-space command completes long before s(16) of a frame that follows it back to back (s(48) + 17), so the second case occurs only with a core clock far slower than specified.
+Ring-space addresses (0x00 to 0x0F) always execute. At the specified clocks a core-space command completes long before s(16) of a frame that follows it back to back (s(48) + 17), so the second case occurs only with a core clock far slower than specified. With a core clock far slower than specified, what a frame returns before a core-space read has completed is free.
 
 Read data
 ~~~~~~~~~
@@ -554,7 +554,7 @@ Every register is 32 bits wide. Fields not listed read as 0. The ring-space regi
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - enables for the ``IRQ_STATUS`` bits
+     - [3:0], bit n enables ``IRQ_STATUS[n]``
 
 Gains, thresholds and classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,7 +591,7 @@ The loop SRAM (memory 8) holds, for flow f:
      - setpoint
      - spare
 
-No reset clears the SRAMs. The setpoint lives only in the loop SRAM, so you must write word 32 + f (setpoint in bits 31:16, any base) before you enable flow f. Sample i of flow f is in window SRAM ``i[4:2]``, word ``2f + i[5]``, bits ``16 i[1:0] + 15`` down to ``16 i[1:0]``.
+No reset clears the SRAMs. The setpoint lives only in the loop SRAM, so you must write word 32 + f (setpoint in bits 31:16, any base) before you enable flow f. With a shift s above 16 the setpoint must lie within 0x8000 - 2^(31 - s) to 0x8000 + 2^(31 - s) - 1. Sample i of flow f is in window SRAM ``i[4:2]``, word ``2f + i[5]``, bits ``16 i[1:0] + 15`` down to ``16 i[1:0]``.
 
 A write to loop SRAM word f or 32 + f while flow f is enabled is refused. It writes nothing, sets ``MEM_CMD[1]`` and sets ``IRQ_STATUS[1]``. Every completed write sets or clears ``MEM_CMD[1]``, which holds until the next write completes.
 
@@ -608,25 +608,25 @@ Each flow has a numerically controlled oscillator that adds the flow's 32-bit fr
 Operation
 ~~~~~~~~~
 
-To start a flow you set its class and the class's registers, write its setpoint into the loop SRAM and then set its ``FLOW_EN`` bit. The rising bit queues an initialisation, which writes the flow's loop word with integrator 0 and frequency ``CLASS_NOM[class]``, loads the same word into its oscillator, empties its window and sets its mode to acquisition. Initialisations run one per slot, lowest flow number first, behind any pending base write and behind a loop SRAM access of the ring that has already been refused once. ``play_clk[f]`` runs at the nominal frequency from then until the first update. Arrivals of the flow are dropped from the ``FLOW_EN`` write until the initialisation has run, and ``FLOW_MODE`` reads 3 meanwhile. When many flows are enabled at once and first arrivals of other flows are queueing base writes, the last initialisation can wait up to 32 slots, so you should allow 1 us after a ``FLOW_EN`` write before you send the flow's traffic.
+To start a flow you set its class and the class's registers, write its setpoint into the loop SRAM and then set its ``FLOW_EN`` bit. The rising bit queues an initialisation, which writes the flow's loop word with integrator 0 and frequency ``CLASS_NOM[class]``, loads the same word into its oscillator, empties its window and sets its mode to acquisition. Initialisations run one per slot, lowest flow number first, behind any pending base write and behind a loop SRAM access of the ring that has already been refused once. ``play_clk[f]`` runs at the nominal frequency from then until the first update. Arrivals of the flow are dropped from the ``FLOW_EN`` write until the initialisation has run, and ``FLOW_MODE`` reads 3 meanwhile. When many flows are enabled at once and first arrivals of other flows are queueing base writes, the last initialisation can wait up to 32 slots, so you should allow 1 us after s(48) + 2 of the ``FLOW_EN`` write, which has passed once its frame has come back to you, before you send the flow's traffic.
 
-The first arrival of the flow sets the base so that its own sample equals the setpoint. Every arrival, the first included, adds its sample to the window and is counted in ``CNT_PROCESSED``. Once the window holds K samples, each arrival gives an average of the K lowest samples, and that average drives a loop update. An arrival without an average changes neither the loop nor the mode.
+The first arrival of the flow sets the base so that its own sample equals the setpoint, which it can only do for a setpoint within the range given under `Window and loop memories`_. Every arrival, the first included, adds its sample to the window and is counted in ``CNT_PROCESSED``. Once the window holds K samples, each arrival gives an average of the K lowest samples, and that average drives a loop update. An arrival without an average changes neither the loop nor the mode.
 
-In acquisition every update with an error below ``LOCK_THR`` in magnitude advances a lock counter (saturating at 255), and any other update clears it. When the counter reaches ``LOCK_N`` the flow enters tracking, which sets ``IRQ_STATUS[3]``. An error of ``UNLOCK_THR`` or more in tracking returns the flow to acquisition without an interrupt. ``LOCK_N`` = 0 keeps every flow in acquisition.
+In acquisition every update with an error below ``LOCK_THR`` in magnitude advances a lock counter (saturating at 255), and any other update clears it. When an update leaves the counter at or above ``LOCK_N`` the flow enters tracking, which sets ``IRQ_STATUS[3]``. An error of ``UNLOCK_THR`` or more in tracking returns the flow to acquisition without an interrupt. ``LOCK_N`` = 0 keeps every flow in acquisition.
 
-A slow tick every ``TICK_DIV`` + 1 core cycles ages every flow whose ``FLOW_EN`` bit is set (saturating at 15), and every arrival of the flow that enters the window resets its age. A flow in acquisition or tracking whose age reaches ``HOLD_AGE`` enters holdover, which sets ``IRQ_STATUS[2]``. Lowering ``HOLD_AGE`` below a flow's age makes it enter at once. Its oscillator is then loaded with ``CLASS_NOM[class]`` + (integrator >>> 16), saturated to 32 bits, and the same word is written to the flow's loop word. The integrator is left unchanged, so the flow keeps the last learnt frequency without the proportional term. The next arrival that gives an average returns the flow to acquisition. ``TICK_DIV`` = 0 or ``HOLD_AGE`` = 0 disables holdover.
+A slow tick every ``TICK_DIV`` + 1 core cycles ages every flow whose ``FLOW_EN`` bit is set (saturating at 15), and every arrival of the flow resets its age at its lock decision, 29 core cycles after it leaves the FIFO (33 at K = 5 to 7), so a tick in between still ages the flow. A ``HOLD_CFG`` write does not restart the tick count, and a ``TICK_DIV`` lowered below the count since the last tick gives the next tick at once. A flow in acquisition or tracking whose age reaches ``HOLD_AGE`` enters holdover, which sets ``IRQ_STATUS[2]``. Lowering ``HOLD_AGE`` below a flow's age makes it enter at once. Its oscillator is then loaded with ``CLASS_NOM[class]`` + (integrator >>> 16), saturated to 32 bits, and the same word is written to the flow's loop word. The integrator is left unchanged, so the flow keeps the last learnt frequency without the proportional term. The next arrival that gives an average returns the flow to acquisition. ``TICK_DIV`` = 0 or ``HOLD_AGE`` = 0 disables holdover.
 
 Clearing the ``FLOW_EN`` bit sets the mode to disabled and drops the flow's pending jobs. The oscillator keeps its last word, so ``play_clk[f]`` keeps running at that frequency. After a reset every frequency word is 0 and every ``play_clk`` is held low.
 
 Latency
 ~~~~~~~
 
-The core takes a descriptor from the FIFO in the last cycle of a slot. The flow's oscillator runs with the new frequency word 37 core cycles after that, and ``play_clk`` follows the accumulator one cycle later. From the ``arr_clk`` edge that samples beat 2 to the new word takes 20 ns plus 39 to 43 core cycles when the FIFO was empty, because the FIFO pointer crosses into the core and the descriptor waits for the next slot. The latency does not depend on K.
+The core takes a descriptor from the FIFO in the last cycle of a slot. At K = 2, 3, 4 and 8 the flow's oscillator runs with the new frequency word 37 core cycles after that, and ``play_clk`` follows the accumulator one cycle later. From the ``arr_clk`` edge that samples beat 2 to the first accumulation with the new word takes 20 ns plus 39 to 43 core cycles when the FIFO was empty, because the FIFO pointer crosses into the core and the descriptor waits for the next slot. At K = 5, 6 and 7 the average takes one more tree stage and the reciprocal stage and is taken a slot later, so the figures are 41 core cycles from the pop and 20 ns plus 43 to 47 core cycles from the edge that samples beat 2.
 
 Resets
 ------
 
-There is one reset pad and two soft reset bits in ``CONTROL``. Every reset asserts asynchronously and is released on the second edge of each domain's own clock after its request ends. A soft reset bit is set at s(48) + 2 of the frame that writes it and cleared at s(48) + 2 of a later frame, so it lasts at least one frame. Every reset also holds the arrival FIFO.
+There is one reset pad and two soft reset bits in ``CONTROL``. The pad reset asserts asynchronously in every domain. A soft reset asserts in step with each domain's clock, in the order that `FIFO reset`_ gives, and the core soft reset also clears the core datapath at once. Every reset is released on the second edge of each domain's own clock after its request ends. A soft reset bit is set at s(48) + 2 of the frame that writes it and cleared at s(48) + 2 of a later frame, so it lasts at least one frame. Every reset also holds the arrival FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -649,27 +649,27 @@ There is one reset pad and two soft reset bits in ``CONTROL``. Every reset asser
      - arrival port, and core-space commands (ack = 1, exec = 0, data unchanged), with ``play_clk`` and ``irq`` held low
      - one frame (1.96 us)
 
-Every flop is cleared asynchronously as a reset asserts. The pad reset's 400 ns spans ten cycles of the slowest clock, which covers every two-flop synchronizer and the FIFO handshake with a wide margin. A soft reset lasts at least one frame, which is 261 core cycles and 196 ``arr_clk`` cycles, far longer than any synchronizer or handshake that it must clear. The SRAM contents are kept through every reset.
+Every flop is cleared asynchronously as its domain's reset asserts. The pad reset's 400 ns spans ten cycles of the slowest clock, which covers every two-flop synchronizer and the FIFO handshake with a wide margin. A soft reset lasts at least one frame, which is 261 core cycles and 196 ``arr_clk`` cycles, far longer than any synchronizer or handshake that it must clear. The SRAM contents are kept through every reset.
 
 Pad reset
 ~~~~~~~~~
 
-The host must hold every device of the ring in reset together and send no frame until 8 ``ring_clk`` cycles after ``core_rst_n`` rises, because a frame that starts earlier is lost or misframed. The arrival port starts accepting about 6 ``arr_clk`` cycles after ``core_rst_n`` rises, once both FIFO sides and the core datapath are out of reset, and then frames the first descriptor that starts after ``arr_valid`` was low. Send the first beat no earlier than 2 us after ``core_rst_n`` rises to stay clear of this start-up. Because every flow is disabled after reset, a descriptor that arrives before you enable its flow is counted in ``CNT_DROP_DISABLED``.
+The host must hold every device of the ring in reset together and send no frame until 8 ``ring_clk`` cycles after ``core_rst_n`` rises, because a frame that starts earlier is lost or misframed. The arrival port accepts from the 5th or 6th ``arr_clk`` edge after ``core_rst_n`` rises, or the 7th where a synchronizer takes one cycle more, once both FIFO sides and the core datapath are out of reset, and then frames the first descriptor that starts after ``arr_valid`` was low. Send the first beat no earlier than 2 us after ``core_rst_n`` rises to stay clear of this start-up. Because every flow is disabled after reset, a descriptor that arrives before you enable its flow is counted in ``CNT_DROP_DISABLED``.
 
 Arrival soft reset
 ~~~~~~~~~~~~~~~~~~
 
-Setting ``CONTROL.arr_soft_reset`` empties the arrival FIFO and drops every beat, uncounted, until the bit is cleared and the FIFO handshake is done. Descriptors already taken by the core datapath are processed normally. The core datapath, the oscillators and the ring keep running, and every core-space register keeps its value.
+Setting ``CONTROL.arr_soft_reset`` empties the arrival FIFO. The core takes no descriptor after the second ``core_clk`` edge after s(48) + 2 of the setting frame. The port frames, counts and stores beats until the second ``arr_clk`` edge after that, and from then on drops every beat, uncounted, until it accepts again from the 5th or 6th ``arr_clk`` edge after s(48) + 2 of the frame that clears the bit, or the 7th where a synchronizer takes one cycle more. Descriptors already taken by the core datapath are processed normally. The core datapath, the oscillators and the ring keep running, and every core-space register keeps its value.
 
 Core soft reset
 ~~~~~~~~~~~~~~~
 
-Setting ``CONTROL.core_soft_reset`` returns every core-space register to its reset value, clears every flow and stops every oscillator. The arrival port stops accepting at once, because the FIFO reset asserts with the core's. ``CNT_DROP_PARTIAL`` and ``CNT_DROP_FLOWID`` keep their values. Frames addressed to the device still pass with the hop count decremented, and core-space commands come back not executed. Ring-space registers, including ``CONTROL``, stay accessible. The core datapath is seen out of reset about 4 ``ring_clk`` cycles after the bit is cleared, so a core-space frame that follows the clearing frame back to back is executed.
+Setting ``CONTROL.core_soft_reset`` returns every core-space register to its reset value, clears every flow and stops every oscillator. The arrival port stops accepting at the second ``arr_clk`` edge after s(48) + 2 of the setting frame, once it has seen the core in reset, and accepts again from the 5th or 6th ``arr_clk`` edge after s(48) + 2 of the frame that clears the bit, or the 7th where a synchronizer takes one cycle more. ``CNT_DROP_PARTIAL`` and ``CNT_DROP_FLOWID`` keep their values, or take one step for a drop counted as the port stops. Frames addressed to the device still pass with the hop count decremented, and core-space commands come back not executed. Ring-space registers, including ``CONTROL``, stay accessible. The core datapath is seen out of reset about 4 ``ring_clk`` cycles after the bit is cleared, so a core-space frame that follows the clearing frame back to back is executed.
 
 FIFO reset
 ~~~~~~~~~~
 
-The FIFO has no reset of its own. The pad reset and both soft resets request it, and it holds both sides of the FIFO. When the request ends, each side leaves reset through its own synchronizer and then waits until it has seen, through a second synchronizer, that the other side has left too. Neither side writes a descriptor or shows one before both have left, so no stale pointer can reach the other side. The arrival port accepts beats only while the FIFO's write side runs and the core datapath is out of reset.
+The FIFO has no reset of its own. The pad reset and both soft resets request it, and it holds both sides of the FIFO. A soft reset stops the read side first, on ``core_clk``: it shows no descriptor and takes none. The write side stops on ``arr_clk`` once it has seen that, and only then clears, with the arrival framing at an arrival soft reset. The read side clears its pointers once it has seen the write side in reset. The core therefore takes the head descriptor whole or not at all. When the request ends, each side leaves reset through its own synchronizer and then waits until it has seen, through a second synchronizer, that the other side has left too. Neither side writes a descriptor or shows one before both have left, so no stale pointer can reach the other side. The arrival port accepts beats only while the FIFO's write side runs and the core datapath is out of reset.
 
 Ordering
 --------

@@ -153,7 +153,7 @@ The cycle in which a descriptor leaves the FIFO is c = -1, always a p3. The tabl
      - Write the sample on the p1 edge, read rows 0 and 1 on the p2 and p3 edges.
    * - 16 to 27
      - ``select_tree``, ``select_merge``
-     - Find the K lowest of each row, merge and average. The average waits in a holding register for c = 27, so the steps below do not depend on K.
+     - Find the K lowest of each row, merge and average. At K = 2, 3, 4 and 8 the average waits in a holding register for c = 27. At K = 5, 6 and 7 it leaves ``select_merge`` at c = 28 (one more tree stage and the reciprocal stage), misses the p3 of c = 27 and is taken a slot later, so every step below comes 4 core cycles later.
    * - 27, 28
      - ``loop_engine``
      - Form e and compare it with the thresholds, then decide the mode and choose the gains.
@@ -229,7 +229,7 @@ The base is set once, by the first arrival of an enabled flow after its initiali
 
 ``base = Pc[47:16] - S - (sext(setpoint - 0x8000) << shift) (mod 2^32)``
 
-so that this arrival's sample equals the setpoint. The base is written on the next p3 edge of the loop SRAM. A same-flow base read before that write gets the pending value forwarded.
+so that this arrival's sample equals the setpoint. With a shift s above 16 the setpoint must lie within 0x8000 - 2^(31 - s) to 0x8000 + 2^(31 - s) - 1, since D is 32 bits and only those samples exist; the first sample of a setpoint outside that range wraps (shift 17 with setpoint 0x318F gives 0xB18F). The base is written on the next p3 edge of the loop SRAM. A same-flow base read before that write gets the pending value forwarded.
 
 Window and selection
 --------------------
@@ -294,7 +294,7 @@ Each flow has a 2-bit mode (0 acquisition, 1 tracking, 2 holdover, 3 disabled), 
      - Result
    * - acquisition
      - update with ``|e| < LOCK_THR``
-     - lock counter + 1 (saturating at 255), and at ``LOCK_N`` (not 0) tracking, counter 0, ``IRQ_STATUS[3]``
+     - lock counter + 1 (saturating at 255), and at or above ``LOCK_N`` (not 0) tracking, counter 0, ``IRQ_STATUS[3]``
    * - acquisition
      - update with ``|e| >= LOCK_THR``
      - lock counter 0
@@ -314,7 +314,7 @@ Each flow has a 2-bit mode (0 acquisition, 1 tracking, 2 holdover, 3 disabled), 
      - ``FLOW_EN`` bit 0 to 1
      - initialisation job queued
 
-An arrival without an average (fill below K) changes neither mode nor counter. A slow tick every ``TICK_DIV`` + 1 core cycles (none when ``TICK_DIV`` is 0) advances the age of every flow whose ``FLOW_EN`` bit is set, saturating at 15. Every arrival that enters the window clears its flow's age, with or without an average.
+An arrival without an average (fill below K) changes neither mode nor counter. A slow tick every ``TICK_DIV`` + 1 core cycles (none when ``TICK_DIV`` is 0) advances the age of every flow whose ``FLOW_EN`` bit is set, saturating at 15. Every arrival that enters the window clears its flow's age at its lock decision, with or without an average, 29 core cycles after it leaves the FIFO (33 at K = 5 to 7), so a tick in between still ages the flow.
 
 The NCO word is otherwise loaded only by updates, which come from arrivals. A flow that stops would never get its holdover frequency, and a newly enabled flow would be measured against an NCO with no frequency word. Two jobs on the loop SRAM's p3 edge cover these cases.
 
@@ -347,7 +347,7 @@ Clocks, resets and modes
 
 ``arr_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. Every crossing is a 2-flop synchronizer, a Gray-coded pointer or counter, or a held bundle behind a synchronized toggle. Each crossing is bounded by a 7.5 ns maximum delay with the clock latencies ignored. There are no clock groups and no blanket false paths.
 
-Each domain has its own ``reset_sync`` (asynchronous assert, release after two edges). The ring domain follows the pad reset only. The core datapath follows the pad reset or ``core_soft_reset``, and the arrival domain the pad reset or ``arr_soft_reset``. The FIFO's two sides are held by any of the three and released by a handshake: each side leaves reset through its own synchronizer and runs once a ``sync_bit`` shows that the other side has left too. ``arr_capture`` accepts beats only while its own domain, the FIFO write side and the core datapath (synchronized into ``arr_clk``) are all out of reset.
+Each domain has its own ``reset_sync`` (asynchronous assert, release after two edges). The ring domain follows the pad reset only. The core datapath follows the pad reset or ``core_soft_reset`` at once, and the arrival domain the pad reset or ``arr_soft_reset`` once the FIFO's write side has stopped. The FIFO's two sides are held by any of the three. A soft reset asserts in step with each side's clock: a ring flop set by either bit enters a ``sync_bit`` on ``core_clk`` whose flag stops the read side (no valid head, no pop), a second ``sync_bit`` carries that flag to ``arr_clk``, where it stops the write side and then asserts its reset and, at an arrival soft reset, the framing's; a third shows the read side that the write side is down, and only then are its pointers reset. Each soft request ends with its bit, so the release is as before: the sides are released by a handshake: each side leaves reset through its own synchronizer and runs once a ``sync_bit`` shows that the other side has left too. ``arr_capture`` accepts beats only while its own domain, the FIFO write side and the core datapath (synchronized into ``arr_clk``) are all out of reset.
 
 In test mode a clock mux at the root of the arrival and ring domains selects ``core_clk``, and every ``reset_sync`` passes the pad reset straight through.
 
@@ -518,7 +518,7 @@ Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncer
    * - Clock insertion
      - Pad 0.4 ns and trunk to the farthest tap about 1.5 ns leave about 1.6 ns for the leaves, within 3.5 ns.
    * - ``play_clk``, ``irq`` out
-     - Pad in 0.4 + insertion 3.5 + flop 0.5 + test mux 0.3 + pad out 4.1 (30 mA pad into 10 pF, slow) = 8.8 ns, about 9.4 ns with OCV, against 12 ns.
+     - Pad in 0.4 + insertion 3.5 + flop 0.5 + test mux 0.3 + pad out 4.3 (16 mA pad into 10 pF, slow) = 9.0 ns, about 9.6 ns with OCV, against 12 ns.
    * - ``arr_data``, ``arr_valid`` in
      - Valid from 4.5 ns before to 1.0 ns after ``arr_clk`` at the pads. The capture flops sit within 100 um of the pads, and hold is repaired on the inputs.
    * - ``ring_out``, ``ring_in``
@@ -526,7 +526,7 @@ Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncer
    * - Shift
      - Scan inputs change 0 to 10 ns after the 40 ns edge, and scan outputs must be valid 10 ns before the next edge.
 
-The 10 pF board load is above the output pads' Liberty capacitance limit (2.6 pF for the 30 mA pad, slow) but inside their delay tables (2 to 30 pF). Each output pad's outside pin is therefore exempted from the capacitance check with that reason and held to the tables' range.
+The 10 pF board load is above the output pads' Liberty capacitance limit (2.095 pF for the 16 mA pad, slow; 4.21 pF typical, 6.50 pF fast) but inside their delay tables (1 to 15 pF), which give 4.27 ns rising and 4.05 ns falling into 10 pF at the slow corner. Each output pad's outside pin is therefore exempted from the capacitance check with that reason and held to the tables' range.
 
 Simultaneous switching of the output pads
 -----------------------------------------
