@@ -107,7 +107,7 @@ reason = "The Gray-coded time stamp, FIFO pointers and drop counters, and the to
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_core.u_reg_file.arr_soft_reset", "u_core.u_reg_file.core_soft_reset", "u_core.u_reg_file.fifo_soft_reset", "u_core.u_clock_reset.core_up", "u_core.u_clock_reset.fifo_rd_up", "u_core.u_clock_reset.fifo_wr_up", "u_core.u_clock_reset.fifo_rd_stop"]
+from = ["core_rst_n", "u_core.u_reg_file.arr_soft_reset", "u_core.u_reg_file.core_soft_reset", "u_core.u_reg_file.fifo_soft_reset", "u_core.u_clock_reset.core_up", "u_core.u_clock_reset.fifo_rd_up", "u_core.u_clock_reset.fifo_wr_up", "u_core.u_clock_reset.u_fifo_stop_core.q"]
 modes = ["func"]
 reason = "The pad reset asserts every domain's reset asynchronously, when no domain runs. The core soft reset bit asserts the core's reset at once: what keeps running samples a core flop only through a synchronizer, the ring takes no register reply from the cycle in which it sets the bit, and the FIFO sides, which sample the core's pop, are reset by the same bit. The FIFO request, set by either soft reset bit, enters the read side's stop synchronizer on core_clk, whose flag stops the read side and then, through a synchronizer on arr_clk, the write side and the arrival framing. The reset requests of those two and of the read side's pointers assert only once their own domain's stop flag, or the write side's down flag, is set, so each domain's soft reset asserts in step with its clock. Each domain releases its reset through its own synchronizer as the bit clears, and each FIFO side runs once it has seen the other's up flag."
 
