@@ -1,7 +1,7 @@
 Rovereto-ACR design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. R13-1 to R13-6 come from the review of release 1.3, which recovers power by clock gating on the same function and outline. R14-1 to R14-5 come from the review of release 1.4, which measures the simultaneous switching of the output pads and designs it out at the same outline. The fixes are part of the Rovereto-ACR plan and interface specification.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it. Every fault that could be shown with a failing case is listed below with its fix. DR-1 to DR-11 come from the review of the first plan. R2-1 to R2-4 come from a second review of the fixed plan. ECO1-1 to ECO1-4 come from the review of ECO 1, which lets a waiting ring access to the loop SRAM go ahead of initialisations and holdover reads. R12-1 to R12-9 come from the review of release 1.2, a new layout of release 1.1's function that wins back timing margin and clock power. R13-1 to R13-6 come from the review of release 1.3, which recovers power by clock gating on the same function and outline. R14-1 to R14-5 come from the review of release 1.4, which measures the simultaneous switching of the output pads and designs it out at the same outline. R15-1 to R15-3 are faults found in release 1.4's RTL, which release 1.5 mends in one layout. The fixes are part of the Rovereto-ACR plan and interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,18 @@ The plan was reviewed against the requirements before design work began, by work
      - high
      - Each case is swept over a stated range of lead inductance and reports the largest inductance that meets its budget, which must be at least the stated LQFP figure. Release 1.3's plan is reported as it comes, and the check's bad input is built to fail.
      - the deck's sweep table and its bad input (``make pad-switching-case``)
+   * - R15-1
+     - A ``MEM_CMD`` write of 0x102 or 0xFF02 started a write and one of 0x101, 0x80000001 or 0x5 a read, because only the two low bits were compared with 1 and 2, while the specification ignores every value other than 1 and 2.
+     - medium
+     - ``MEM_CMD`` starts a read only on the whole value 1 and a write only on 2.
+     - bench run ``memory_access`` (the SRAM word, ``MEM_RDATA`` and ``MEM_CMD[1]`` after each such value; 10 errors on release 1.4's RTL)
+   * - R15-2
+     - At an arrival soft reset both FIFO sides' resets asserted at once, asynchronously to ``core_clk``, through two reset trees: the write side cleared the storage under the head while the read side's valid flag still stood, and ``delay_calc``, which keeps running, loads the head at every p3 edge. With the read side's reset 6 ns late, the core popped an all-zero descriptor (flow 0, timestamp 0, stamp 0).
+     - high
+     - The soft reset request stops the read side first, on ``core_clk`` (no valid head, no pop), then the write side and the arrival framing on ``arr_clk``, which only then clear; the read side's pointers clear once it has seen the write side in reset. Releases are as before.
+     - ``make reset-skew`` (the bench's reset runs with either side's reset late, every pop against the descriptors written, the head changing only at ``core_clk`` edges) and its bad input ``make reset-skew-case`` (release 1.4's reset block), and sign-off's crossings check with the reasons narrowed to what each covers
+   * - R15-3
+     - At a core soft reset the FIFO write side's run flag was cleared asynchronously, so ``arr_accept``, a synchronous term of the partial and flow id counters' enables, fell at any point of an ``arr_clk`` cycle, and each counter bit and its Gray copy could take a counted step or not.
+     - high
+     - The write side's run flag is gated by its stop flag, an ``arr_clk`` flop, so ``arr_accept`` falls on an ``arr_clk`` edge and each counter keeps its value or takes one step.
+     - ``make reset-skew`` (``arr_accept`` may change only at an ``arr_clk`` edge; each counter keeps its value or takes one step with its Gray copy in step) and ``make reset-skew-case``
