@@ -286,7 +286,9 @@ Open items
   in each deck without their breakdown branch, whose fit fails at 125 C (the
   plan's section Convergence), after which every slow deck of the release
   plan converged. The release plan's run at the three corners is in the
-  record "Release 1.4". The candidates here were not run again.
+  record "Release 1.4", and again in the record "Release 1.5"
+  (``runs/pad_switching_release15.tsv``). The candidates here were not run
+  again.
 - The sweep ran only below the stated inductance, and only for the two worst
   cases of the best candidate. Values below the first passing one are taken
   to pass.

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Setup figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty, hold at the fast corner.
 Release 1.0 is commit 25e151a, release 1.1 commit 7a3f337, release 1.2
-commit 66a3929, release 1.3 commit da8ea5d and release 1.4 commit f9bd92d, in the rows so marked.
+commit 66a3929, release 1.3 commit da8ea5d, release 1.4 commit f9bd92d and release 1.5 commit dae4f11, in the rows so marked.
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +469,33 @@ commit 66a3929, release 1.3 commit da8ea5d and release 1.4 commit f9bd92d, in th
      - 0
      - 1,051,211
      - ``release14.rst`` (release 1.4)
+   * - first release run of release 1.5, SIGNOFF FAIL (crossing entry name, port paths on release 1.4's case table)
+     - 77882b2
+     - sign-off and the project's checks
+     - +0.657
+     - 0.00
+     - +0.058
+     - none
+     - 0
+     - 1,050,363
+     - ``release15.rst``
+   * - switching analysis of the pad plan in release 1.5, three fast-corner cases missed as in release 1.4
+     - 63c76da
+     - all 78 decks at 5.0 nH, every one converged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release15.rst``, ``pad_switching_release15.tsv``
+   * - release run of release 1.5 (sign-off again on the first run's build)
+     - dae4f11
+     - sign-off, SIGNOFF OPEN (routing tool row, power goal, mutants), all 22 of the project's checks pass
+     - +0.657
+     - 0.00
+     - +0.058
+     - none
+     - 0
+     - 1,050,363
+     - ``release15.rst`` (release 1.5)
