@@ -11,10 +11,11 @@ interface specification, and these notes refer to its sections rather than
 repeat them.
 
 Every figure below names the run that gave it. Today that is the release run
-of release 1.4 (run record "Release 1.4"), whose hand-off views were read back
-on the same build. Release 1.4 is a new layout of release 1.1's function at
-release 1.3's outline, core, macro places and power grid, with 16 mA output
-pads in four staggered groups and eight supply pads moved against release 1.3
+of release 1.5 (run record "Release 1.5"), whose hand-off views were read back
+on the same build. Release 1.5 is release 1.4's chip with three faults of the
+RTL mended (``MEM_CMD`` decoding, and soft resets that assert in step with each
+domain's clock), laid out again at release 1.4's outline, core, macro places,
+power grid and pad ring, with 16 mA output pads in four staggered groups
 (section Package and pads). Clock gating is built but off. The tables hold the
 figures, so that you can refresh them from a later run.
 
@@ -251,8 +252,8 @@ clocks and ``irq`` are timed from the ``core_clk`` pad, which is the
 westmost signal pad of the south side.
 
 Sign-off's timing gives the margin at each group of pads in the functional
-mode (worst slack in ns, setup / hold, release 1.4's release run, run record
-"Release 1.4"). Sign-off met every port budget at every corner and mode. The
+mode (worst slack in ns, setup / hold, release 1.5's release run, run record
+"Release 1.5"). Sign-off met every port budget at every corner and mode. The
 ``play_clk`` setup margin is that of the latest stagger group.
 
 .. list-table::
@@ -263,25 +264,25 @@ mode (worst slack in ns, setup / hold, release 1.4's release run, run record
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``arr_data``, ``arr_valid``
-     - +1.284 / +2.302
-     - +2.307 / +1.766
-     - +2.878 / +1.484
+     - +1.245 / +2.336
+     - +2.313 / +1.793
+     - +2.876 / +1.510
    * - ``ring_in``
-     - +24.007 / +4.266
-     - +25.357 / +3.350
-     - +26.091 / +2.865
+     - +23.434 / +4.678
+     - +24.983 / +3.628
+     - +25.829 / +3.079
    * - ``ring_out``
-     - +1.223 / +6.682
-     - +5.366 / +3.054
-     - +7.544 / +1.287
+     - +2.677 / +5.914
+     - +6.188 / +2.647
+     - +7.986 / +1.053
    * - ``play_clk``
-     - +2.112 / +6.459
-     - +5.762 / +3.815
-     - +7.631 / +2.544
+     - +2.022 / +6.496
+     - +5.717 / +3.854
+     - +7.609 / +2.586
    * - ``irq``
-     - +3.057 / +7.482
-     - +6.391 / +4.420
-     - +8.091 / +2.938
+     - +2.987 / +7.560
+     - +6.352 / +4.468
+     - +8.056 / +2.976
 
 In release 1.2's run, whose margins differ from these by up to 0.3 ns, ``ring_out`` changed between 3.4 ns (fast) and
 10.4 ns (slow) after the
@@ -289,11 +290,11 @@ In release 1.2's run, whose margins differ from these by up to 0.3 ns, ``ring_ou
 before its edge (fast) and as late as 35.3 ns after it (slow). Between two of
 these devices, the receiver's ``ring_clk`` may therefore lag the sender's by
 up to 4.3 ns more than the flight time of ``ring_out``. ``play_clk`` and
-``irq`` change between 2.6 ns (fast) and 9.7 ns (slow) after the ``core_clk``
+``irq`` change between 2.6 ns (fast) and 9.8 ns (slow) after the ``core_clk``
 edge at the pad, in four groups (interface specification, section Pad timing),
 and the switching analysis adds up to 0.23 ns of push-out at the slow corner.
-The arrival bus has the least margin, 1.284 ns of setup at the slow corner in
-release 1.4, so keep the skew between ``arr_clk`` and its data lines well
+The arrival bus has the least margin, 1.245 ns of setup at the slow corner in
+release 1.5, so keep the skew between ``arr_clk`` and its data lines well
 below that.
 
 Clocks and resets
@@ -309,21 +310,21 @@ Clocks and resets
    * - ``core_clk``
      - 133.33 MHz (7.5 ns)
      - reference for ``play_clk`` and ``irq``
-     - 2.060 to 2.604 / 1.311 to 1.692 / 0.897 to 1.182
+     - 2.075 to 2.638 / 1.328 to 1.705 / 0.915 to 1.201
    * - ``arr_clk``
      - 100 MHz (10 ns)
      - asynchronous to ``core_clk`` and ``ring_clk``
-     - 1.249 to 1.291 / 0.808 to 0.834 / 0.549 to 0.568
+     - 1.275 to 1.314 / 0.828 to 0.854 / 0.563 to 0.584
    * - ``ring_clk``
      - 25 MHz (40 ns)
      - asynchronous to ``core_clk`` and ``arr_clk``
-     - 1.435 to 1.496 / 0.922 to 0.962 / 0.627 to 0.655
+     - 1.502 to 1.526 / 0.970 to 0.991 / 0.657 to 0.686
 
 The insertion delays run from the clock pad to the register and SRAM clock
-pins, with the pad included (run record "Release 1.3"). The core skew is
-0.544 ns by pin arrival and 0.567 ns with the SRAMs' internal latency at the
+pins, with the pad included (run record "Release 1.5"). The core skew is
+0.563 ns by pin arrival and 0.492 ns with the SRAMs' internal latency at the
 slow corner, against a limit of 0.6 ns, and the flops' arrivals spread over
-0.150 ns at the slow corner and 0.085 ns at the fast one. The trees hold clock buffers,
+0.146 ns at the slow corner and 0.092 ns at the fast one. The trees hold clock buffers,
 inverters, clock gates and muxes only.
 
 There is one reset pad, ``core_rst_n``, active low and asynchronous, and two
@@ -451,14 +452,14 @@ Power
      - Value
      - Run
    * - Core power on the workload (typical corner)
-     - 75.51 mW, of which clock trees 17.85 mW and SRAMs 7.78 mW
-     - release run of release 1.4
+     - 74.98 mW, of which clock trees 17.47 mW and SRAMs 7.78 mW
+     - release run of release 1.5
    * - Static IR drop, fed at the supply pads, limit 3%
      - 0.590% (7.07 mV) on the worse rail, from the west and south core pads
-     - release run of release 1.4
+     - release run of release 1.5
    * - Pad supply current in operation (typical corner)
      - 2.92 mA at 3.3 V
-     - ``scripts/io_supply.py`` on release 1.4's pad list
+     - ``scripts/io_supply.py`` on the pad plan, release 1.4's and unchanged
    * - Pad supply current in scan shift (typical corner)
      - 15.92 mA at 3.3 V
      - ``scripts/io_supply.py``
@@ -473,14 +474,15 @@ wire on every pad, board decoupling at each supply lead, 10 pF on every output a
 on every input. It takes 5.0 nH and 0.13 ohm for each lead with its bond wire, an assumption for an
 80-pin LQFP of 12 mm body that the plan derives, and 100 nF with 1 nH at each supply lead.
 
-The release 1.4 pad plan, run at the three corners and 5.0 nH (run record
-"Release 1.4"), gives these worst figures. A quiet output held low may rise
+The pad plan (release 1.4's, unchanged), run at the three corners and 5.0 nH in
+release 1.5 (run record "Release 1.5"), gives these worst figures, the same as
+in release 1.4's run. A quiet output held low may rise
 0.40 V above board ground, one held high may droop by half of its margin above
 the receiver's 2.0 V input high level (0.50, 0.65 and 0.80 V at the slow,
 typical and fast corners), and no input's ``p2c`` may cross half the core
 supply.
 
-.. list-table:: Switching of the release 1.4 pad ring at 5.0 nH a lead
+.. list-table:: Switching of the pad ring at 5.0 nH a lead
    :header-rows: 1
 
    * - Case
@@ -696,7 +698,7 @@ What the views do not hold:
 Open items
 ----------
 
-These stand open at release 1.4 (commit f9bd92d), in the same words as the README:
+These stand open at release 1.5 (commit dae4f11), in the same words as the README:
 
 - The switching analysis misses its budget at the stated lead inductance of
   5.0 nH in three of 26 cases, all at the fast corner with a quiet output
@@ -707,34 +709,55 @@ These stand open at release 1.4 (commit f9bd92d), in the same words as the READM
   offsets are about 30% larger than sign-off measures on the chip, so these
   figures lean to the optimistic side. The row is in ``signoff/pending``.
 - The analysis gives each attempt 400 s of wall time, so a heavily loaded
-  machine turns slow-corner decks into failures: three did so in the release
-  plan's run and passed when run again alone. The sweep above 5.0 nH was not
+  machine turns slow-corner decks into failures: three did so in release
+  1.4's run, and release 1.5's run, at 6 threads beside the strict antenna
+  deck, converged them. The sweep above 5.0 nH was not
   run, so the cases that pass there are known to pass up to 5.0 nH only.
-- Workload power is 75.51 mW against the goal of 67.5 mW, a row of
+- Workload power is 74.98 mW against the goal of 67.5 mW, a row of
   ``signoff/pending``. Release 1.3's seven gated layouts and release 1.2's
   five did not meet every clock target at once (``runs/release13.rst``), and
-  release 1.4 is built without gating.
+  release 1.5 is built without gating.
 - Sign-off's mutants check catches 25 of 30 mutants of its main draw,
   83.3% against 85%, a row of ``signoff/pending``. Mutant 1, the guard of a
   flow under initialization in the holdover entry of ``loop_engine``, was
   proved equivalent in release 1.3's run, and its proof now ends at the
   check's time limit. It is equivalent by the reasoning in the row: a flow
   waiting for its initialization is always in ``MODE_OFF``.
-- Workload power rose by 0.15 mW against release 1.3, to 75.51 mW, so the
-  target of no more than release 1.3's 75.36 mW is missed. Most of it is the
-  clock tree (17.85 mW against 17.60 mW), which now has fixed feed and trim
-  stages on the SRAM channels.
+- The worse core skew, 0.563 ns by pin at the slow corner, lies 0.037 ns
+  over the clock report's bound of 0.526 ns, 7 ps beyond the 0.03 ns allowed.
+  The flow centres the nine SRAM clock pins 0.46 ns ahead of the mean flop on
+  its copy of the slow Liberty, which reads the flops 0.03 to 0.04 ns earlier
+  than the kit's copy that the clock report reads, and this layout's flop
+  spread is 0.022 ns wider than release 1.4's. Both skews stay under 0.6 ns.
+  The lead was not retuned, since release 1.5 mends faults only.
 - The routing check cannot serve a padded chip, because it counts the bond
   pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
   open as a ``tool:`` row, and the floorplan check of the final layout holds
   the specification's layers.
 - The flow's wire factors were fitted on release 1.0's layout and checked on
-  release 1.4's (``make correlation``); the typical corner is not correlated,
+  release 1.5's (``make correlation``); the typical corner is not correlated,
   since the flow has no typical corner.
 - With clock gating on, synthesis reads a copy of the reset block without its
   soft-reset terms, and a netlist edit puts them back and opens every gate in
-  reset. The equivalence proof of the result with the RTL needs the checker's
+  reset. Both hold release 1.4's reset requests, so a gated build of release
+  1.5 stops at the copy with a message; they have not been brought up to date.
+  The equivalence proof of a gated netlist with the RTL needs the checker's
   keys for clock gates as enables and for a settled clear edge.
+- ``make reset-skew`` stands in for the skew of the reset trees with fixed
+  delays on one FIFO reset net at a time (6 ns on the read side, 3 ns on the
+  write side) and three seeds. On release 1.4's block the all-zero descriptor
+  is popped at seeds 5, 6 and 8 of nine, where a p3 edge falls inside the
+  window; the other failures show at every seed. A counter bit that takes a
+  step while its neighbour does not is not modelled, so the check fails on the
+  cause, ``arr_accept`` changing off an ``arr_clk`` edge. Sign-off's crossings
+  check does not judge reset-domain crossings inside one clock.
+- At a core soft reset the time stamp's Gray value, and at an arrival soft
+  reset the drop counters', return to 0 in one step, several bits at once,
+  into synchronizers of a running domain. By reasoning (the synchroniser
+  entry's reason) the descriptors so stamped are emptied with the FIFO and no
+  register read falls in the cycles that the counters take to settle, and
+  ``IRQ_STATUS[0]`` can be set by it, as the specification says; no run
+  checks it.
 - Sign-off's rtl check leaves 66 of 29,398 compare points to 64 random runs
   of 20,000 cycles. They are bits of ``pacc`` and ``s_acc`` in ``delay_calc``,
   the cones of its two 32 by 8 products, on which the prover stops at its
@@ -748,7 +771,7 @@ These stand open at release 1.4 (commit f9bd92d), in the same words as the READM
 - Sign-off's antenna check cannot see the 34 output pads' core-side pins and
   the 58 bond pads, whose LEF gives no gate area. The pad cells protect them
   inside (``runs/pad_antennas.rst``), and the kit's stricter antenna deck,
-  which sees them, runs apart from sign-off; on release 1.4's GDS it found
+  which sees them, runs apart from sign-off; on release 1.5's GDS it found
   nothing. The diffusion that protects the output pads' inputs is not in the
   kit's netlist of the pad, so LVS would not notice its loss.
 - The specified windows of ``ring_out`` and ``ring_in`` leave no budget for
