@@ -626,7 +626,8 @@ antenna-strict-case: $(STRICT_DIR)/strict.drc
 # da8ea5d, whose final DEF has the SHA-256 a390b6175e3978474adf715861b4523cfeb2961fbe497ad37c5bfdce66c98a0f.
 # Release 1.4 is f9bd92d, whose final DEF has the SHA-256
 # ea7c9c20a99a556d54e75a650c9d52cc49e6127212f2b6a2300c16c1848f0ae3. Its port paths read the switching
-# analysis's case table, so its own `make pad-switching` runs first, as its README's release order says.
+# analysis's case table, so its own `make pad-switching` runs first, as its README's release order says;
+# that analysis exits 1 on the three cases that miss their budget, which the rebuild reports and passes over.
 RELEASE ?= 1.1
 RELEASE_COMMIT_1.0 = 25e151a
 RELEASE_COMMIT_1.1 = e51ba3a
@@ -639,8 +640,9 @@ rebuild-release:
 	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "no commit for release $(RELEASE)"; exit 1; }
 	rm -rf $(REBUILD_DIR) && mkdir -p $(REBUILD_DIR)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(REBUILD_DIR)
-	$(if $(RELEASE_FIRST_$(RELEASE)),$(MAKE) -C $(REBUILD_DIR) $(RELEASE_FIRST_$(RELEASE)) THREADS=$(THREADS) \
-	  > $(REBUILD_DIR)/first.log 2>&1)
+	$(if $(RELEASE_FIRST_$(RELEASE)),@status=0; $(MAKE) -C $(REBUILD_DIR) $(RELEASE_FIRST_$(RELEASE)) THREADS=$(THREADS) \
+	  > $(REBUILD_DIR)/first.log 2>&1 || status=$$?; \
+	echo "release $(RELEASE) first step exit $$status (log $(REBUILD_DIR)/first.log)")
 	@status=0; $(MAKE) -C $(REBUILD_DIR) signoff SIGNOFF_FLAGS= THREADS=$(THREADS) > $(REBUILD_DIR)/signoff.log 2>&1 || status=$$?; \
 	echo "release $(RELEASE) sign-off exit $$status (log $(REBUILD_DIR)/signoff.log)"; \
 	find $(REBUILD_DIR)/build -path '*/final/*.def' -exec sha256sum {} + | sed 's|$(REBUILD_DIR)/||' | tee $(REBUILD_DIR)/final_def.sha256
