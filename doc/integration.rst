@@ -729,7 +729,8 @@ These stand open at release 1.5 (commit dae4f11), in the same words as the READM
   its copy of the slow Liberty, which reads the flops 0.03 to 0.04 ns earlier
   than the kit's copy that the clock report reads, and this layout's flop
   spread is 0.022 ns wider than release 1.4's. Both skews stay under 0.6 ns.
-  The lead was not retuned, since release 1.5 mends faults only.
+  The lead was not retuned, since release 1.5 mends faults only. The row
+  ``clock_skew_bound`` of ``signoff/pending`` holds it.
 - The routing check cannot serve a padded chip, because it counts the bond
   pads' TopMetal2 port pins against the Metal5 limit. Its top-layer item stays
   open as a ``tool:`` row, and the floorplan check of the final layout holds
